@@ -1,0 +1,333 @@
+AMMONITE-MCC specification
+==========================
+
+AMMONITE-MCC is the over-the-air mutual-coupling calibrator of a 64T64R radio unit. During calibration each antenna in turn, or groups of eight under an 8-chip Hadamard code, transmits a pilot that its neighbours receive. The block accumulates the cross-spectrum of every transmitter and nearest-neighbour receiver pair at 32 calibration subcarriers, fits per-chain transmit and receive responses by alternating least squares, and streams interpolated per-PRB precoder coefficients. It is built in ASAP7 at 1.06 GHz (943 ps) as one top level, ``ammonite_mcc``, holding eight copies of one hardened partition, ``mcc_part``.
+
+Ports, registers and the order of competing requests are in :doc:`interface`. This page describes how the block works, cycle by cycle where a test depends on it, and derives the main sizes and margins.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Level
+     - Copies
+     - Units
+   * - ``mcc_part``
+     - 8
+     - sample FIFO, pair decoder, crossbar with bank queues, 8 accumulation banks, ALS solver, result memory, memory BIST
+   * - ``ammonite_mcc``
+     - 1
+     - ingress pipeline, pilot sequencer, coefficient conversion and interpolation, APB register file, TAP, test control, clock and reset structure
+
+Partition ``p`` owns calibration subcarriers ``p``, ``p+8``, ``p+16`` and ``p+24``. Lanes ``p`` and ``p+8`` of every ingress beat go to partition ``p``, so each partition receives two samples of one receive chain in every beat. The number of accumulation lanes, ``LANES``, is 8.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 40 30
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+   * - ``fakeregfile_128x64``
+     - 64
+     - accumulation banks, one read and one write port, ``rclk`` and ``wclk`` on the same clock
+     - 8.36 x 33.6
+   * - ``fakeram_256x64``
+     - 8
+     - solver results, single port
+     - 16.72 x 42.0
+
+The design reaches them only through the wrappers ``bank_ram`` and ``result_ram``. Both wrappers force every enable low while ``scan_en`` or ``test_mode`` is high, so the macros are idle in shift and capture, and a capture never loads an unknown word. Reads are synchronous: the word addressed at an edge appears after that edge. A read and a write of the same word at one edge return the old word. The register file's ``wmask_in`` is a bit mask, active high, and the design always writes whole words.
+
+The kit's Liberty for these macros is a typical view, so timing through them is an estimate and sign-off applies a 10% derate.
+
+Data flow
+---------
+
+Top ingress
+~~~~~~~~~~~
+
+Every beat passes four registers on its way to a partition's FIFO. The north-edge port register takes the beat. The column register, placed in the channel beside each column, takes that column's 128 bits (lanes ``c``, ``c+4``, ``c+8`` and ``c+12``). The spine register beside the partitions' pins takes them again, and the partition's own port register is the last. The beat counter, the chain and half of the beat and the symbol's pilot context travel alongside. There is no stall inside this pipeline.
+
+``in_ready`` is the registered AND of the eight ``smp_ready`` outputs, forced low while the core is in reset. When a partition lowers ``smp_ready``, up to six more beats reach its FIFO: the four held in the port, column, spine and partition port registers, and the two that transfer while ``in_ready`` still shows the old value. Each partition therefore keeps ``smp_ready`` high only while at least 8 of its 16 FIFO entries are free.
+
+Beats outside a measurement are accepted and discarded at the north port register, so ``smp_valid`` stays low for them.
+
+Pair decoding
+~~~~~~~~~~~~~
+
+Each symbol's pilot context is two masks, ``ctx_tx_mask`` (the antennas that transmit) and ``ctx_sign_mask`` (those that transmit with sign -1). The partition stores the context of the symbol whose first beat it has taken and of the one before, because the FIFO can hold beats of both.
+
+For a beat of receive chain ``r`` with samples ``S0`` (lane ``p``) and ``S1`` (lane ``p+8``), the decoder gives these updates:
+
+* none if ``r`` itself transmits;
+* otherwise, for each direction ``d`` whose neighbour ``n`` exists and transmits, and for ``s`` = 0 and 1, one update to bank ``4s+d`` at word ``{half, r}``.
+
+The value of an update is ``S_s`` with each component sign-extended to 17 bits, negated if ``n`` transmits with sign -1. A beat therefore gives at most eight updates, and they always go to eight different banks. A word recurs once per symbol, so nominal traffic has no bank conflict.
+
+Crossbar and queues
+~~~~~~~~~~~~~~~~~~~
+
+The decoder packs a beat's updates into the ``LANES`` lanes in bank order, and the crossbar routes each lane to its bank by the bank index. Every bank has a queue of 4 updates in front of its read-modify-write pipeline. A bank's read port serves, in this order, BIST, readback, and the queue. When a queue cannot take more, the FIFO stops, and when the FIFO fills, ``smp_ready`` falls.
+
+Accumulation pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+An update that meets no conflict takes the stages below. The edge numbers count from the edge at which the partition's port register takes the beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 1
+     - Port register takes the beat
+   * - 2
+     - FIFO output register takes it, straight from the port register when the FIFO is empty
+   * - 3
+     - Decoder register holds the beat's updates
+   * - 4
+     - Crossbar register holds each bank's update
+   * - 5
+     - The bank's read port takes the word address; the word's valid bit is read
+   * - 6
+     - Read data register takes the word
+   * - 7
+     - Write register takes the saturated sum
+   * - 8
+     - The bank's write port takes the sum
+
+The word is therefore in memory at edge 8, within 8 cycles of the partition port. A beat that waits in the FIFO behind another, or an update that waits in a queue, has met a conflict. An assertion in the RTL checks the bound on every update that met none.
+
+The sum is formed from the word read and the update. Writes of the same word at edges 5, 6 and 7, which that read did not see, are forwarded from the pipeline, the youngest first. Each component saturates at the 32-bit signed range, and a saturation sets the sticky overflow flag (``sts_overflow``).
+
+Clearing
+~~~~~~~~
+
+Every word has a valid bit beside the macro. ``ctl_clear`` resets all 1,024 valid bits of a partition in one cycle, and clears the overflow flag. A word whose valid bit is low reads as zero, for accumulation and readback alike, and its first update sets the bit. The sequencer issues ``ctl_clear`` only while the partition is idle.
+
+``sts_idle`` is high when the FIFO, the decoder, the crossbar, every queue and every read-modify-write stage are empty.
+
+Readback
+~~~~~~~~
+
+A read request that is high at the port in cycle ``c``, while ``rd_ready`` is high, returns ``rd_data`` with ``rd_valid`` in cycle ``c+4``. The port register takes it at the end of cycle ``c``, the memory takes the address at the end of ``c+1``, the read data register takes the word at the end of ``c+2`` and the output register at the end of ``c+3``. A spectra read takes the bank's read port for one cycle, and the word is returned as zero if its valid bit is low. A result read uses the result memory's port. ``rd_ready`` is low while the solver runs, during BIST and in reset.
+
+Solver
+------
+
+After a measurement the solver fits, for each of its four subcarriers, a transmit response ``t`` and a receive response ``r`` for every chain, such that the pair spectra agree with reciprocal coupling. For a chain ``a`` and its neighbour ``n``, the forward spectrum ``F`` (``a`` transmits, ``n`` receives) and the reverse spectrum ``R`` (``n`` transmits, ``a`` receives) satisfy ``F t_n r_a = R t_a r_n`` under reciprocity. Alternating least squares minimises the residual of that equation over all neighbours, first over ``t`` with ``r`` held, then over ``r`` with ``t`` held.
+
+Arithmetic
+~~~~~~~~~~
+
+All values are integers. ``>>>`` is an arithmetic right shift (rounding toward minus infinity), and ``sat16`` clamps to -32768 to 32767. Complex values are pairs ``(I, Q)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Function
+     - Definition
+   * - ``in16(w)``
+     - For a 64-bit spectra word: ``(sat16(w_I >>> SHIFT), sat16(w_Q >>> SHIFT))``, where ``w_I`` is bits 31:0 and ``w_Q`` bits 63:32
+   * - ``cmul(x, y)``
+     - ``(sat16((x_I y_I - x_Q y_Q) >>> 14), sat16((x_I y_Q + x_Q y_I) >>> 14))``
+   * - ``cjm(x, y)``
+     - ``((x_I y_I + x_Q y_Q) >>> 3, (x_I y_Q - x_Q y_I) >>> 3)``, the conjugate of ``x`` times ``y``, scaled
+   * - ``nrm(x)``
+     - ``(x_I^2 + x_Q^2) >>> 3``
+   * - ``ratio(C, D)``
+     - For ``D`` > 0 and below ``2^32``: let ``z`` be the shift that puts ``D * 2^z`` in ``[2^31, 2^32)``, ``E = (D * 2^z) >> 16`` and ``rec = floor(2^31 / E)``. Each component is ``sat16((C_x * rec) >>> (33 - z))``. This is ``C/D`` in Q1.14.
+
+Sequence
+~~~~~~~~
+
+For each subcarrier index ``q`` from 0 to 3, with ``s = q % 2`` and ``h = q / 2``:
+
+#. Every chain's result word is written with ``t = r = (16384, 0)``.
+#. ``ITERATIONS`` times, a t-step and then an r-step.
+#. A step visits chains ``a`` = 0 to 63 in order. For each neighbour ``n`` of ``a`` in direction ``d`` (north, east, south, west), with ``F = in16(bank[4s + opposite(d)][{h, n}])``, ``R = in16(bank[4s + d][{h, a}])``, ``u = cmul(R, r_n)`` and ``v = cmul(F, t_n)``, it accumulates ``C += cjm(u, v)`` and ``D += nrm(u)`` in a t-step, or ``C += cjm(v, u)`` and ``D += nrm(v)`` in an r-step.
+#. If ``D`` is zero the chain keeps its values. Otherwise a t-step writes ``t_a = cmul(ratio(C, D), r_a)`` and an r-step writes ``r_a = cmul(ratio(C, D), t_a)``.
+
+Every value of ``t`` and ``r`` is read from the result memory as it stands, so a chain sees the values that earlier chains of the same step have just written. ``C`` and ``D`` are 32-bit accumulators. No term exceeds ``2^28`` and a chain has at most four neighbours, so they cannot overflow. The complex accumulator closes in one cycle, a 32-bit add behind a clear mux. ``ratio`` uses a pipelined reciprocal.
+
+Coefficients
+------------
+
+Conversion
+~~~~~~~~~~
+
+The coefficient of chain ``a`` at calibration subcarrier ``k`` comes from partition ``k % 8``, result word ``{k / 8, a}``. It is the ratio of receive to transmit response:
+
+* ``m = t_I^2 + t_Q^2``
+* ``P = (r_I t_I + r_Q t_Q, r_Q t_I - r_I t_Q)``
+* ``c = ratio(P, m)``, or zero if ``m`` is zero.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Calibration subcarrier ``k`` sits at PRB ``P_k`` (``PRB_POS[k]``). The coefficient of PRB ``n`` is ``c_0`` for ``n <= P_0`` and ``c_31`` for ``n >= P_31``. Between them, with ``P_k <= n < P_(k+1)``:
+
+* ``w = ratio((n - P_k, 0), P_(k+1) - P_k)``, real, from 0 up to just below 16384
+* each component is ``sat16(c_k + (((c_(k+1) - c_k) * w) >>> 14))``.
+
+The top reads two partitions in parallel, so it forms one coefficient per cycle and sends one beat every four cycles at most.
+
+Pilot sequencer
+---------------
+
+A measurement is single-antenna (64 symbols, antenna 0 to 63) or Hadamard (8 groups of 8 antennas, 8 chips each). The sequencer issues ``pilot_strobe`` with the mode and symbol number, computes each symbol's context and sends it with the symbol's first beat, and counts the received symbols. Runs, the configuration copy, the legality checks and the end of a measurement are described in :doc:`interface`.
+
+Register file and crossings
+---------------------------
+
+The register file is on ``pclk``. The configuration crosses to ``clk_core`` as one bus, copied by a request and acknowledge handshake that runs continuously, and the core's status returns with each acknowledge. The handshake's request and acknowledge pass through ``sync_bit`` synchronisers, and the bus is stable whenever the other side samples it. A write to a register waits until a complete transfer that began after it has ended. ``START`` and a readback request travel as levels that the pclk side holds until the core acknowledges them, so no request is lost or doubled when either side is reset alone.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 18 38
+
+   * - Clock
+     - Source
+     - Functional
+     - Shift and capture
+   * - ``clk_core``
+     - pin at the southwest corner
+     - 943 ps
+     - 10 ns
+   * - ``pclk``
+     - south pin
+     - 10 ns
+     - replaced by ``clk_core`` through a test clock mux
+   * - ``tck``
+     - south pin
+     - 40 ns
+     - 40 ns, the TAP is not scanned
+   * - ``shift_clk0`` to ``shift_clk3``
+     - the four column clock muxes
+     - none
+     - 10 ns, shift mode only
+
+The three pins are mutually asynchronous. The modes are ``func`` (test mode 0, ``scan_en`` 0), ``shift`` (1, 1) and ``capture`` (1, 0).
+
+Column clock muxes
+~~~~~~~~~~~~~~~~~~
+
+The ``clk_core`` trunk runs from the southwest pin to the spine centre and splits as an H-tree to four column taps. Each column tap feeds one ``clock_mux`` and, through it, the two partition clock pins of that column. A fifth, identical mux feeds the top's own registers from a balanced branch of the same trunk.
+
+Each mux ORs a functional part and a shift part, each gated so that the select can only change while its clock is low. With ``shift = test_mode & scan_en``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Group
+     - Shift part
+     - Offset in shift
+   * - 0
+     - ``tap`` gated by ``shift``
+     - 0
+   * - 1
+     - group 0's shift part through one delay step
+     - one step
+   * - 2
+     - ``~tap`` gated by ``shift``, then ANDed with ``shift``
+     - half a period
+   * - 3
+     - group 2's shift part through one delay step
+     - half a period and one step
+
+The functional part is ``tap`` gated by ``~shift``. The gates are integrated clock gates whose latch is open while their clock input is low. Entering shift with the clock held low, the inverted tap is high, but its gate's latch is closed, so no group sees an edge until the first pulse. Leaving shift, the AND drops group 2's and group 3's clock at once, a falling edge that clocks nothing, and the capture pulse then reaches every group through its functional part.
+
+A delay step is a chain of kit delay cells sized for a quarter period (2.5 ns) at the typical corner. Its delay roughly doubles from the fast to the slow corner, and it must stay between an eighth and three eighths of the period there.
+
+Test procedure
+~~~~~~~~~~~~~~
+
+#. Load SCAN into the TAP's instruction register, which sets test mode.
+#. Hold ``clk_core`` low, raise ``scan_en`` after 1.5 periods, and keep the clock low for 1.5 more periods.
+#. Shift with 10 ns periods at a 50% duty cycle.
+#. Hold the clock low for three periods, with ``scan_en`` falling in the middle, and apply one capture pulse.
+#. Hold the clock low for three periods again, with ``scan_en`` rising in the middle, before the next shift.
+
+Resets
+------
+
+Each of ``rst_n``, ``presetn`` and ``trst_n`` is asserted asynchronously and released through a ``reset_sync`` in its own domain. Registers use synchronous reset from those synchronisers, because the kit's scan flops have no asynchronous reset. The TAP controller, its instruction register and the decoded test mode and MBIST bits use asynchronous-reset flops cleared directly by ``trst_n``. In test mode the synchronisers are bypassed by the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - Reset
+     - Minimum
+     - Effect in its own domain
+     - What the other domains see
+   * - ``rst_n``
+     - 16 ``clk_core`` cycles
+     - Sequencer idle, a run in progress or pending is abandoned, ingress, FIFOs, queues and pipelines empty, every valid bit cleared, solvers idle, ``coef_valid`` and ``in_ready`` low. The hold-off restarts.
+     - APB writes and status reads wait until the core is out of reset. A ``START`` whose write had not completed starts a run after the reset.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - Every register to its reset value, an APB transfer in progress is abandoned.
+     - A run in progress continues with its copy of the configuration. No start or readback is issued.
+   * - ``trst_n``
+     - 40 ns
+     - TAP in Test-Logic-Reset, IDCODE selected, test mode and the MBIST start bit cleared at once, with no ``tck`` needed.
+     - Test mode falls. A BIST in progress runs to its end.
+
+No port accepts a transfer while the logic behind it is in reset: ``in_ready`` and ``coef_valid`` are low during a core reset, and ``apb_pready`` stays low for an access that needs the core.
+
+Test
+----
+
+Scan
+~~~~
+
+Flops are swapped to scan flops after the floorplan and stitched by location after global placement. Each partition has 8 chains, each ending in a lockup latch. Chip chain ``8g+c`` runs from a head flop through the top's segment ``c`` (group 0 only), partition ``g`` chain ``c`` and partition ``g+4`` chain ``c`` to a tail flop. Head and tail flops sit in the spine on their group's clock. No chain crosses a group, and the chains of a group are balanced.
+
+Clock gates use the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32-bit identifier, a parameter, selected after reset
+   * - SCAN
+     - 0010
+     - BYPASS; test mode is high while SCAN is the current instruction
+   * - MBIST
+     - 0011
+     - 17 bits: [0] start, [8:1] done and [16:9] fail of partitions 0 to 7
+   * - BYPASS
+     - 1111
+     - 1 bit; every unused code also selects BYPASS
+
+The MBIST start bit is updated at Update-DR and crosses to ``clk_core`` through a ``sync_bit``. Done and fail cross back to ``tck`` the same way and are captured at Capture-DR.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each partition runs March C- over its 9 macros in parallel: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words. All 72 macros are tested at once. A start clears every valid bit when the test ends.
