@@ -1,0 +1,22 @@
+# Synthesis of the top level
+
+# gatesyn cuts paths only at a pin under case analysis and carries no constant
+# through logic or clock gates. In the functional mode it would still see the
+# core clock through the shift gates of the column clock muxes and the core
+# side of the APB clock mux, and the reset bypass of test mode as data. Cut
+# these after the constraints are read, as the functional mode does. The clock
+# muxes keep their gates as written, so that their outputs keep their names,
+# and so do the reset bypasses, so that case analysis on test_mode stops the
+# reset pins at their own mux in the layout.
+rename read_sdc read_sdc_as_given
+proc read_sdc {args} {
+    read_sdc_as_given {*}$args
+    puts "synth_top.tcl: cutting the test-mode clock and reset paths"
+    set_disable_timing [get_cells {u_clock_*.g_*.u_shift_gate.u_icg}]
+    set_disable_timing [get_cells {*u_apb_clock_mux.u_gate1.u_icg}]
+    set_false_path -from [get_ports {rst_n presetn trst_n}] -to [all_registers -data_pins]
+    set_dont_touch [get_cells {u_clock_col0 u_clock_col1 u_clock_col2 u_clock_col3 u_clock_top *u_apb_clock_mux}]
+    set_dont_touch [get_cells {*u_core_reset *u_apb_reset *u_tck_reset}]
+}
+
+source [file join [file dirname [info script]] synth.tcl]
