@@ -1,0 +1,69 @@
+// Bank update queue
+module bank_queue #(
+  parameter int WIDTH = 45,
+  parameter int DEPTH = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   push,
+  input  logic [WIDTH-1:0]       push_data,
+  input  logic                   pop,
+  output logic                   empty,
+  output logic [WIDTH-1:0]       head_data,
+  output logic [$clog2(DEPTH):0] count
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]        entries [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+
+  // Store entries
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clock;
+    logic [WIDTH-1:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == index),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= push_data;
+    end
+
+    assign entries[index] = entry;
+  end
+
+  // Advance pointers and count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + push - pop;
+    end
+  end
+
+  assign empty     = count == '0;
+  assign head_data = entries[read_pointer];
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> count < ($clog2(DEPTH) + 1)'(DEPTH))
+    else $error("bank_queue: push to a full queue");
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty)
+    else $error("bank_queue: pop from an empty queue");
+`endif
+
+endmodule

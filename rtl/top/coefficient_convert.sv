@@ -1,0 +1,99 @@
+// Receive-to-transmit ratio of one result word
+module coefficient_convert #(
+  parameter int TAG_WIDTH = 1
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 in_valid,
+  input  logic                 in_direct,
+  input  logic [TAG_WIDTH-1:0] in_tag,
+  input  logic [63:0]          in_word,
+  input  logic [8:0]           direct_numerator,
+  input  logic [8:0]           direct_denominator,
+  output logic                 out_valid,
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic signed [15:0]   out_i,
+  output logic signed [15:0]   out_q
+);
+
+  logic signed [15:0] transmit_i;
+  logic signed [15:0] transmit_q;
+  logic signed [15:0] receive_i;
+  logic signed [15:0] receive_q;
+
+  logic                 term_valid;
+  logic [TAG_WIDTH-1:0] term_tag;
+  logic                 term_direct;
+  logic signed [31:0]   square_i;
+  logic signed [31:0]   square_q;
+  logic signed [31:0]   cross_ii;
+  logic signed [31:0]   cross_qq;
+  logic signed [31:0]   cross_qi;
+  logic signed [31:0]   cross_iq;
+
+  logic                 product_valid;
+  logic [TAG_WIDTH-1:0] product_tag;
+  logic [31:0]          magnitude;
+  logic signed [33:0]   product_i;
+  logic signed [33:0]   product_q;
+
+  assign transmit_i = in_word[15:0];
+  assign transmit_q = in_word[31:16];
+  assign receive_i  = in_word[47:32];
+  assign receive_q  = in_word[63:48];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid    <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      term_valid    <= in_valid;
+      product_valid <= term_valid;
+    end
+  end
+
+  // Multiply t and r
+  always_ff @(posedge clk) begin
+    term_tag    <= in_tag;
+    term_direct <= in_direct;
+    square_i    <= transmit_i * transmit_i;
+    square_q    <= transmit_q * transmit_q;
+    cross_ii    <= receive_i * transmit_i;
+    cross_qq    <= receive_q * transmit_q;
+    cross_qi    <= receive_q * transmit_i;
+    cross_iq    <= receive_i * transmit_q;
+  end
+
+  // Form |t|^2 and r times the conjugate of t, or take an interpolation
+  // weight's operands, which the planner holds until the result returns
+  always_ff @(posedge clk) begin
+    product_tag <= term_tag;
+    if (term_direct) begin
+      magnitude <= 32'(direct_denominator);
+      product_i <= 34'(direct_numerator);
+      product_q <= 34'd0;
+    end else begin
+      magnitude <= $unsigned(square_i) + $unsigned(square_q);
+      product_i <= 34'(cross_ii) + 34'(cross_qq);
+      product_q <= 34'(cross_qi) - 34'(cross_iq);
+    end
+  end
+
+  // Divide, giving zero where t is zero
+  ratio_unit #(
+    .TAG_WIDTH (TAG_WIDTH)
+  ) u_ratio (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (product_valid),
+    .in_tag    (product_tag),
+    .in_num_i  (product_i),
+    .in_num_q  (product_q),
+    .in_den    (magnitude),
+    .out_valid (out_valid),
+    .out_tag   (out_tag),
+    .out_i     (out_i),
+    .out_q     (out_q)
+  );
+
+endmodule
