@@ -1,0 +1,41 @@
+# ammonite_mcc layout settings
+
+# Design
+export DESIGN_NAME = ammonite_mcc
+export DESIGN_NICKNAME = ammonite_mcc
+export PLATFORM = asap7
+export CORNER = WC
+export ASAP7_USE_VT = RVT
+export NUM_CORES = 4
+
+# Partition views, given by the make rules
+export ADDITIONAL_LEFS = $(PART_LEF)
+export ADDITIONAL_LIBS = $(PART_LIB_SLOW)
+
+# Functional constraints; synthesis hands over its netlist
+export SDC_FILE = constraints/ammonite_mcc.func.sdc
+
+# Floorplan
+# The die follows the partition's outline: four columns with three 12 um
+# channels and 8 um strips at the sides, two rows with a 20 um spine, 12 um
+# below and 8 um above, rounded up to whole sites and rows.
+PART_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PART_LEF))
+DIE_WIDTH := $(shell echo $(PART_SIZE) | awk '{printf "%.3f", 0.054 * int((52 + 4 * $$1) / 0.054 + 1)}')
+DIE_HEIGHT := $(shell echo $(PART_SIZE) | awk '{printf "%.3f", 0.27 * int((40 + 2 * $$2) / 0.27 + 1)}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 1.080 1.080 $(shell echo $(DIE_WIDTH) $(DIE_HEIGHT) | awk '{printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08}')
+export PRE_FLOORPLAN_TCL = flow/ammonite_mcc/preserve.tcl
+export FOOTPRINT_TCL = flow/ammonite_mcc/macros.tcl
+export IO_CONSTRAINTS = flow/ammonite_mcc/pins.tcl
+export TAPCELL_TCL = flow/ammonite_mcc/tapcell.tcl
+export PDN_TCL = flow/ammonite_mcc/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/ammonite_mcc/global_place.tcl

@@ -1,0 +1,39 @@
+# Partition settings for the stock flow, by stage
+
+# Design
+export DESIGN_NAME = mcc_part
+export PLATFORM = asap7
+export SDC_FILE = constraints/mcc_part.func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The platform sets its list after this file, so override it whole, with
+# DFFHQx4 added since it has no scan twin
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Timing at the slow corner
+export CORNER = WC
+export ASAP7_USE_VT ?= RVT LVT
+
+# Netlist into the layout database
+export POST_SYNTH_TCL = flow/mcc_part/test_controls.tcl
+
+# Floorplan
+export DIE_AREA = 0 0 137.052 130.68
+export CORE_AREA = 1.08 1.08 135.972 129.6
+export FOOTPRINT_TCL = flow/mcc_part/pins.tcl
+export POST_FLOORPLAN_TCL = flow/mcc_part/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/mcc_part/macros.tcl
+export TAPCELL_TCL = flow/mcc_part/tapcell.tcl
+export PDN_TCL = flow/mcc_part/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/mcc_part/scan_stitch.tcl
+
+# GDS merge, which the register files have no layout for
+export GDS_ALLOW_EMPTY = fake.*
