@@ -1,0 +1,1616 @@
+// AMMONITE-MCC top-level testbench
+`timescale 1ns/1ps
+
+module ammonite_mcc_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID              = 12'h000;
+  localparam logic [11:0] ADDR_CTRL            = 12'h004;
+  localparam logic [11:0] ADDR_STATUS          = 12'h008;
+  localparam logic [11:0] ADDR_SOLVER          = 12'h00C;
+  localparam logic [11:0] ADDR_PRB_COUNT       = 12'h010;
+  localparam logic [11:0] ADDR_STROBE_INTERVAL = 12'h014;
+  localparam logic [11:0] ADDR_HOLDOFF         = 12'h018;
+  localparam logic [11:0] ADDR_RB_ADDR         = 12'h01C;
+  localparam logic [11:0] ADDR_RB_STATUS       = 12'h020;
+  localparam logic [11:0] ADDR_RB_DATA_LO      = 12'h024;
+  localparam logic [11:0] ADDR_RB_DATA_HI      = 12'h028;
+  localparam logic [11:0] ADDR_GROUP           = 12'h040;
+  localparam logic [11:0] ADDR_PRB_POS         = 12'h080;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4D430100;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10000001;
+
+  // STATUS fields
+  localparam int BUSY          = 0;
+  localparam int MEASURING     = 1;
+  localparam int SOLVING       = 2;
+  localparam int STREAMING     = 3;
+  localparam int START_PENDING = 4;
+  localparam int HOLDOFF       = 5;
+  localparam int ERR_TABLE     = 8;
+  localparam int ERR_PRB       = 9;
+  localparam int OVERFLOW      = 10;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_SCAN   = 4'b0010;
+  localparam logic [3:0] IR_MBIST  = 4'b0011;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  localparam int MAX_STREAM = 273 * 16;
+  localparam int HADAMARD = 1;
+
+  // Ports of the design, with resets high so that power-up gives each one a falling edge
+  logic         clk_core;
+  logic         rst_n = 1'b1;
+  logic         in_valid;
+  logic         in_first;
+  logic [511:0] in_data;
+  logic         in_ready;
+  logic         coef_valid;
+  logic         coef_ready;
+  logic [127:0] coef_data;
+  logic         coef_last;
+  logic         pilot_strobe;
+  logic         pilot_hadamard;
+  logic [5:0]   pilot_index;
+  logic         pclk;
+  logic         presetn = 1'b1;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         tck;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         trst_n = 1'b1;
+  logic         scan_en;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+  ammonite_mcc dut (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_first       (in_first),
+    .in_data        (in_data),
+    .in_ready       (in_ready),
+    .coef_valid     (coef_valid),
+    .coef_ready     (coef_ready),
+    .coef_data      (coef_data),
+    .coef_last      (coef_last),
+    .pilot_strobe   (pilot_strobe),
+    .pilot_hadamard (pilot_hadamard),
+    .pilot_index    (pilot_index),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .tck            (tck),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .trst_n         (trst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  frontend_model frontend (
+    .clk          (clk_core),
+    .pilot_strobe (pilot_strobe),
+    .pilot_index  (pilot_index),
+    .in_ready     (in_ready),
+    .in_valid     (in_valid),
+    .in_first     (in_first),
+    .in_data      (in_data)
+  );
+
+  // Failure and progress reports
+  string test_name;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s at %0.3f us", message, $realtime / 1000.0);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("[%9.3f us] %s: %s", $realtime / 1000.0, test_name, message);
+  endtask
+
+  `include "apb_driver.svh"
+  `include "tap_driver.svh"
+
+  // clk_core, free running or a counted number of pulses
+  real core_period_ns = 0.943;
+  real shift_period_ns = 10.0;
+  real core_high_ns;
+  real core_low_ns;
+  bit  core_free = 0;
+  int  core_pulses = 0;
+
+  task automatic set_core_period(input real period_ns);
+    int high_ps;
+    int total_ps;
+    total_ps = int'(period_ns * 1000.0);
+    high_ps = total_ps / 2;
+    core_high_ns = high_ps / 1000.0;
+    core_low_ns = (total_ps - high_ps) / 1000.0;
+  endtask
+
+  initial begin
+    clk_core = 1'b0;
+    forever begin
+      wait (core_free || core_pulses > 0);
+      if (!core_free) begin
+        core_pulses--;
+      end
+      clk_core = 1'b1;
+      #(core_high_ns);
+      clk_core = 1'b0;
+      #(core_low_ns);
+    end
+  end
+
+  // pclk at 10 ns, started at an odd phase to clk_core
+  initial begin
+    pclk = 1'b0;
+    #2.345;
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // tck at 40 ns, stopped low on request
+  bit tck_running = 1;
+
+  initial begin
+    tck = 1'b0;
+    forever begin
+      wait (tck_running);
+      #20.0;
+      tck = 1'b1;
+      #20.0;
+      tck = 1'b0;
+    end
+  end
+
+  // TDO leaves a falling-edge register
+  always @(tdo) begin
+    if (checks_armed && trst_n && tck === 1'b1) begin
+      fail("tdo changed while tck was high");
+    end
+  end
+
+  task automatic stop_tck();
+    tck_running = 0;
+    #45.0;
+  endtask
+
+  // Hold clk_core low once its current cycle ends
+  task automatic stop_core();
+    core_free = 0;
+    #(core_high_ns + core_low_ns + 0.01);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // Core cycle count and reset tracking
+  longint core_cycle = 0;
+  longint release_cycle = 0;
+  int     core_resets = 0;
+  bit     rst_n_prev = 1'b1;
+  bit     checks_armed = 0;
+
+  task automatic check_reset();
+    core_cycle = core_cycle + 1;
+    if (rst_n && !rst_n_prev) begin
+      release_cycle = core_cycle;
+    end
+    if (!rst_n && rst_n_prev) begin
+      core_resets++;
+    end
+    if (checks_armed && !rst_n && !rst_n_prev) begin
+      if (in_ready !== 1'b0) begin
+        fail("in_ready not low during core reset");
+      end
+      if (coef_valid !== 1'b0) begin
+        fail("coef_valid not low during core reset");
+      end
+      if (pilot_strobe !== 1'b0) begin
+        fail("pilot_strobe during core reset");
+      end
+    end
+  endtask
+
+  // Expectations of the runs in the current group
+  logic [43:0]  case_writes [0:127];
+  int           case_write_count [0:1];
+  logic [127:0] expected_coef [0:2*MAX_STREAM-1];
+  logic [79:0]  readback_list [0:127];
+  int           readback_count [0:1];
+  int           run_mode [0:1];
+  int           run_beats [0:1];
+  int           run_interval [0:1];
+  int           run_holdoff [0:1];
+  int           run_set [0:1];
+  int           run_overflow [0:1];
+
+  int  runs_expected = 0;
+  int  streams_expected = 0;
+  bit  strobes_allowed = 0;
+  bit  run_active = 0;
+  bit  start_pending = 0;
+  int  runs_finished = 0;
+  int  coef_ready_percent = 100;
+  bit  expected_err_table = 0;
+  bit  expected_err_prb = 0;
+  int  holdoff_check = 0;
+  int  last_phase [0:1];
+
+  // Stream progress
+  int           stream_index = 0;
+  int           beat_index = 0;
+  int           mismatches = 0;
+  longint       stream_last_cycle [0:1];
+  bit           coef_held = 0;
+  logic [127:0] held_data;
+  logic         held_last;
+
+  // Pilot strobe monitor
+  int     strobes_seen = 0;
+  longint last_strobe_cycle = 0;
+
+  task automatic check_strobe();
+    int run;
+    int symbol;
+    if (checks_armed && pilot_strobe === 1'b1) begin
+      run = strobes_seen / 64;
+      symbol = strobes_seen % 64;
+      if (!strobes_allowed || run >= runs_expected) begin
+        fail($sformatf("pilot strobe with index %0d outside a run", pilot_index));
+      end
+      if (pilot_index !== 6'(symbol)) begin
+        fail($sformatf("pilot strobe %0d of run %0d carries index %0d", symbol, run, pilot_index));
+      end
+      if (pilot_hadamard !== 1'(run_mode[run])) begin
+        fail($sformatf("pilot strobe %0d of run %0d has pilot_hadamard %b", symbol, run, pilot_hadamard));
+      end
+      if (symbol > 0 && core_cycle - last_strobe_cycle != longint'(run_interval[run])) begin
+        fail($sformatf("pilot strobe %0d came %0d cycles after the previous one, STROBE_INTERVAL is %0d",
+                       symbol, core_cycle - last_strobe_cycle, run_interval[run]));
+      end
+      if (symbol == 0) begin
+        if (core_cycle - release_cycle < longint'(run_holdoff[run])) begin
+          fail($sformatf("first pilot strobe %0d cycles after core reset, hold-off is %0d",
+                         core_cycle - release_cycle, run_holdoff[run]));
+        end
+        if (run > 0 && core_cycle <= stream_last_cycle[run-1]) begin
+          fail("a run began before the previous stream ended");
+        end
+        note($sformatf("run %0d first pilot strobe", run));
+      end
+      if (symbol == 63) begin
+        note($sformatf("run %0d last pilot strobe", run));
+      end
+      last_strobe_cycle = core_cycle;
+      strobes_seen++;
+    end
+  endtask
+
+  // Coefficient stream monitor
+
+  function automatic string describe_beat(input int stream, input int beat);
+    return $sformatf("stream %0d beat %0d (PRB %0d, chains %0d to %0d)", stream, beat, beat / 16,
+                     4 * (beat % 16), 4 * (beat % 16) + 3);
+  endfunction
+
+  task automatic check_stream();
+    logic [127:0] expected;
+    bit last;
+    if (checks_armed && coef_held && rst_n && rst_n_prev) begin
+      if (coef_valid !== 1'b1 || coef_data !== held_data || coef_last !== held_last) begin
+        fail("coefficient beat changed or dropped before coef_ready took it");
+      end
+    end
+    coef_held = coef_valid === 1'b1 && !coef_ready;
+    held_data = coef_data;
+    held_last = coef_last;
+
+    if (checks_armed && coef_valid === 1'b1 && coef_ready) begin
+      if (stream_index >= streams_expected) begin
+        fail("coefficient beat outside an expected stream");
+      end
+      if (beat_index == 0) begin
+        if (frontend.last_beat_cycle[64*stream_index+63] < 0) begin
+          fail("coefficient stream began before the last symbol of its measurement arrived");
+        end
+        note($sformatf("stream %0d began", stream_index));
+      end
+      expected = expected_coef[stream_index * MAX_STREAM + beat_index];
+      last = beat_index == run_beats[stream_index] - 1;
+      if (coef_data !== expected) begin
+        mismatches++;
+        $display("mismatch in %s: got %h expected %h", describe_beat(stream_index, beat_index), coef_data, expected);
+        if (mismatches == 4) begin
+          fail("coefficient stream differs from the model");
+        end
+      end
+      if (coef_last !== last) begin
+        fail($sformatf("coef_last is %b on %s of %0d beats", coef_last, describe_beat(stream_index, beat_index),
+                       run_beats[stream_index]));
+      end
+      beat_index++;
+      if (last) begin
+        if (mismatches > 0) begin
+          fail($sformatf("coefficient stream differs from the model in %0d beats", mismatches));
+        end
+        stream_last_cycle[stream_index] = core_cycle;
+        note($sformatf("stream %0d matched the model, %0d beats", stream_index, beat_index));
+        stream_index++;
+        beat_index = 0;
+        runs_finished++;
+      end
+    end
+
+    if (!rst_n) begin
+      runs_finished = 0;
+    end
+  endtask
+
+  // Core-side monitors in a fixed order, with the reset pin recorded last
+  always @(posedge clk_core) begin
+    check_reset();
+    check_strobe();
+    check_stream();
+    rst_n_prev = rst_n;
+    coef_ready <= $urandom_range(99) < coef_ready_percent;
+  end
+
+  // Case files
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 0;
+    end
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic need_file(input string path);
+    if (!file_exists(path)) begin
+      fail({"missing vector file ", path});
+    end
+  endtask
+
+  task automatic load_run(input int slot, input string name, input string suffix);
+    string folder;
+    logic [43:0] writes [0:63];
+    logic [31:0] info [0:7];
+    bit ok;
+    folder = {"tests/cases/", name, "/"};
+    need_file({folder, "regs", suffix, ".hex"});
+    need_file({folder, "run", suffix, ".hex"});
+    need_file({folder, "coef", suffix, ".hex"});
+    need_file({folder, "map", suffix, ".hex"});
+
+    info[7] = '1;
+    $readmemh({folder, "run", suffix, ".hex"}, info);
+    if (info[7] !== 32'd0) begin
+      fail({"unreadable ", folder, "run", suffix, ".hex"});
+    end
+    run_mode[slot] = int'(info[0]);
+    run_beats[slot] = int'(info[1]);
+    run_interval[slot] = int'(info[2]);
+    run_holdoff[slot] = int'(info[3]);
+    run_set[slot] = int'(info[4]);
+    run_overflow[slot] = int'(info[5]);
+    readback_count[slot] = int'(info[6]);
+
+    writes[0] = '1;
+    $readmemh({folder, "regs", suffix, ".hex"}, writes);
+    case_write_count[slot] = int'(writes[0]);
+    if (case_write_count[slot] < 1 || case_write_count[slot] > 63) begin
+      fail({"unreadable ", folder, "regs", suffix, ".hex"});
+    end
+    for (int i = 0; i < case_write_count[slot]; i++) begin
+      case_writes[64*slot+i] = writes[i+1];
+    end
+
+    expected_coef[slot*MAX_STREAM + run_beats[slot] - 1] = '1;
+    $readmemh({folder, "coef", suffix, ".hex"}, expected_coef, slot * MAX_STREAM, slot * MAX_STREAM + run_beats[slot] - 1);
+    if (expected_coef[slot*MAX_STREAM + run_beats[slot] - 1] === '1) begin
+      fail({"unreadable ", folder, "coef", suffix, ".hex"});
+    end
+
+    frontend.load_map(slot, {folder, "map", suffix, ".hex"}, run_set[slot], ok);
+    if (!ok) begin
+      fail({"unreadable ", folder, "map", suffix, ".hex"});
+    end
+
+    if (readback_count[slot] > 0) begin
+      need_file({folder, "readback", suffix, ".hex"});
+      readback_list[64*slot + readback_count[slot] - 1] = '1;
+      $readmemh({folder, "readback", suffix, ".hex"}, readback_list, 64 * slot, 64 * slot + readback_count[slot] - 1);
+      if (readback_list[64*slot + readback_count[slot] - 1] === '1) begin
+        fail({"unreadable ", folder, "readback", suffix, ".hex"});
+      end
+    end
+    note($sformatf("loaded %s: %s mode, %0d stream beats, %0d readback words", {name, suffix},
+                   run_mode[slot] == HADAMARD ? "Hadamard" : "single-antenna", run_beats[slot], readback_count[slot]));
+  endtask
+
+  // Run control
+  task automatic write_run_registers(input int slot);
+    for (int i = 0; i < case_write_count[slot]; i++) begin
+      apb_write(case_writes[64*slot+i][43:32], case_writes[64*slot+i][31:0]);
+    end
+  endtask
+
+  task automatic begin_group(input int runs);
+    runs_expected = runs;
+    streams_expected = runs;
+    strobes_seen = 0;
+    stream_index = 0;
+    beat_index = 0;
+    mismatches = 0;
+    strobes_allowed = 1;
+    for (int r = 0; r < 2; r++) begin
+      last_phase[r] = 0;
+    end
+    frontend.restart_numbering();
+    frontend.enabled = 1;
+  endtask
+
+  task automatic start_run(input int slot);
+    note($sformatf("writing START for run %0d", slot));
+    if (run_active) begin
+      start_pending = 1;
+    end
+    run_active = 1;
+    apb_write(ADDR_CTRL, {30'd0, 1'(run_mode[slot]), 1'b1});
+  endtask
+
+  // Forget the runs that a core reset abandoned
+  task automatic abandon_group();
+    streams_expected = stream_index;
+    runs_expected = 0;
+    strobes_allowed = 0;
+    run_active = 0;
+    start_pending = 0;
+  endtask
+
+  // STATUS read with the checks that the port activity around it allows
+  logic [31:0] last_status;
+
+  task automatic poll_status();
+    logic [31:0] s;
+    int run;
+    int strobes_before;
+    int finished_before;
+    int resets_before;
+    bit streaming_before;
+    bit active_before;
+    longint start_cycle;
+    int phase;
+    run = stream_index;
+    strobes_before = strobes_seen;
+    finished_before = runs_finished;
+    resets_before = core_resets;
+    streaming_before = stream_index < streams_expected && beat_index > 0;
+    active_before = run_active || start_pending;
+    start_cycle = core_cycle;
+
+    apb_read(ADDR_STATUS, s);
+    last_status = s;
+
+    if ((s[MEASURING] || s[SOLVING] || s[STREAMING] || s[START_PENDING]) && !s[BUSY]) begin
+      fail($sformatf("STATUS %08h shows activity without BUSY", s));
+    end
+    if (int'(s[MEASURING]) + int'(s[SOLVING]) + int'(s[STREAMING]) > 1) begin
+      fail($sformatf("STATUS %08h shows more than one phase", s));
+    end
+    if (s[OVERFLOW] && run_overflow[0] == 0 && run_overflow[1] == 0) begin
+      fail("STATUS.OVERFLOW set by a measurement that the model finds no saturation in");
+    end
+    if (s[ERR_TABLE] !== expected_err_table || s[ERR_PRB] !== expected_err_prb) begin
+      fail($sformatf("STATUS %08h has ERR_TABLE %b and ERR_PRB %b, expected %b and %b", s, s[ERR_TABLE], s[ERR_PRB],
+                     expected_err_table, expected_err_prb));
+    end
+    if (core_resets != resets_before) begin
+      return;
+    end
+    if (!(int'(s[31:16]) >= finished_before && int'(s[31:16]) <= runs_finished)) begin
+      fail($sformatf("STATUS.RUN_COUNT is %0d, %0d to %0d streams had finished", s[31:16], finished_before, runs_finished));
+    end
+
+    // Phases that the ports prove
+    if (run == stream_index && run < runs_expected && strobes_before > 64 * run && strobes_seen < 64 * run + 64) begin
+      if (!s[MEASURING] || !s[BUSY]) begin
+        fail($sformatf("STATUS %08h during pilot strobes lacks MEASURING or BUSY", s));
+      end
+    end
+    if (streaming_before && run == stream_index) begin
+      if (!s[STREAMING] || !s[BUSY]) begin
+        fail($sformatf("STATUS %08h during the coefficient stream lacks STREAMING or BUSY", s));
+      end
+    end
+    if (!active_before && !run_active && !start_pending && s[4:0] != 5'd0) begin
+      fail($sformatf("STATUS %08h shows activity with no run requested", s));
+    end
+    if (start_pending && stream_index == run && streaming_before && !s[START_PENDING]) begin
+      fail($sformatf("STATUS %08h lacks START_PENDING after START during a stream", s));
+    end
+
+    // Phases of one run only move forward
+    if (run == stream_index && run < 2) begin
+      phase = s[MEASURING] ? 1 : s[SOLVING] ? 2 : s[STREAMING] ? 3 : 0;
+      if (phase != 0 && phase < last_phase[run]) begin
+        fail($sformatf("STATUS went back from phase %0d to %0d in run %0d", last_phase[run], phase, run));
+      end
+      if (phase != 0) begin
+        last_phase[run] = phase;
+      end
+    end
+
+    // Hold-off after a core reset
+    if (holdoff_check > 0 && start_cycle > release_cycle + 8 && core_cycle < release_cycle + holdoff_check - 8 && !s[HOLDOFF]) begin
+      fail($sformatf("STATUS %08h lacks HOLDOFF %0d cycles after core reset", s, start_cycle - release_cycle));
+    end
+    if (start_cycle > release_cycle + 1024 + 64 && s[HOLDOFF]) begin
+      fail($sformatf("STATUS %08h still shows HOLDOFF %0d cycles after core reset", s, start_cycle - release_cycle));
+    end
+  endtask
+
+  // Read STATUS until every expected stream has ended
+  task automatic wait_group();
+    while (stream_index < streams_expected) begin
+      poll_status();
+      if (stream_index > 0) begin
+        start_pending = 0;
+      end
+    end
+    run_active = 0;
+    start_pending = 0;
+  endtask
+
+  task automatic expect_idle(input int run_count, input string what);
+    logic [31:0] s;
+    apb_read(ADDR_STATUS, s);
+    if (s[4:0] != 5'd0 || s[31:16] != 16'(run_count) || s[OVERFLOW] !== 1'(run_overflow[0]) ||
+        s[ERR_TABLE] !== expected_err_table || s[ERR_PRB] !== expected_err_prb) begin
+      fail($sformatf("%s: STATUS %08h, expected idle with RUN_COUNT %0d, ERR_TABLE %b, ERR_PRB %b", what, s, run_count,
+                     expected_err_table, expected_err_prb));
+    end
+    note($sformatf("%s: STATUS %08h", what, s));
+  endtask
+
+  // Host readback through RB_ADDR, RB_STATUS and RB_DATA
+  function automatic string describe_address(input logic [15:0] address);
+    if (address[11]) begin
+      return $sformatf("partition %0d result word %0d", address[14:12], address[7:0]);
+    end
+    return $sformatf("partition %0d bank %0d word %0d", address[14:12], address[10:8], address[6:0]);
+  endfunction
+
+  // Wait for DONE of the last RB_ADDR write and read the word
+  task automatic readback_data(output logic [63:0] word);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    forever begin
+      apb_read(ADDR_RB_STATUS, status);
+      if (status[0] && status[1]) begin
+        fail($sformatf("RB_STATUS %08h shows DONE and PENDING together", status));
+      end
+      if (status[0]) begin
+        break;
+      end
+      if (!status[1]) begin
+        fail($sformatf("RB_STATUS %08h shows neither DONE nor PENDING after an RB_ADDR write", status));
+      end
+    end
+    apb_read(ADDR_RB_DATA_LO, low);
+    apb_read(ADDR_RB_DATA_HI, high);
+    word = {high, low};
+  endtask
+
+  task automatic readback(input logic [15:0] address, output logic [63:0] word);
+    apb_write(ADDR_RB_ADDR, {17'd0, address[14:0]});
+    readback_data(word);
+  endtask
+
+  task automatic readback_expect(input logic [79:0] entry, input string what);
+    logic [63:0] word;
+    readback(entry[79:64], word);
+    if (word !== entry[63:0]) begin
+      fail($sformatf("%s: readback of %s gave %h, expected %h", what, describe_address(entry[79:64]), word, entry[63:0]));
+    end
+  endtask
+
+  task automatic check_readbacks(input int slot);
+    for (int i = 0; i < readback_count[slot]; i++) begin
+      readback_expect(readback_list[64*slot+i], "after the run");
+    end
+    apb_expect(ADDR_RB_ADDR, {17'd0, readback_list[64*slot + readback_count[slot] - 1][78:64]}, "RB_ADDR");
+    note($sformatf("%0d readback words matched the model", readback_count[slot]));
+  endtask
+
+  // One complete run from the reset configuration
+  task automatic full_run(input int slot);
+    write_run_registers(slot);
+    begin_group(1);
+    start_run(slot);
+    wait_group();
+  endtask
+
+  // Resets
+  task automatic power_up();
+    scan_en = 1'b0;
+    scan_in = '0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    set_core_period(core_period_ns);
+    #0.05;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    #0.05;
+    core_free = 1;
+
+    // The clock gates' latches take a few edges to settle, so judge outputs only after them
+    wait_core(8);
+    checks_armed = 1;
+    #90.3;
+    trst_n = 1'b1;
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    note("power-up reset released");
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(posedge clk_core);
+    #(core_period_ns * ($urandom_range(10, 90) / 100.0));
+    rst_n = 1'b0;
+    #(core_period_ns * cycles);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic logic [31:0] reset_group_word(input int k);
+    logic [31:0] word;
+    for (int j = 0; j < 8; j++) begin
+      word[4*j +: 4] = 4'((j + 3 * k) % 8);
+    end
+    return word;
+  endfunction
+
+  // Reset values of every register
+  task automatic expect_reset_values(input string what);
+    apb_expect(ADDR_ID, ID_VALUE, what);
+    apb_expect(ADDR_CTRL, 32'd0, what);
+    apb_expect(ADDR_SOLVER, 32'h00000002, what);
+    apb_expect(ADDR_PRB_COUNT, 32'd273, what);
+    apb_expect(ADDR_STROBE_INTERVAL, 32'd128, what);
+    apb_expect(ADDR_HOLDOFF, 32'd1024, what);
+    apb_expect(ADDR_RB_ADDR, 32'd0, what);
+    apb_expect(ADDR_RB_STATUS, 32'd0, what);
+    apb_expect(ADDR_RB_DATA_LO, 32'd0, what);
+    apb_expect(ADDR_RB_DATA_HI, 32'd0, what);
+    for (int k = 0; k < 8; k++) begin
+      apb_expect(ADDR_GROUP + 12'(4 * k), reset_group_word(k), what);
+    end
+    for (int k = 0; k < 32; k++) begin
+      apb_expect(ADDR_PRB_POS + 12'(4 * k), 32'(8 * k + 4), what);
+    end
+  endtask
+
+  // Tests
+  task automatic test_sustained();
+    longint span;
+    int figure;
+    realtime burst_start_ns;
+    realtime burst_end_ns;
+    load_run(0, "sustained", "");
+    frontend.gap_percent = 0;
+    write_run_registers(0);
+    begin_group(1);
+    start_run(0);
+    while (frontend.first_beat_cycle[0] < 0) begin
+      @(posedge clk_core);
+    end
+    burst_start_ns = $realtime;
+    while (frontend.last_beat_cycle[63] < 0) begin
+      @(posedge clk_core);
+    end
+    burst_end_ns = $realtime;
+    wait_group();
+    if (frontend.first_beat_cycle[0] < 0 || frontend.last_beat_cycle[63] < 0) begin
+      fail("the front end did not send 64 symbols");
+    end
+    span = frontend.last_beat_cycle[63] - frontend.first_beat_cycle[0] + 1;
+    figure = int'((span + 63) / 64);
+    note($sformatf("64 symbols took %0d cycles with %0d cycles of in_ready low", span, frontend.stalled_cycles));
+    $display("FIGURE symbol_cycles %0d", figure);
+    $display("FIGURE burst_start_ns %0d", int'(burst_start_ns));
+    $display("FIGURE burst_end_ns %0d", int'(burst_end_ns));
+    expect_idle(1, "after the run");
+    check_readbacks(0);
+  endtask
+
+  task automatic test_single();
+    load_run(0, "single", "");
+    frontend.gap_percent = 10;
+    full_run(0);
+    expect_idle(1, "after the run");
+    check_readbacks(0);
+  endtask
+
+  task automatic test_readback_stall();
+    int during;
+    load_run(0, "readback_stall", "");
+    frontend.gap_percent = 0;
+    write_run_registers(0);
+    begin_group(1);
+    start_run(0);
+
+    // Spectra of groups 0 to 5 are final once symbol 47 is in
+    while (frontend.last_beat_cycle[47] < 0) begin
+      @(posedge clk_core);
+    end
+    wait_core(64);
+    note("reading back spectra during the last symbols");
+    during = 0;
+    while (during < readback_count[0] - 2 && frontend.last_beat_cycle[63] < 0) begin
+      readback_expect(readback_list[during], "during the burst");
+      during++;
+    end
+    note($sformatf("%0d readbacks during the burst, in_ready was low for %0d cycles", during, frontend.stalled_cycles));
+    if (during == 0) begin
+      fail("no readback fell inside the burst");
+    end
+
+    // Results requested in the middle of the solve wait for its end
+    wait_solving();
+    wait_core(3000);
+    poll_status();
+    if (!last_status[SOLVING]) begin
+      fail("the solve ended within 3000 cycles, too early for a readback in its middle");
+    end
+    readback_in_solve(readback_count[0] - 2, 2, "issued in the middle of the solve");
+    note("results readbacks issued in the middle of the solve waited for its end");
+    wait_group();
+    expect_idle(1, "after the run");
+    for (int i = during; i < readback_count[0] - 2; i++) begin
+      readback_expect(readback_list[i], "after the run");
+    end
+  endtask
+
+  task automatic test_back_to_back();
+    load_run(0, "back_to_back", "");
+    load_run(1, "back_to_back", "2");
+    coef_ready_percent = 70;
+    frontend.gap_percent = 10;
+    write_run_registers(0);
+    begin_group(2);
+    start_run(0);
+
+    // Configure the second run while the first measures
+    while (strobes_seen < 1) begin
+      @(posedge clk_core);
+    end
+    note("writing the second run's configuration");
+    write_run_registers(1);
+    if (strobes_seen >= 64) begin
+      fail("configuration writes outlasted the first measurement");
+    end
+
+    // Request the second run while the first streams
+    while (beat_index == 0 && stream_index == 0) begin
+      @(posedge clk_core);
+    end
+    start_run(1);
+    apb_write(ADDR_CTRL, {30'd0, 1'(run_mode[1]), 1'b1});
+    if (stream_index != 0) begin
+      fail("first stream ended before the second START was written");
+    end
+    note("a second START while one is pending must merge into it");
+    poll_status();
+    if (stream_index == 0 && !last_status[START_PENDING]) begin
+      fail($sformatf("STATUS %08h lacks START_PENDING", last_status));
+    end
+    wait_group();
+    expect_idle(2, "after both runs");
+    check_readbacks(1);
+  endtask
+
+  task automatic trst_in_shift();
+    logic [63:0] out;
+    note("trst_n in mid-shift of IDCODE");
+    tap_idle(2);
+    fork
+      tap_shift_dr(32, 64'($urandom), out);
+      begin
+        repeat (14) @(posedge tck);
+        #7.0;
+        trst_n = 1'b0;
+        #40.0;
+        trst_n = 1'b1;
+      end
+    join
+    if (!tap_aborted) begin
+      fail("trst_n did not fall inside the shift");
+    end
+    tap_idle(1);
+    tap_expect_idcode("first access after trst_n");
+  endtask
+
+  task automatic presetn_in_transfer();
+    logic [31:0] unused;
+    bit slverr;
+    bit abandoned;
+    note("presetn in mid-transfer of a SOLVER write");
+    fork
+      apb_transfer(1'b1, ADDR_SOLVER, 32'h00000105, unused, slverr, abandoned);
+      begin
+        repeat (3) @(posedge pclk);
+        #3.1;
+        presetn = 1'b0;
+        #40.0;
+        presetn = 1'b1;
+      end
+    join
+    if (!abandoned) begin
+      fail("presetn did not fall inside the transfer");
+    end
+    apb_expect(ADDR_SOLVER, 32'h00000002, "first access after presetn");
+    apb_expect(ADDR_PRB_COUNT, 32'd273, "after presetn");
+    apb_write(ADDR_HOLDOFF, 32'd700);
+    apb_expect(ADDR_HOLDOFF, 32'd700, "after presetn");
+  endtask
+
+  task automatic core_reset_in_run();
+    note("rst_n in mid-measurement");
+    while (strobes_seen < 6) begin
+      @(posedge clk_core);
+    end
+    fork
+      core_reset(16 + $urandom_range(8));
+      begin
+        wait_core(3);
+        abandon_group();
+        frontend.inject(5);
+      end
+    join
+
+    // Offer a beat and an APB write in the first cycle after the reset
+    fork
+      apb_write(ADDR_STROBE_INTERVAL, 32'(run_interval[0]));
+      begin
+        @(posedge clk_core);
+        if (in_valid !== 1'b1) begin
+          fail("no ingress beat was offered in the first cycle after the core reset");
+        end
+      end
+    join
+    holdoff_check = run_holdoff[0];
+    poll_status();
+    if (last_status[4:0] != 5'd0 || last_status[31:16] != 16'd0) begin
+      fail($sformatf("STATUS %08h after core reset, expected no run and RUN_COUNT 0", last_status));
+    end
+    while (!frontend.idle()) begin
+      @(posedge clk_core);
+    end
+    if (frontend.stray_done == 0) begin
+      fail("the stray symbol was not taken after the core reset");
+    end
+    holdoff_check = 0;
+  endtask
+
+  // The run after the core reset also carries the APB and TAP resets, which it must not notice
+  task automatic test_resets();
+    load_run(0, "resets", "");
+    frontend.gap_percent = 5;
+    write_run_registers(0);
+    begin_group(1);
+    start_run(0);
+    core_reset_in_run();
+    expect_idle(0, "after the abandoned run");
+
+    note("run after the core reset");
+    begin_group(1);
+    start_run(0);
+    while (strobes_seen < 4) begin
+      @(posedge clk_core);
+    end
+    trst_in_shift();
+    presetn_in_transfer();
+    poll_status();
+    if (!last_status[MEASURING]) begin
+      fail("the run did not continue through presetn");
+    end
+    wait_group();
+    expect_idle(1, "after the run");
+    check_readbacks(0);
+  endtask
+
+  // Assert every reset at its minimum length before the first clk_core edge, so that the state
+  // they meet is the simulator's random start
+  task automatic random_start_reset();
+    scan_en = 1'b0;
+    scan_in = $urandom;
+    tms = 1'($urandom);
+    tdi = 1'($urandom);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    set_core_period(core_period_ns);
+    checks_armed = 0;
+    #0.05;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    #0.05;
+    core_free = 1;
+    fork
+      begin
+        #(core_period_ns * 16 - 0.05);
+        rst_n = 1'b1;
+      end
+      begin
+        #39.95;
+        presetn = 1'b1;
+      end
+      begin
+        #39.95;
+        trst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Time an APB write of SOLVER in clk_core cycles
+  int transfer_cycles;
+
+  task automatic time_transfer();
+    longint start;
+    fork
+      apb_write(ADDR_SOLVER, 32'h00000003);
+      begin
+        @(posedge pclk);
+        start = core_cycle;
+      end
+    join
+    transfer_cycles = int'(core_cycle - start);
+    note($sformatf("a SOLVER write takes %0d clk_core cycles", transfer_cycles));
+  endtask
+
+  task automatic check_after_reset(input logic [31:0] solver, input string what);
+    apb_expect(ADDR_SOLVER, solver, what);
+    poll_status();
+    if (last_status[4:0] != 5'd0 || last_status[31:16] != 16'd0) begin
+      fail($sformatf("%s: STATUS %08h", what, last_status));
+    end
+  endtask
+
+  task automatic test_reset_all();
+    logic [31:0] unused;
+    bit slverr;
+    bit abandoned;
+    note("all resets released after their minimum length from a random state");
+    checks_armed = 1;
+    fork
+      begin
+        tap_idle(1);
+        tap_expect_idcode("after all resets");
+      end
+      begin
+        expect_reset_values("after all resets");
+        expect_idle(0, "after all resets");
+      end
+    join
+    time_transfer();
+
+    // A write spans about two round trips of the free-running handshake, so sweeping the first
+    // half of it puts the reset in each clk_core cycle of one round trip
+    note("rst_n in each clk_core cycle of a SOLVER write");
+    for (int offset = 0; offset <= transfer_cycles / 2 + 2; offset++) begin
+      fork
+        apb_write(ADDR_SOLVER, 32'h00000100 | 32'(offset % 16));
+        begin
+          @(posedge pclk);
+          wait_core(offset);
+          #(core_period_ns * 0.5);
+          rst_n = 1'b0;
+          #(core_period_ns * 16);
+          rst_n = 1'b1;
+        end
+      join
+      apb_expect(ADDR_SOLVER, 32'h00000100 | 32'(offset % 16), $sformatf("rst_n at cycle %0d of a write", offset));
+      if (offset % 8 == 0) begin
+        check_after_reset(32'h00000100 | 32'(offset % 16), $sformatf("rst_n at cycle %0d of a write", offset));
+      end
+    end
+
+    note("rst_n in every seventh clk_core cycle of a STATUS read");
+    for (int offset = 0; offset <= transfer_cycles + 2; offset += 7) begin
+      fork
+        poll_status();
+        begin
+          @(posedge pclk);
+          wait_core(offset);
+          #(core_period_ns * 0.5);
+          rst_n = 1'b0;
+          #(core_period_ns * 16);
+          rst_n = 1'b1;
+        end
+      join
+      if (last_status[4:0] != 5'd0) begin
+        fail($sformatf("STATUS %08h read across a core reset", last_status));
+      end
+    end
+
+    note("presetn in each pclk cycle of a SOLVER write");
+    for (int offset = 0; offset <= transfer_cycles + 2; offset += 10) begin
+      fork
+        apb_transfer(1'b1, ADDR_SOLVER, 32'h00000207, unused, slverr, abandoned);
+        begin
+          @(posedge pclk);
+          wait_core(offset);
+          #(core_period_ns * 0.5);
+          presetn = 1'b0;
+          #40.0;
+          presetn = 1'b1;
+        end
+      join
+      apb_write(ADDR_SOLVER, 32'h00000300 | 32'(offset % 16));
+      check_after_reset(32'h00000300 | 32'(offset % 16), $sformatf("presetn at clk_core cycle %0d of a write", offset));
+    end
+
+    note("presetn in each pclk cycle of a STATUS read");
+    for (int offset = 0; offset <= transfer_cycles + 2; offset += 10) begin
+      fork
+        apb_transfer(1'b0, ADDR_STATUS, 32'd0, unused, slverr, abandoned);
+        begin
+          @(posedge pclk);
+          wait_core(offset);
+          #(core_period_ns * 0.5);
+          presetn = 1'b0;
+          #40.0;
+          presetn = 1'b1;
+        end
+      join
+      check_after_reset(32'h00000002, $sformatf("presetn at clk_core cycle %0d of a read", offset));
+    end
+
+    // A START cut by a core reset still starts a run afterwards
+    note("run whose START write meets a core reset");
+    load_run(0, "reset_all", "");
+    write_run_registers(0);
+    begin_group(1);
+    run_active = 1;
+    fork
+      apb_write(ADDR_CTRL, {30'd0, 1'(run_mode[0]), 1'b1});
+      begin
+        @(posedge pclk);
+        wait_core(1);
+        #(core_period_ns * 0.3);
+        rst_n = 1'b0;
+        #(core_period_ns * 16);
+        rst_n = 1'b1;
+      end
+    join
+    wait_group();
+    expect_idle(1, "after the run");
+    check_readbacks(0);
+  endtask
+
+  task automatic test_tap();
+    logic [31:0] data;
+    bit slverr;
+    bit abandoned;
+    bit done;
+    logic [3:0] unused_codes [0:4];
+    unused_codes = '{4'b0000, 4'b0100, 4'b0111, 4'b1000, 4'b1110};
+
+    note("SCAN instruction sets test mode");
+    tap_idle(1);
+    tap_load(IR_SCAN);
+    checks_armed = 0;
+
+    // In test mode the APB side runs on clk_core, so with clk_core held low a read cannot end
+    stop_core();
+    done = 0;
+    fork
+      begin
+        apb_transfer(1'b0, ADDR_ID, 32'd0, data, slverr, abandoned);
+        done = 1;
+      end
+      begin
+        repeat (30) @(posedge pclk);
+        if (done) begin
+          fail("an APB read ended in test mode with clk_core stopped");
+        end
+        note("trst_n with tck stopped");
+        stop_tck();
+        #3.0;
+        trst_n = 1'b0;
+        #40.0;
+        trst_n = 1'b1;
+      end
+    join
+    if (data !== ID_VALUE || slverr) begin
+      fail($sformatf("ID read after test mode ended gave %08h", data));
+    end
+    note("test mode fell without tck");
+
+    core_free = 1;
+    tck_running = 1;
+    wait_core(20);
+    checks_armed = 1;
+
+    // The TAP needs no clk_core, so hold it to save simulation time
+    stop_core();
+
+    // IDCODE is selected in Test-Logic-Reset
+    tap_idle(1);
+    tap_expect_idcode("after trst_n");
+    tap_load(IR_BYPASS);
+    tap_expect_bypass("BYPASS");
+    foreach (unused_codes[i]) begin
+      tap_load(unused_codes[i]);
+      tap_expect_bypass($sformatf("unused instruction %b", unused_codes[i]));
+    end
+    tap_load(IR_IDCODE);
+    tap_expect_idcode("IDCODE instruction");
+    tap_load(IR_BYPASS);
+    tap_reset_by_tms();
+    tap_expect_idcode("after TMS reset");
+
+    // Test mode stays off: APB still works with clk_core stopped
+    apb_expect(ADDR_ID, ID_VALUE, "with clk_core stopped after the TAP checks");
+    apb_expect(ADDR_PRB_COUNT, 32'd273, "with clk_core stopped after the TAP checks");
+    core_free = 1;
+    note("IDCODE, BYPASS and unused instructions checked");
+  endtask
+
+  task automatic test_mbist();
+    logic [63:0] out;
+    logic [79:0] entry;
+    int polls;
+    tap_idle(1);
+    tap_load(IR_MBIST);
+    tap_shift_dr(17, 64'd1, out);
+    if (out[16:1] !== 16'd0) begin
+      fail($sformatf("MBIST register captured %05h before the first start", out[16:0]));
+    end
+    note("MBIST started");
+
+    fork
+      begin
+        polls = 0;
+        forever begin
+          tap_idle(4);
+          tap_shift_dr(17, 64'd1, out);
+          polls++;
+          if (out[8:1] === 8'hFF) begin
+            break;
+          end
+          if (polls == 200) begin
+            fail($sformatf("MBIST done bits %02h after %0d polls", out[8:1], polls));
+          end
+        end
+        if (out[16:9] !== 8'h00) begin
+          fail($sformatf("MBIST fail bits %02h", out[16:9]));
+        end
+        note($sformatf("MBIST done in every partition after %0d polls, no fail bit", polls));
+      end
+      begin
+        // A readback waits for the test and then finds zero
+        repeat (4) @(posedge tck);
+        entry = {16'h3800 | 16'd77, 64'd0};
+        readback_expect(entry, "during MBIST");
+        note("readback issued during MBIST returned zero");
+      end
+    join
+
+    tap_shift_dr(17, 64'd0, out);
+    polls = 0;
+    forever begin
+      tap_idle(2);
+      tap_shift_dr(17, 64'd0, out);
+      polls++;
+      if (out[8:1] === 8'h00) begin
+        break;
+      end
+      if (polls == 20) begin
+        fail($sformatf("MBIST done bits %02h after start fell", out[8:1]));
+      end
+    end
+    note("done bits fell with the start bit");
+
+    // Every word is zero after the test
+    for (int p = 1; p < 8; p += 3) begin
+      entry = {16'(p << 12 | 1 << 11 | (p * 37) % 256), 64'd0};
+      readback_expect(entry, "after MBIST");
+      entry = {16'(p << 12 | p << 8 | (p * 19 + 70) % 128), 64'd0};
+      readback_expect(entry, "after MBIST");
+    end
+    expect_idle(0, "after MBIST");
+  endtask
+
+  task automatic shift_pulses(input int count);
+    for (int i = 0; i < count; i++) begin
+      core_pulses = 1;
+      @(negedge clk_core);
+      scan_in = $urandom;
+    end
+    #(core_low_ns);
+  endtask
+
+  // In RTL the chains are not stitched, so scan_out is not compared. The run shows that SCAN sets
+  // test mode, that the shift and capture sequence with scan_en and random scan_in leaves no state
+  // that trst_n and the resets cannot clear, and that a calibration afterwards matches the model.
+  task automatic test_shift();
+    real quiet;
+    load_run(0, "shift", "");
+    tap_idle(1);
+    tap_load(IR_SCAN);
+    checks_armed = 0;
+    frontend.enabled = 0;
+    note("entering shift mode");
+
+    stop_core();
+    set_core_period(shift_period_ns);
+    quiet = 1.5 * shift_period_ns;
+    #(quiet);
+    scan_en = 1'b1;
+    #(quiet);
+    shift_pulses(3000);
+    #(quiet);
+    scan_en = 1'b0;
+    #(quiet);
+    note("capture pulse");
+    shift_pulses(1);
+    #(quiet);
+    scan_en = 1'b1;
+    #(quiet);
+    shift_pulses(500);
+    #(quiet);
+    scan_en = 1'b0;
+    #(quiet);
+    note("3500 shift cycles done, leaving test mode");
+
+    stop_tck();
+    trst_n = 1'b0;
+    #40.0;
+    trst_n = 1'b1;
+    tck_running = 1;
+
+    set_core_period(core_period_ns);
+    core_free = 1;
+    wait_core(2);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #50.3;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    checks_armed = 1;
+    fork
+      begin
+        tap_idle(1);
+        tap_expect_idcode("after leaving test mode");
+      end
+      begin
+        apb_expect(ADDR_ID, ID_VALUE, "after shift");
+        apb_expect(ADDR_SOLVER, 32'h00000002, "after shift");
+        full_run(0);
+      end
+    join
+    expect_idle(1, "after the run");
+    check_readbacks(0);
+  endtask
+
+  task automatic test_stray_symbol();
+    load_run(0, "stray_symbol", "");
+    frontend.delay = 40;
+    write_run_registers(0);
+    begin_group(1);
+    start_run(0);
+
+    // Reset the core between a strobe and its symbol
+    while (strobes_seen < 9) begin
+      @(posedge clk_core);
+    end
+    wait_core(5);
+    note("rst_n between pilot strobe 8 and its symbol");
+    fork
+      core_reset(20);
+      begin
+        wait_core(3);
+        abandon_group();
+      end
+    join
+
+    begin_group(1);
+    frontend.extra_after_last = 1;
+    holdoff_check = run_holdoff[0];
+    start_run(0);
+    frontend.inject(9);
+    note("stray symbol sent during the hold-off");
+    poll_status();
+    if (!last_status[HOLDOFF]) begin
+      fail($sformatf("STATUS %08h lacks HOLDOFF after core reset", last_status));
+    end
+    wait_group();
+    holdoff_check = 0;
+    if (frontend.stray_done < 3) begin
+      fail($sformatf("only %0d stray symbols were taken", frontend.stray_done));
+    end
+    note($sformatf("%0d stray symbols were discarded", frontend.stray_done));
+    expect_idle(1, "after the run");
+    check_readbacks(0);
+  endtask
+
+  // Start a run that the checks must refuse
+  task automatic refused_start(input bit mode, input bit table_error, input bit prb_error, input string what);
+    note({"start with ", what});
+    begin_group(0);
+    strobes_allowed = 0;
+    apb_write(ADDR_CTRL, {30'd0, mode, 1'b1});
+    expected_err_table = table_error;
+    expected_err_prb = prb_error;
+    wait_core(600);
+    expect_idle(0, what);
+  endtask
+
+  task automatic test_illegal_config();
+    logic [31:0] data;
+    bit slverr;
+    bit abandoned;
+    logic [11:0] outside [0:4];
+    outside = '{12'h02C, 12'h03C, 12'h100, 12'h7FC, 12'hFFC};
+    load_run(0, "illegal_config", "");
+
+    note("addresses outside the map");
+    foreach (outside[i]) begin
+      apb_transfer(1'b0, outside[i], 32'd0, data, slverr, abandoned);
+      if (!slverr || data !== 32'd0) begin
+        fail($sformatf("read of 0x%03h gave pslverr %b and data %08h", outside[i], slverr, data));
+      end
+      apb_transfer(1'b1, outside[i], 32'hFFFFFFFF, data, slverr, abandoned);
+      if (!slverr) begin
+        fail($sformatf("write of 0x%03h gave no pslverr", outside[i]));
+      end
+    end
+    apb_expect(ADDR_ID, ID_VALUE, "after writes outside the map");
+    apb_expect(ADDR_SOLVER, 32'h00000002, "after writes outside the map");
+    apb_expect(ADDR_PRB_POS + 12'h07C, 32'd252, "after writes outside the map");
+
+    note("writes to read-only registers");
+    apb_transfer(1'b1, ADDR_ID, 32'h12345678, data, slverr, abandoned);
+    apb_transfer(1'b1, ADDR_RB_DATA_LO, 32'h12345678, data, slverr, abandoned);
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    apb_expect(ADDR_RB_DATA_LO, 32'd0, "RB_DATA_LO after a write");
+
+    note("reserved bits");
+    apb_write(ADDR_SOLVER, 32'hFFFFFFFF);
+    apb_expect(ADDR_SOLVER, 32'h00001F0F, "SOLVER reserved bits");
+    apb_write(ADDR_PRB_COUNT, 32'hFFFFFFFF);
+    apb_expect(ADDR_PRB_COUNT, 32'h000001FF, "PRB_COUNT reserved bits");
+    apb_write(ADDR_STROBE_INTERVAL, 32'hFFFFFFFF);
+    apb_expect(ADDR_STROBE_INTERVAL, 32'h0000FFFF, "STROBE_INTERVAL reserved bits");
+    apb_write(ADDR_HOLDOFF, 32'hFFFFFFFF);
+    apb_expect(ADDR_HOLDOFF, 32'h0000FFFF, "HOLDOFF reserved bits");
+    apb_write(ADDR_GROUP + 12'h00C, 32'hFFFFFFFF);
+    apb_expect(ADDR_GROUP + 12'h00C, 32'h77777777, "GROUP reserved bits");
+    apb_write(ADDR_PRB_POS + 12'h014, 32'hFFFFFFFF);
+    apb_expect(ADDR_PRB_POS + 12'h014, 32'h000001FF, "PRB_POS reserved bits");
+    apb_write(ADDR_CTRL, 32'hFFFFFFFE);
+    apb_expect(ADDR_CTRL, 32'h00000002, "CTRL reserved bits");
+    apb_write(ADDR_SOLVER, 32'h00000002);
+    apb_write(ADDR_PRB_COUNT, 32'd273);
+    apb_write(ADDR_STROBE_INTERVAL, 32'd128);
+    apb_write(ADDR_HOLDOFF, 32'd1024);
+    apb_write(ADDR_GROUP + 12'h00C, reset_group_word(3));
+    apb_write(ADDR_PRB_POS + 12'h014, 32'd44);
+    apb_write(ADDR_CTRL, 32'd0);
+
+    // Rows as groups put neighbours together
+    for (int k = 0; k < 8; k++) begin
+      apb_write(ADDR_GROUP + 12'(4 * k), {8{4'(k)}});
+    end
+    refused_start(1'b1, 1'b1, 1'b0, "rows as groups");
+
+    // The reset table with antenna 0 moved to group 2 has a group of nine
+    for (int k = 0; k < 8; k++) begin
+      apb_write(ADDR_GROUP + 12'(4 * k), k == 0 ? 32'h76543212 : reset_group_word(k));
+    end
+    refused_start(1'b1, 1'b1, 1'b0, "a group of nine");
+
+    apb_write(ADDR_GROUP, reset_group_word(0));
+    apb_write(ADDR_PRB_POS + 12'd44, 32'd84);
+    refused_start(1'b1, 1'b0, 1'b1, "PRB_POS not increasing");
+    apb_write(ADDR_PRB_POS + 12'd44, 32'd92);
+    apb_write(ADDR_PRB_COUNT, 32'd252);
+    refused_start(1'b0, 1'b0, 1'b1, "PRB_POS beyond PRB_COUNT");
+    apb_write(ADDR_PRB_COUNT, 32'd0);
+    refused_start(1'b1, 1'b0, 1'b1, "PRB_COUNT zero");
+
+    // Single-antenna mode ignores the table, so rows as groups are legal there
+    note("legal single-antenna run with rows as groups");
+    write_run_registers(0);
+    begin_group(1);
+    expected_err_table = 0;
+    expected_err_prb = 0;
+    start_run(0);
+    wait_group();
+    expect_idle(1, "after the legal run");
+    check_readbacks(0);
+  endtask
+
+  // Readback of results issued after SOLVING is seen
+  task automatic readback_in_solve(input int first, input int count, input string what);
+    logic [31:0] s;
+    for (int i = first; i < first + count; i++) begin
+      readback_expect(readback_list[i], what);
+      apb_read(ADDR_STATUS, s);
+      if (s[SOLVING]) begin
+        fail($sformatf("readback returned while STATUS %08h shows SOLVING", s));
+      end
+    end
+  endtask
+
+  task automatic wait_solving();
+    while (1) begin
+      poll_status();
+      if (last_status[SOLVING]) begin
+        break;
+      end
+      if (beat_index > 0 || stream_index > 0) begin
+        fail("the stream began before SOLVING was seen");
+      end
+    end
+  endtask
+
+  task automatic test_solve_readback();
+    logic [63:0] word;
+    int spectra;
+    int early;
+    load_run(0, "solve_readback", "");
+    write_run_registers(0);
+
+    note("readbacks from the end of the measurement into the solve");
+    begin_group(1);
+    start_run(0);
+    while (frontend.last_beat_cycle[63] < 0) begin
+      @(posedge clk_core);
+    end
+    wait_core(100);
+    spectra = 8;
+    early = 0;
+    while (1) begin
+      poll_status();
+      if (last_status[SOLVING]) begin
+        break;
+      end
+      readback_expect(readback_list[spectra], "at the end of the measurement");
+      spectra = spectra == readback_count[0] - 1 ? 8 : spectra + 1;
+      early++;
+    end
+    note($sformatf("%0d spectra readbacks before SOLVING, results readbacks follow", early));
+
+    // A second RB_ADDR write waits for the pending readback, which waits for the solve
+    apb_write(ADDR_RB_ADDR, {17'd0, readback_list[0][78:64]});
+    apb_write(ADDR_RB_ADDR, {17'd0, readback_list[1][78:64]});
+    poll_status();
+    if (last_status[SOLVING]) begin
+      fail("an RB_ADDR write behind a pending readback ended during the solve");
+    end
+    readback_data(word);
+    if (word !== readback_list[1][63:0]) begin
+      fail($sformatf("second of two requests made in the solve: readback of %s gave %h, expected %h",
+                     describe_address(readback_list[1][79:64]), word, readback_list[1][63:0]));
+    end
+    note("RB_ADDR written behind a pending readback waited for the end of the solve");
+    readback_in_solve(0, 8, "after the solve");
+    wait_group();
+    expect_idle(1, "after the run");
+    for (int i = 8; i < readback_count[0]; i++) begin
+      readback_expect(readback_list[i], "after the run");
+    end
+  endtask
+
+  // Watchdog
+  real watchdog_us;
+
+  initial begin
+    #1.0;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog expired after %0.0f us", watchdog_us));
+  end
+
+  initial begin : main
+    bit ok;
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "sustained";
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.943;
+    end
+    if (!$value$plusargs("shift_period_ns=%f", shift_period_ns)) begin
+      shift_period_ns = 10.0;
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    case (test_name)
+      "single":         watchdog_us = 400.0;
+      "back_to_back":   watchdog_us = 400.0;
+      "resets":         watchdog_us = 500.0;
+      "reset_all":      watchdog_us = 400.0;
+      "solve_readback": watchdog_us = 400.0;
+      "tap":            watchdog_us = 100.0;
+      "mbist":          watchdog_us = 200.0;
+      default:          watchdog_us = 250.0;
+    endcase
+    note($sformatf("clk_core period %0.3f ns, watchdog %0.0f us", core_period_ns, watchdog_us));
+
+    frontend.load_samples(ok);
+    if (!ok) begin
+      fail("missing or short sample sets in tests/cases/pilots_*");
+    end
+    set_core_period(core_period_ns);
+    if (test_name == "reset_all") begin
+      random_start_reset();
+    end else begin
+      power_up();
+    end
+
+    case (test_name)
+      "sustained":      test_sustained();
+      "single":         test_single();
+      "readback_stall": test_readback_stall();
+      "back_to_back":   test_back_to_back();
+      "resets":         test_resets();
+      "reset_all":      test_reset_all();
+      "tap":            test_tap();
+      "mbist":          test_mbist();
+      "shift":          test_shift();
+      "stray_symbol":   test_stray_symbol();
+      "illegal_config": test_illegal_config();
+      "solve_readback": test_solve_readback();
+      default:          fail({"unknown test ", test_name});
+    endcase
+
+    note("all checks passed");
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
