@@ -362,7 +362,7 @@ The register file is on ``pclk``, at the byte addresses below. An address outsid
      - ``STROBE_INTERVAL``
      - RW
      - 128
-     - [15:0] cycles between pilot strobes, at least 128
+     - [15:0] cycles between pilot strobes; a value below 128 is taken as 128
    * - 0x018
      - ``HOLDOFF``
      - RW
@@ -401,7 +401,7 @@ The register file is on ``pclk``, at the byte addresses below. An address outsid
 
 The reset group table puts antenna ``a`` (row ``y``, column ``x``) in group ``(x + 3y) mod 8``. Every group then has eight members and no two neighbours share a group.
 
-``STATUS.BUSY`` is high while a run measures, solves or streams, or a start is pending. ``ERR_TABLE`` and ``ERR_PRB`` describe the last start request, and ``OVERFLOW`` the last measurement. ``RUN_COUNT`` counts finished streams and wraps.
+``STATUS.BUSY`` is high while a run measures, solves or streams, or a start is pending. ``ERR_TABLE`` and ``ERR_PRB`` describe the last start request, and ``OVERFLOW`` the last measurement. ``RUN_COUNT`` counts finished streams and wraps. The status fields are core state, cleared by ``rst_n`` and kept through ``presetn``. Since ``PRB_POS`` must increase strictly below ``PRB_COUNT``, a legal start needs ``PRB_COUNT`` of 32 or more.
 
 Register writes and reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,8 +413,8 @@ Runs
 
 A run is a measurement, a solve and a coefficient stream, strictly in that order. Writing ``CTRL.START`` requests a run.
 
-#. If no run is active, the run begins at once. Otherwise the request is held (``START_PENDING``) and the run begins in the cycle after the active run's ``coef_last`` transfers. Further start requests while one is pending are merged into it.
-#. When a run begins, the configuration (``MODE``, the group table, ``SOLVER``, ``PRB_COUNT``, ``PRB_POS``, ``STROBE_INTERVAL``) is copied. The run uses only that copy, so later writes apply to the next run.
+#. If no run is active, the run begins at once. Otherwise the request is held (``START_PENDING``) and the run begins with the first configuration transfer after the active run's ``coef_last`` has transferred, within about 100 ns. Further start requests while one is pending are merged into it.
+#. When a run begins, the configuration (``MODE``, the group table, ``SOLVER``, ``PRB_COUNT``, ``PRB_POS``, ``STROBE_INTERVAL``) is copied from that transfer. The run uses only that copy, so later writes apply to the next run.
 #. The copy is checked. In Hadamard mode every group must have exactly eight members and no group may hold two neighbours, or ``ERR_TABLE`` is set. ``PRB_POS`` must increase strictly and stay below ``PRB_COUNT``, and ``PRB_COUNT`` must be at least 1, or ``ERR_PRB`` is set. A run with either error ends at once, with no strobe and no stream. A good start clears both bits.
 #. The partitions are cleared and 64 pilot strobes are issued. The first waits until the hold-off after a core reset has passed.
 #. Incoming symbols are numbered in order of arrival from the first strobe on. A beat outside a measurement, a symbol whose ``in_first`` beat arrives before the first strobe, and a 65th symbol are accepted and discarded.

@@ -180,7 +180,7 @@ Calibration subcarrier ``k`` sits at PRB ``P_k`` (``PRB_POS[k]``). The coefficie
 * ``w = ratio((n - P_k, 0), P_(k+1) - P_k)``, real, from 0 up to just below 16384
 * each component is ``sat16(c_k + (((c_(k+1) - c_k) * w) >>> 14))``.
 
-The top reads two partitions in parallel, so it forms one coefficient per cycle and sends one beat every four cycles at most.
+The top forms one coefficient every two cycles with one shared ratio unit, which also computes each PRB's weight in a slot of its own, so a beat leaves at most every eight cycles. Coefficient throughput is not a target, and a 273-PRB stream takes about 44,000 cycles.
 
 Pilot sequencer
 ---------------
@@ -325,9 +325,88 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1111
      - 1 bit; every unused code also selects BYPASS
 
-The MBIST start bit is updated at Update-DR and crosses to ``clk_core`` through a ``sync_bit``. Done and fail cross back to ``tck`` the same way and are captured at Capture-DR.
+The IDCODE value is the top's parameter ``IDCODE``, 0x10000001 by default. The MBIST start bit is updated at Update-DR and crosses to ``clk_core`` through a ``sync_bit``. Done and fail cross back to ``tck`` the same way and are captured at Capture-DR.
 
 Memory BIST
 ~~~~~~~~~~~
 
 Each partition runs March C- over its 9 macros in parallel: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words. All 72 macros are tested at once. A start clears every valid bit when the test ends.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Plan
+   * - Partition
+     - 137.052 x 130.68 um, pins on the south edge, banks in two rows of two facing pairs toward the north edge, the result memory in the southwest corner beside the pins
+   * - Die
+     - 600.264 x 301.5 um, partitions in two rows of four around a horizontal spine, top row ``u_part0`` to ``u_part3`` in R0, bottom row ``u_part4`` to ``u_part7`` in MX
+   * - Channels
+     - 12 um between columns, a 20 um spine between the rows, 8 um strips along the north, east and west edges and 12 um along the south edge
+   * - Top pins
+     - ingress on the north edge above its columns, coefficients and pilot control on the east edge, APB, TAP, scan and resets on the south edge with the scan pins of group ``g`` below column ``g``, ``clk_core`` at the southwest corner
+   * - Layers
+     - partitions M1 to M6 with supply pins on M6, top signals M1 to M7, M8 and M9 for the top's grid
+
+Sizes
+~~~~~
+
+The partition's outline is set by its placed area. The first synthesis gave 32,197 standard cells (23,713 logic cells and 8,381 registers), about 4,930 um2 of cell area, against the plan's 25,000 cells. With 2,949 um2 of macros (eight banks of 280.9 um2 and one result memory of 702.2 um2), taps and scan flops, placement reads 8,821 um2, which is 51% of the 134.9 x 128.5 um core. The tree and hold repair are expected to add about two points, which brings the partition to the planned 53%.
+
+The die follows from the partition: ``4 * 137.052 + 3 * 12 + 2 * 8 = 600.2`` um wide and ``2 * 130.68 + 20 + 8 + 12 = 301.4`` um high, each rounded up to the placement grid. That keeps the 2:1 outline, and the top's own cells (about 21,600 logic cells and 6,600 registers at the first synthesis, against the plan's 15,000 cells) fit in the channels and strips, which hold about 37,000 um2.
+
+``LANES`` stays at 8. The count is dominated by the eight read-modify-write pipelines and the solver (about 10,000 cells, half of it in the ratio unit), while the lanes carry only a valid bit, a bank index and a negate flag each. Four lanes would remove a small part of the decoder and crossbar and add the second issue cycle, so no lane count brings the partition nearer 25,000 cells.
+
+Budgets
+-------
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_core`` limit is 600 ps of insertion from the corner pin and 100 ps of skew over every register of both levels. The top's trunk and H-tree take at most 330 ps to a partition clock pin and the partition's own tree at most 230 ps, which leaves 40 ps. Skew is shared as 35 ps inside a partition and 25 ps between the eight partition clock pins, with the top's own registers aligned to the partitions' mean. About 350 ps of clock path is not shared between two registers, and 5% OCV on it spreads arrivals by about 35 ps, which the remaining 40 ps covers.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides of the boundary, so a path across it runs from one register to the other through the partition's pin. The period is split in half: the partition's constraints give every input and output a delay of half the period (471.5 ps) from the mean clock arrival, and the top's spine registers sit beside the partition's pins so that their half holds mostly wire. ``scan_out`` gets a quarter of the shift period, because the lockup latch at each chain's end opens on the falling edge.
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail at 1.25 times each workload. Static drop scales with current, so the drop at the workload's own power must stay within 2.4%, shared as 0.4% inside a partition and 2.0% at the top.
+
+Shift stagger
+~~~~~~~~~~~~~
+
+A delay step is 34 ``HB4xp67`` cells. Timed alone, without wires, the chain takes 1.61 ns at FF, 2.30 ns at TT and 3.58 ns at SS. The shift period is 10 ns, so the groups' offsets are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Group 0
+     - Group 1
+     - Group 2
+     - Group 3
+   * - FF
+     - 0
+     - 1.61 ns
+     - 5.00 ns
+     - 6.61 ns
+   * - TT
+     - 0
+     - 2.30 ns
+     - 5.00 ns
+     - 7.30 ns
+   * - SS
+     - 0
+     - 3.58 ns
+     - 5.00 ns
+     - 8.58 ns
+
+Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. These figures leave out the wires and the muxes, and the routed top's own report replaces them.

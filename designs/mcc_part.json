@@ -1,0 +1,99 @@
+{
+  "top": "mcc_part",
+  "files": [
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/bank_ram.sv",
+    "rtl/lib/result_ram.sv",
+    "rtl/lib/ratio_unit.sv",
+    "rtl/part/als_solver.sv",
+    "rtl/part/bank_pipeline.sv",
+    "rtl/part/bank_queue.sv",
+    "rtl/part/complex_multiplier.sv",
+    "rtl/part/context_store.sv",
+    "rtl/part/lane_crossbar.sv",
+    "rtl/part/memory_bist.sv",
+    "rtl/part/pair_decoder.sv",
+    "rtl/part/readback.sv",
+    "rtl/part/sample_fifo.sv",
+    "rtl/part/mcc_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ammonite_mcc_tb",
+    "files": [
+      "rtl/lib/clock_mux.sv",
+      "rtl/lib/sync_bit.sv",
+      "rtl/lib/reset_sync.sv",
+      "rtl/top/apb_regfile.sv",
+      "rtl/top/coefficient_convert.sv",
+      "rtl/top/coefficient_engine.sv",
+      "rtl/top/coefficient_stream.sv",
+      "rtl/top/column_clock.sv",
+      "rtl/top/config_crossing.sv",
+      "rtl/top/config_register.sv",
+      "rtl/top/delay_line.sv",
+      "rtl/top/ingress.sv",
+      "rtl/top/pilot_sequencer.sv",
+      "rtl/top/tap_controller.sv",
+      "rtl/top/test_control.sv",
+      "rtl/top/ammonite_mcc.sv",
+      "tb/frontend_model.sv",
+      "tb/ammonite_mcc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=sustained",
+      "+test=single",
+      "+test=readback_stall",
+      "+test=back_to_back",
+      "+test=resets",
+      "+test=reset_all",
+      "+test=tap",
+      "+test=mbist",
+      "+test=shift",
+      "+test=stray_symbol",
+      "+test=illegal_config",
+      "+test=solve_readback"
+    ],
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mcc_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mcc_part/config.mk",
+    "sdc": [
+      "constraints/mcc_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": 128
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review of the plan added cases S1 to S5. Each finding below was shown by a failing case, and the plan was fixed as stated. The last column names the test or run that covers it. Where that test is not written or not run yet, the row says so, and the README lists it as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The scan flop's Liberty checks D in shift mode too, so functional paths between groups 0 and 3 miss hold by about 7.5 ns at FF and setup by about 5 ns at SS.
+     - high
+     - The shift SDC bounds every path between two different group clocks by ``set_max_delay -ignore_clock_latency`` of one period and ``set_false_path -hold``, because ``scan_en`` selects the scan input of every flop and no chain crosses a group. Hold repair leaves those paths alone.
+     - Shift-mode setup and hold in sign-off at SS and FF; the floorplan and scan check (every flop's scan enable is ``scan_en``); the chain shift simulation.
+   * - R2
+     - A delay-line step sized at FF is about twice as long at SS, so groups 0 and 2 coincide and group 3's last shift pulse is cut by the ``scan_en`` change.
+     - high
+     - Group 2 takes the inverted tap, half a period at every corner. Groups 1 and 3 add one step of a quarter period at TT, held between an eighth and three eighths of the period at FF and SS. Three quiet periods surround each ``scan_en`` change.
+     - The groups' offsets at SS, TT and FF from shift-mode timing, and a timed simulation of the test clock path through shift, capture and shift. Both are planned for the first routed top and not run yet.
+   * - R3
+     - At fewer lanes, or with a host readback near the end of a burst, the FIFO still holds beats when the last beat enters, and the solvers would start with updates unwritten.
+     - high
+     - Each partition reports ``sts_idle`` and the sequencer waits for all eight after its 8-cycle count.
+     - Bench run ``readback_stall``.
+   * - R4
+     - With synchronous resets, ``trst_n`` low and ``tck`` stopped leave the instruction register at its power-up value, and one that decodes as SCAN turns test mode on in mission mode.
+     - high
+     - The TAP controller, instruction register and decoded test mode and MBIST bits use asynchronous-reset flops cleared by ``trst_n``.
+     - Bench run ``tap``; the four-state simulation of control outputs after reset.
+   * - R5
+     - A stream of 4,368 beats lasts about 17,500 cycles and a measurement 8,192, so a second measurement started during the stream would solve halfway through it.
+     - medium
+     - Measure, solve and stream run strictly in order, and a start while any is active waits until ``coef_last`` has been sent.
+     - Bench run ``back_to_back``.
+   * - R6
+     - Macros and scan clocks draw about 1.5 W/mm2, and one feed point per bump reads 2.7% of drop against a 1.8% top share.
+     - high
+     - The 2.4% allowed at 1x is split 0.4% to the partition and 2.0% to the top, and sign-off's feed points cover each whole bump pad on wide M9 straps.
+     - Sign-off ``ir`` at both levels for both workloads, not run yet.
+   * - R7
+     - Four facing bank pairs in one row leave channels of at most 13.5 um, 97% full with the accumulators, and rows under 14 um beside a macro get no taps.
+     - medium
+     - Channels sized for their two accumulators (25 um or more), in two rows of two facing pairs, with no logic in rows under 14 um.
+     - The partition placement run and the floorplan check in CI.
+   * - R8
+     - Below 8 lanes a beat with more updates than lanes takes two cycles, so a symbol exceeds 128 cycles and the second issue cycle lands past the 8-stage count.
+     - medium
+     - The goal follows ``LANES`` (at most ``1024/LANES`` cycles). ``LANES`` is 8, so the goal stays at 128 cycles.
+     - Bench run ``sustained`` (``FIGURE symbol_cycles``) and the latency assertion in the partition.
+   * - R9
+     - The drafted limits gave ``coef_ready`` an input budget that the requirements lack and bound the APB ports in ``func`` only.
+     - medium
+     - ``coef_*`` binds outputs only, and ``apb_*`` binds all three modes.
+     - ``signoff validate`` on both limits files and the sign-off ``sdc`` check.
+   * - R10
+     - 40 ps of skew inside partitions and 40 ps across the top leave 20 ps for about 35 ps of OCV spread.
+     - medium
+     - 35 ps inside a partition, 25 ps between the partition clock pins, the top's registers aligned to the partitions' mean.
+     - The flat-timing script's insertion and skew report at SS, TT and FF, planned for the first routed top.
+   * - S1
+     - Entering shift with the clock held low, group 2's mux switches from the low tap to the high inverted tap and gives groups 2 and 3 an extra rising edge, which corrupts the captured response.
+     - high
+     - Each column mux ORs a functional part and a shift part, both behind integrated clock gates whose latches open only while their clock is low, and the shift part of groups 2 and 3 is ANDed with the shift enable so that leaving shift gives only a falling edge.
+     - A directed simulation of the column clock muxes that counts each group's edges through shift, capture and shift.
+   * - S2
+     - After ``rst_n`` alone, a symbol strobed before the reset arrives with ``in_first`` and is labelled as the first symbol of the next measurement, so every label is off by one.
+     - high
+     - Beats outside a measurement, and symbols whose first beat comes before the first strobe, are accepted and discarded. After a core reset the first strobe waits for a programmable hold-off.
+     - Bench run ``stray_symbol``.
+   * - S3
+     - A PRB count written for a queued run changes the stream still in progress, so ``coef_last`` is never sent or the stream is cut short.
+     - high
+     - A run copies its whole configuration when it begins and uses only that copy until ``coef_last``.
+     - Bench run ``back_to_back``.
+   * - S4
+     - A group table with neighbours in one group leaves links unmeasured, and the solver still finishes with wrong coefficients.
+     - medium
+     - A Hadamard start is refused, with ``STATUS.ERR_TABLE`` set, unless every group has eight members and no group holds two neighbours. The reset table is legal.
+     - Bench run ``illegal_config``.
+   * - S5
+     - A host readback of pair spectra could take a bank's read port from the solver, which then takes the host's word as its operand.
+     - medium
+     - Readback waits while the solver runs (``rd_ready`` low), and a readback already taken completes before the solver's first read.
+     - Bench run ``solve_readback``.

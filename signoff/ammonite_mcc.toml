@@ -1,0 +1,41 @@
+# Top-level sign-off configuration
+include = "signoff/ammonite_mcc.limits.toml"
+design = "designs/ammonite_mcc.json"
+patience = 4
+
+[files]
+synth = "build/ammonite_mcc/synth/ammonite_mcc.v"
+def = "build/ammonite_mcc/final/ammonite_mcc.def"
+gds = "build/ammonite_mcc/final/ammonite_mcc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ammonite_mcc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ammonite_mcc.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ammonite_mcc.capture.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "mcc_part"
+lef = "build/mcc_part/views/mcc_part.lef"
+gds = "build/mcc_part/final/mcc_part.gds"
+lib = { slow = "build/mcc_part/views/mcc_part_ss.lib", typical = "build/mcc_part/views/mcc_part_tt.lib", fast = "build/mcc_part/views/mcc_part_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"

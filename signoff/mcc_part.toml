@@ -1,0 +1,34 @@
+# Partition sign-off configuration
+include = "signoff/mcc_part.limits.toml"
+design = "designs/mcc_part.json"
+
+[files]
+synth = "build/mcc_part/synth/mcc_part.v"
+def = "build/mcc_part/final/mcc_part.def"
+gds = "build/mcc_part/final/mcc_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcc_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcc_part.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mcc_part.capture.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
