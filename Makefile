@@ -1,0 +1,32 @@
+# AMMONITE-MCC build
+
+include flow/mcc_part.mk
+include flow/ammonite_mcc.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all model vectors vectors_check bench ci
+
+all: part_all top_place
+
+# Reference model and the bench's vectors
+model:
+	python3 model/test_model.py
+
+vectors:
+	python3 model/make_cases.py
+
+vectors_check:
+	rm -rf build/vectors_check
+	mkdir -p build/vectors_check/tests
+	cp -r model build/vectors_check/
+	python3 build/vectors_check/model/make_cases.py
+	diff -r -x README.rst tests/cases build/vectors_check/tests/cases
+	@echo "vectors_check: committed vectors equal the generator's"
+
+# Top-level bench on the RTL
+bench:
+	python3 scripts/run_bench.py
+
+# Continuous integration, as .ci/run calls it
+ci:
+	bash scripts/ci.sh
