@@ -3,7 +3,7 @@
 set -euo pipefail
 
 # Read the words
-declare -A setting=([budget]=600 [threads]=6 [constants]="" [remove]="" [hints]="" [resets]="")
+declare -A setting=([budget]=600 [threads]=6 [constants]="" [remove]="" [hints]="" [resets]="" [reset_cycles]=4)
 for word in "$@"; do
     setting[${word%%=*}]=${word#*=}
 done
@@ -72,7 +72,7 @@ for pair in ${setting[resets]}; do
 done
 reset=""
 if [[ -n $resets ]]; then
-    reset="reset: {${resets%, }}"$'\n'"reset_cycles: 2"
+    reset="reset: {${resets%, }}"$'\n'"reset_cycles: ${setting[reset_cycles]}"
 fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
