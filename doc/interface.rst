@@ -188,7 +188,7 @@ Partition ports
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, already synchronized by the top
+     - Synchronous reset, active low, already synchronized by the top. The registers behind the port register take it two edges later
    * - ``test_mode``
      - in
      - 1
@@ -439,6 +439,10 @@ Where requests meet
      - The stream's reads go first. A host readback is issued in a cycle that the stream leaves free, so it may wait but never changes the stream.
    * - BIST against function
      - BIST begins at once, or when the solver finishes if it is running, and then holds every memory port of the partition. Accumulation and readback wait until it ends. It leaves every word zero and every accumulator empty, so spectra and results of an interrupted run are lost, and that run still completes.
+   * - ``ctl_solve`` during BIST
+     - The solve waits until BIST ends and then starts. ``sts_solving`` is high from the edge after the request, and ``rd_ready`` stays low throughout.
+   * - BIST against the overflow flag
+     - BIST leaves ``sts_overflow`` as it was. It clears the valid bits but not the flag, which only ``ctl_clear`` clears.
    * - APB write to ``GROUP`` during a measurement
      - No effect on the measurement, which uses its copy.
    * - Start request while measuring, solving or streaming

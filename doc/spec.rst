@@ -290,6 +290,8 @@ Each of ``rst_n``, ``presetn`` and ``trst_n`` is asserted asynchronously and rel
 
 No port accepts a transfer while the logic behind it is in reset: ``in_ready`` and ``coef_valid`` are low during a core reset, and ``apb_pready`` stays low for an access that needs the core.
 
+Each partition takes ``rst_n`` in its port register like any other input, and copies it into one register for the front end (FIFO, decoder and crossbar), one for each bank pipeline, and one each for readback, BIST and the solver. No reset net therefore serves the whole partition, and the largest copy drives about 150 registers. The partition's registers take the reset at the third edge after their pin falls and leave it two cycles after the pin rises, so one cycle of reset at the partition's pin clears the partition. From the top's pin the reset reaches them at the fourth edge, well within the 16-cycle minimum, and they leave reset two cycles after the top's own registers.
+
 Test
 ----
 
@@ -331,6 +333,8 @@ Memory BIST
 ~~~~~~~~~~~
 
 Each partition runs March C- over its 9 macros in parallel: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words. All 72 macros are tested at once. A start clears every valid bit when the test ends.
+
+BIST leaves the overflow flag as it was, so ``sts_overflow`` changes only with a saturation or a ``ctl_clear``. A ``ctl_solve`` that arrives while BIST holds the memories waits until the test ends, with ``sts_solving`` already high, and the solver then starts.
 
 Floorplan
 ---------

@@ -68,7 +68,8 @@ for plusargs in bench["plusargs"]:
     total_seconds += seconds
     log = os.path.join(args.build, name.replace("=", "_") + ".log")
     open(log, "w").write(output)
-    lines = [line for line in output.splitlines() if line.strip()]
+    # Leave out the simulator's own closing report, which follows the bench's last line
+    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
     last = lines[-1] if lines else ""
     bad = code != 0 or last != "BENCH PASS" or "BENCH FAIL" in output or "%Error" in output
     for line in lines:

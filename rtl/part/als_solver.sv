@@ -581,10 +581,30 @@ module als_solver (
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has acted, since a random start state
+  // can break them before. The flag rises an edge after the reset, because
+  // disable iff sees the values that follow the edge which applies it.
+  logic reset_applied;
+  logic reset_seen;
+
+  initial begin
+    reset_applied = 1'b0;
+    reset_seen    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
   // The ratio of the current job is due in the slot of its last product
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (phase == PHASE_SOLVE && slot == 5'(SLOT_FINAL) && current_valid) |-> ratio_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) start |-> !busy);
+`endif
 
 endmodule

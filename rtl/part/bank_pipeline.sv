@@ -284,8 +284,26 @@ module bank_pipeline (
   assign saturated = write_valid && write_saturated;
 
 `ifndef SYNTHESIS
+  // Hold the checks off until a reset has acted, since a random start state
+  // can break them before. The flag rises an edge after the reset, because
+  // disable iff sees the values that follow the edge which applies it.
+  logic reset_applied;
+  logic reset_seen;
+
+  initial begin
+    reset_applied = 1'b0;
+    reset_seen    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
   // An update that met no conflict is written 7 edges after the port took its beat
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    write_valid && !write_waited |-> 4'(cycle_stamp - write_stamp) == 4'd7)
     else $error("bank_pipeline: update without conflict reached the write port late");
 `endif

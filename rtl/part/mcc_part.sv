@@ -35,6 +35,13 @@ module mcc_part (
   localparam int LANES     = 8;
   localparam int BEAT_BITS = 4 + 1 + 1 + 6 + 64;
 
+  logic                   reset_pin_n;
+  logic                   front_rst_n;
+  logic [7:0]             bank_rst_n;
+  logic                   readback_rst_n;
+  logic                   bist_rst_n;
+  logic                   solver_rst_n;
+
   logic [3:0]             cycle_stamp;
 
   logic                   beat_parity;
@@ -118,9 +125,24 @@ module mcc_part (
   // Tie off the scan chains, which are stitched after placement
   assign scan_out = '0;
 
+  // Take the reset at the pin
+  always_ff @(posedge clk_core) begin
+    reset_pin_n <= rst_n;
+  end
+
+  // Copy it for each unit. All copies sit one register behind the pin's, so
+  // every unit enters and leaves reset at the same edge, two after the pin.
+  always_ff @(posedge clk_core) begin
+    front_rst_n    <= reset_pin_n;
+    bank_rst_n     <= {8{reset_pin_n}};
+    readback_rst_n <= reset_pin_n;
+    bist_rst_n     <= reset_pin_n;
+    solver_rst_n   <= reset_pin_n;
+  end
+
   // Count cycles for the latency check
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!front_rst_n) begin
       cycle_stamp <= '0;
     end else begin
       cycle_stamp <= cycle_stamp + 1'b1;
@@ -130,7 +152,7 @@ module mcc_part (
   // Hold the pilot context of the current and previous symbols
   context_store u_context (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (front_rst_n),
     .scan_en       (scan_en),
     .smp_valid     (smp_valid),
     .smp_first     (smp_first),
@@ -144,7 +166,7 @@ module mcc_part (
 
   // Take the beat at the pins
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!front_rst_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= smp_valid;
@@ -169,7 +191,7 @@ module mcc_part (
     .READY_FREE (8)
   ) u_fifo (
     .clk         (clk_core),
-    .rst_n       (rst_n),
+    .rst_n       (front_rst_n),
     .scan_en     (scan_en),
     .hold        (bist_hold),
     .push        (beat_valid),
@@ -200,7 +222,7 @@ module mcc_part (
     .LANES (LANES)
   ) u_decoder (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (front_rst_n),
     .scan_en         (scan_en),
     .load            (pop),
     .chain           (head_chain),
@@ -225,7 +247,7 @@ module mcc_part (
     .LANES (LANES)
   ) u_crossbar (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (front_rst_n),
     .scan_en       (scan_en),
     .lane_valid    (lane_valid),
     .lane_bank     (lane_bank),
@@ -255,7 +277,7 @@ module mcc_part (
 
     bank_pipeline u_pipeline (
       .clk               (clk_core),
-      .rst_n             (rst_n),
+      .rst_n             (bank_rst_n[bank]),
       .scan_en           (scan_en),
       .update_valid      (update_valid[bank]),
       .update_address    (update_address[bank]),
@@ -334,7 +356,7 @@ module mcc_part (
 
   // Register the result word once after each read
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!solver_rst_n) begin
       result_read_issued <= 1'b0;
     end else begin
       result_read_issued <= result_enable && !result_write;
@@ -355,7 +377,7 @@ module mcc_part (
   // Read back spectra and results for the host
   readback u_readback (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (readback_rst_n),
     .scan_en        (scan_en),
     .rd_req         (rd_req),
     .rd_sel         (rd_sel),
@@ -374,7 +396,7 @@ module mcc_part (
 
   // Take the control pulses at the pins
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!front_rst_n) begin
       clear_pin <= 1'b0;
       solve_pin <= 1'b0;
     end else begin
@@ -394,7 +416,7 @@ module mcc_part (
   // falls only then and a readback taken meanwhile still needs the read ports.
   // Hold the start while BIST runs.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!solver_rst_n) begin
       solve_pending <= 1'b0;
       solve_start   <= 1'b0;
     end else begin
@@ -405,7 +427,7 @@ module mcc_part (
 
   als_solver u_solver (
     .clk                 (clk_core),
-    .rst_n               (rst_n),
+    .rst_n               (solver_rst_n),
     .start               (solve_start),
     .iterations          (iterations_pin),
     .shift               (shift_pin),
@@ -423,7 +445,7 @@ module mcc_part (
   // Test the memories
   memory_bist u_bist (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (bist_rst_n),
     .bist_start    (bist_start),
     .solver_active (solve_start || solver_busy),
     .hold          (bist_hold),
@@ -443,7 +465,7 @@ module mcc_part (
 
   // Report status
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!front_rst_n) begin
       sts_idle     <= 1'b0;
       sts_solving  <= 1'b0;
       sts_overflow <= 1'b0;

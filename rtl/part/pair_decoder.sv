@@ -116,7 +116,25 @@ module pair_decoder #(
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) load |-> $countones(update_valid) <= LANES)
+  // Hold the checks off until a reset has acted, since a random start state
+  // can break them before. The flag rises an edge after the reset, because
+  // disable iff sees the values that follow the edge which applies it.
+  logic reset_applied;
+  logic reset_seen;
+
+  initial begin
+    reset_applied = 1'b0;
+    reset_seen    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load |-> $countones(update_valid) <= LANES)
     else $error("pair_decoder: more updates than lanes");
 `endif
 
