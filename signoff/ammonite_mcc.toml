@@ -20,6 +20,12 @@ sdc = ["constraints/ammonite_mcc.shift.sdc"]
 name = "capture"
 sdc = ["constraints/ammonite_mcc.capture.sdc"]
 
+# Drivers and loads at the pins; the budgets are the specification's
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
