@@ -17,6 +17,12 @@ proc read_sdc {args} {
     set_false_path -from [get_ports {rst_n presetn trst_n}] -to [all_registers -data_pins]
     set_dont_touch [get_cells {u_clock_col0 u_clock_col1 u_clock_col2 u_clock_col3 u_clock_top *u_apb_clock_mux}]
     set_dont_touch [get_cells {*u_core_reset *u_apb_reset *u_tck_reset}]
+
+    # Aim 75 ps inside the core period of 943 ps, beyond the constraints' 3%.
+    # The estimate of the layout missed by up to 200 ps on the coefficient
+    # engine, whose ratio unit ends in a 34 by 18 bit product.
+    puts "synth_top.tcl: aiming 75 ps inside the clk_core period"
+    set_clock_uncertainty -setup [expr {0.03 * 943 + 75}] [get_clocks clk_core]
 }
 
 source [file join [file dirname [info script]] synth.tcl]

@@ -25,3 +25,6 @@ EQUIVALENCE = tools/equivalence.sh
 
 # Synthesis of the top level, which wraps tools/synth.tcl
 SYNTHESIZE_TOP = $(GATESYN) tools/synth_top.tcl threads=$(THREADS)
+
+# Overflow and router violations from the routing logs
+ROUTE_FIGURES = python3 tools/route_figures.py
