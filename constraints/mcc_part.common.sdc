@@ -10,11 +10,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memories have only a typical view, so they carry twice the derate
+# The memories have only a typical view, so they carry twice the derate. A
+# check grows by it on both sides, since a smaller hold time would help.
 set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
-set_timing_derate -early 0.90 -cell_check $memories
+set_timing_derate -early 1.10 -cell_check $memories
 set_timing_derate -late 1.10 -cell_check $memories
 
 # Ports at the boundary, loaded before the budgets count from the registers
@@ -22,6 +23,14 @@ set inputs [delete_from_list [all_inputs] [get_ports {clk_core test_mode scan_en
 set outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
 set_input_transition 20 $inputs
 set_load 2 [all_outputs]
+
+# Drivers of the top's spine and clock tree. The partition's timing views are
+# written without them, since the model would count the clock's driver into
+# every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk_core]]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk_core]
+}
 
 # Port budgets
 #

@@ -1,4 +1,4 @@
-# Partition flow: synthesis, floorplan and placement, with views and equivalence
+# Partition flow: synthesis to the routed layout, with views and equivalence
 
 include tools/tools.mk
 
@@ -6,6 +6,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: part_synth part_floorplan part_place part_views part_equivalence part_check part_all FORCE
+.PHONY: part_cts part_route part_final part_final_equivalence
 
 PART = build/mcc_part
 PART_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
@@ -26,7 +27,7 @@ FAST_LIBS = $(call corner_libs,FF) $(MEMORY_LIBS)
 PART_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(PART_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeram_256x64.lef
-export SLOW_LIBS
+export SLOW_LIBS FAST_LIBS
 
 # Rewrite a stage's stamp only when the content of its inputs or settings changes
 define stamp
@@ -113,19 +114,121 @@ $(PLACE_DIR)/mcc_part.def: $(PLACE_DIR)/inputs.sha
 	    $(PICTURE) flow/mcc_part/picture.tcl
 	mv $(PLACE_DIR)/mcc_part.def.new $@
 
-# Timing views and abstract of the placed partition, one corner a session
+# Back end in a stock-flow folder of its own, timed at both corners
+BACKEND_WORK = $(PART)/backend
+BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/mcc_part/base
+BACKEND_REPORTS = $(BACKEND_WORK)/reports/asap7/mcc_part/base
+BACKEND_LOGS = $(BACKEND_WORK)/logs/asap7/mcc_part/base
+BACKEND_ARGS = DESIGN_CONFIG=flow/mcc_part/config.mk WORK_HOME=$(BACKEND_WORK) \
+    ASAP7_USE_VT="$(foreach vt,$(PART_VT),$(vt)VT)" CORNERS="slow fast" \
+    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" PART_FLOW_SDC=$(PART_SDC)
+
+# Summary of a stage in func mode: $(1) database, $(2) report, $(3) extracted parasitics if any
+stage_report = REPORT_DB=$(1) REPORT_SDC=$(PART_SDC) REPORT_MODE=func REPORT_FILE=$(2) \
+    $(if $(3),REPORT_SPEF_SLOW=$(3) REPORT_SPEF_FAST=$(3)) $(LAYOUT) flow/mcc_part/stage_report.tcl \
+    2>&1 | tee $(2:.txt=.log)
+
+# Clock tree, the memories' clocks, and repair behind the tree
+CTS_DIR = $(PART)/cts
+CTS_SCRIPTS = $(addprefix flow/mcc_part/,config.mk cts_pre.tcl cts_post.tcl test_controls.tcl \
+    export.tcl stage_report.tcl)
+part_cts: $(CTS_DIR)/mcc_part.def
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/mcc_part.def FORCE
+	$(call stamp,$(PLACE_DIR)/mcc_part.odb $(PLACE_DIR)/mcc_part.sdc $(PART_SDC) $(PART_SDC_FILES) \
+	    $(CTS_SCRIPTS) tools/tools.mk,$(PART_SDC) $(PART_VT))
+
+$(CTS_DIR)/mcc_part.def: $(CTS_DIR)/inputs.sha
+	@echo "cts: mcc_part"
+	rm -rf $(BACKEND_WORK)
+	mkdir -p $(BACKEND_RESULTS)
+	cp $(PLACE_DIR)/mcc_part.odb $(BACKEND_RESULTS)/3_place.odb
+	cp $(PLACE_DIR)/mcc_part.sdc $(BACKEND_RESULTS)/3_place.sdc
+	$(STOCK_FLOW) $(BACKEND_ARGS) do-cts
+	cp $(BACKEND_RESULTS)/4_cts.odb $(CTS_DIR)/mcc_part.odb
+	cp $(BACKEND_RESULTS)/4_cts.sdc $(CTS_DIR)/mcc_part.sdc
+	EXPORT_DB=$(CTS_DIR)/mcc_part.odb EXPORT_DEF=$(CTS_DIR)/mcc_part.def.new $(LAYOUT) flow/mcc_part/export.tcl
+	$(call stage_report,$(CTS_DIR)/mcc_part.odb,$(CTS_DIR)/summary.txt)
+	mv $(CTS_DIR)/mcc_part.def.new $@
+
+# Global and detailed routing on M2 to M6, antenna check and fillers
+ROUTE_DIR = $(PART)/route
+ROUTE_SCRIPTS = $(addprefix flow/mcc_part/,config.mk grt_pre.tcl export.tcl extract.tcl route_check.tcl \
+    stage_report.tcl) tools/route_figures.py
+part_route: $(ROUTE_DIR)/mcc_part.def
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/mcc_part.def FORCE
+	$(call stamp,$(CTS_DIR)/mcc_part.odb $(CTS_DIR)/mcc_part.sdc $(PART_SDC_FILES) \
+	    $(ROUTE_SCRIPTS) tools/tools.mk,$(PART_VT))
+
+$(ROUTE_DIR)/mcc_part.def: $(ROUTE_DIR)/inputs.sha
+	@echo "route: mcc_part"
+	mkdir -p $(BACKEND_RESULTS)
+	rm -f $(BACKEND_RESULTS)/[56]_* $(BACKEND_LOGS)/[56]_* $(BACKEND_REPORTS)/[56]_* \
+	    $(BACKEND_REPORTS)/congestion*
+	cp $(CTS_DIR)/mcc_part.odb $(BACKEND_RESULTS)/4_cts.odb
+	cp $(CTS_DIR)/mcc_part.sdc $(BACKEND_RESULTS)/4_cts.sdc
+	$(STOCK_FLOW) $(BACKEND_ARGS) do-route
+	cp $(BACKEND_RESULTS)/5_route.odb $(ROUTE_DIR)/mcc_part.odb
+	cp $(BACKEND_RESULTS)/5_route.sdc $(ROUTE_DIR)/mcc_part.sdc
+	EXPORT_DB=$(ROUTE_DIR)/mcc_part.odb EXPORT_DEF=$(ROUTE_DIR)/mcc_part.def.new $(LAYOUT) flow/mcc_part/export.tcl
+	$(ROUTE_FIGURES) $(BACKEND_LOGS)/5_1_grt.log $(BACKEND_LOGS)/5_2_route.log > $(ROUTE_DIR)/route_figures.txt
+	CHECK_DB=$(ROUTE_DIR)/mcc_part.odb CHECK_FIGURES=$(ROUTE_DIR)/route_figures.txt \
+	    CHECK_REPORT=$(ROUTE_DIR)/route_check.txt $(LAYOUT) flow/mcc_part/route_check.tcl \
+	    2>&1 | tee $(ROUTE_DIR)/route_check.log
+	EXTRACT_DB=$(ROUTE_DIR)/mcc_part.odb EXTRACT_SPEF=$(ROUTE_DIR)/mcc_part.spef $(LAYOUT) flow/mcc_part/extract.tcl
+	$(call stage_report,$(ROUTE_DIR)/mcc_part.odb,$(ROUTE_DIR)/summary.txt,$(ROUTE_DIR)/mcc_part.spef)
+	mv $(ROUTE_DIR)/mcc_part.def.new $@
+
+# Final database, netlist, merged GDS, parasitics, timing and picture
+FINAL_DIR = $(PART)/final
+FINAL_SCRIPTS = $(addprefix flow/mcc_part/,config.mk extract.tcl stage_report.tcl picture.tcl)
+FINAL_MODES = func shift capture
+part_final: $(FINAL_DIR)/mcc_part.def
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/mcc_part.def FORCE
+	$(call stamp,$(ROUTE_DIR)/mcc_part.odb $(ROUTE_DIR)/mcc_part.sdc $(PART_SDC_FILES) \
+	    $(FINAL_SCRIPTS) tools/tools.mk,$(PART_VT))
+
+$(FINAL_DIR)/mcc_part.def: $(FINAL_DIR)/inputs.sha
+	@echo "final: mcc_part"
+	mkdir -p $(BACKEND_RESULTS)
+	rm -f $(BACKEND_RESULTS)/6_* $(BACKEND_LOGS)/6_*
+	cp $(ROUTE_DIR)/mcc_part.odb $(BACKEND_RESULTS)/5_route.odb
+	cp $(ROUTE_DIR)/mcc_part.sdc $(BACKEND_RESULTS)/5_route.sdc
+	$(STOCK_FLOW) $(BACKEND_ARGS) do-finish do-gds
+	for kind in odb v gds sdc; do cp $(BACKEND_RESULTS)/6_final.$$kind $(FINAL_DIR)/mcc_part.$$kind; done
+	cp $(BACKEND_RESULTS)/6_final.def $(FINAL_DIR)/mcc_part.def.new
+	EXTRACT_DB=$(FINAL_DIR)/mcc_part.odb \
+	    EXTRACT_SPEF="$(addprefix $(FINAL_DIR)/mcc_part_,ss.spef tt.spef ff.spef)" \
+	    $(LAYOUT) flow/mcc_part/extract.tcl
+	for mode in $(FINAL_MODES); do \
+	    REPORT_DB=$(FINAL_DIR)/mcc_part.odb REPORT_SDC=constraints/mcc_part.$$mode.sdc REPORT_MODE=$$mode \
+	    REPORT_SPEF_SLOW=$(FINAL_DIR)/mcc_part_ss.spef REPORT_SPEF_FAST=$(FINAL_DIR)/mcc_part_ff.spef \
+	    REPORT_FILE=$(FINAL_DIR)/timing_$$mode.txt $(LAYOUT) flow/mcc_part/stage_report.tcl \
+	    2>&1 | tee $(FINAL_DIR)/timing_$$mode.log; \
+	done
+	PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(FINAL_DIR)/mcc_part.def.new PICTURE_PNG=$(FINAL_DIR)/mcc_part.png \
+	    $(PICTURE) flow/mcc_part/picture.tcl
+	mv $(FINAL_DIR)/mcc_part.def.new $@
+
+# Timing views and abstract of the routed partition, one corner a session
 VIEWS_DIR = $(PART)/views
 part_views: $(VIEWS_DIR)/mcc_part.lef
 
-$(VIEWS_DIR)/mcc_part.lef: $(PLACE_DIR)/mcc_part.def flow/mcc_part/views.tcl flow/mcc_part/test_controls.tcl
+$(VIEWS_DIR)/mcc_part.lef: $(FINAL_DIR)/mcc_part.def flow/mcc_part/views.tcl flow/mcc_part/test_controls.tcl
 	@echo "views: mcc_part"
 	mkdir -p $(VIEWS_DIR)
-	VIEW_DB=$(PLACE_DIR)/mcc_part.odb VIEW_SDC=$(PART_SDC) VIEW_LIBS="$(SLOW_LIBS)" \
-	    VIEW_LIB=$(VIEWS_DIR)/mcc_part_ss.lib $(LAYOUT) flow/mcc_part/views.tcl
-	VIEW_DB=$(PLACE_DIR)/mcc_part.odb VIEW_SDC=$(PART_SDC) VIEW_LIBS="$(TYPICAL_LIBS)" \
-	    VIEW_LIB=$(VIEWS_DIR)/mcc_part_tt.lib $(LAYOUT) flow/mcc_part/views.tcl
-	VIEW_DB=$(PLACE_DIR)/mcc_part.odb VIEW_SDC=$(PART_SDC) VIEW_LIBS="$(FAST_LIBS)" \
-	    VIEW_LIB=$(VIEWS_DIR)/mcc_part_ff.lib VIEW_LEF=$@ $(LAYOUT) flow/mcc_part/views.tcl
+	VIEW_DB=$(FINAL_DIR)/mcc_part.odb VIEW_SDC=$(PART_SDC) VIEW_LIBS="$(SLOW_LIBS)" \
+	    VIEW_SPEF=$(FINAL_DIR)/mcc_part_ss.spef VIEW_LIB=$(VIEWS_DIR)/mcc_part_ss.lib \
+	    $(LAYOUT) flow/mcc_part/views.tcl
+	VIEW_DB=$(FINAL_DIR)/mcc_part.odb VIEW_SDC=$(PART_SDC) VIEW_LIBS="$(TYPICAL_LIBS)" \
+	    VIEW_SPEF=$(FINAL_DIR)/mcc_part_tt.spef VIEW_LIB=$(VIEWS_DIR)/mcc_part_tt.lib \
+	    $(LAYOUT) flow/mcc_part/views.tcl
+	VIEW_DB=$(FINAL_DIR)/mcc_part.odb VIEW_SDC=$(PART_SDC) VIEW_LIBS="$(FAST_LIBS)" \
+	    VIEW_SPEF=$(FINAL_DIR)/mcc_part_ff.spef VIEW_LIB=$(VIEWS_DIR)/mcc_part_ff.lib VIEW_LEF=$@.new \
+	    $(LAYOUT) flow/mcc_part/views.tcl
+	mv $@.new $@
 
 # Equivalence of the placed netlist, scan held off, with the RTL
 EQUIVALENCE_DIR = $(PART)/equivalence
@@ -139,9 +242,21 @@ $(EQUIVALENCE_DIR)/pass: $(PLACE_DIR)/mcc_part.def $(SYNTH_DIR)/inputs.sha tools
 	    clocks=clk_core resets=rst_n:0 remove=scan_out constants=scan_en:0
 	touch $@
 
+# Equivalence of the routed netlist, since repair behind the tree rebuilds logic
+FINAL_EQUIVALENCE_DIR = $(PART)/equivalence_final
+part_final_equivalence: $(FINAL_EQUIVALENCE_DIR)/pass
+
+$(FINAL_EQUIVALENCE_DIR)/pass: $(FINAL_DIR)/mcc_part.def $(SYNTH_DIR)/inputs.sha tools/equivalence.sh
+	@echo "equivalence: routed mcc_part against its RTL"
+	rm -f $@
+	$(EQUIVALENCE) top=mcc_part work=$(FINAL_EQUIVALENCE_DIR) netlist=$(FINAL_DIR)/mcc_part.v \
+	    "rtl=$(PART_RTL)" "libs=$(SLOW_LIBS)" hints=$(SYNTH_DIR)/stages \
+	    clocks=clk_core resets=rst_n:0 remove=scan_out constants=scan_en:0
+	touch $@
+
 # Floorplan and scan targets of the placed partition
 part_check: $(PLACE_DIR)/mcc_part.def scripts/check_floorplan.tcl
 	CHECK_LEFS="$(PART_LEFS)" CHECK_DEF=$(PLACE_DIR)/mcc_part.def CHECK_CONFIG=flow/mcc_part/config.mk \
 	    $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
 
-part_all: part_place part_check part_equivalence part_views
+part_all: part_place part_check part_equivalence

@@ -35,5 +35,20 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/mcc_part/scan_stitch.tcl
 
+# Clock tree from LVT buffers, with the memories hung on the register tree
+# and the constraints read again once it stands
+export PRE_CTS_TCL = flow/mcc_part/cts_pre.tcl
+export POST_CTS_TCL = flow/mcc_part/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -max_skew 30 -max_slew 50 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Repair after the tree and after global routing keeps 15 ps of hold in hand,
+# since flat timing at the top reads hold inside a partition a few ps worse
+export HOLD_SLACK_MARGIN = 15
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = flow/mcc_part/grt_pre.tcl
+
 # GDS merge, which the register files have no layout for
 export GDS_ALLOW_EMPTY = fake.*

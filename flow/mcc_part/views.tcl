@@ -1,16 +1,19 @@
-# Abstract and timing view of the placed partition at one corner
+# Abstract and timing view of the routed partition at one corner
 
 foreach lib $env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $env(VIEW_DB)
+read_spef $env(VIEW_SPEF)
+
+# Read the constraints against the built tree, without the port drivers
+set ::clock_tree_built 1
+set ::timing_view 1
 read_sdc $env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 # Free the test controls, since the top also times scan through this view
 source flow/mcc_part/test_controls.tcl
-
-source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
 
 # Zero the clock's source latency, which the model would count into every arc
 set_clock_latency -source 0 [all_clocks]
