@@ -50,18 +50,13 @@ set_output_delay {*}$core_outside -max 4000 $apb_outputs
 set_output_delay {*}$core_outside -min 0 $apb_outputs
 
 # Resets
-# Test mode bypasses the reset synchronizers, so rst_n reaches the core's
-# registers as data. Bound it to half the test period, as the tester's inputs.
-set_max_delay [expr {0.5 * $test_period}] -ignore_clock_latency -from [get_ports rst_n]
-
-# rst_n is asynchronous to every clock, so it has no hold relation.
-set_false_path -hold -from [get_ports rst_n]
-
-# presetn reaches the APB registers as data in test mode. Bound it as rst_n.
-set_max_delay [expr {0.5 * $test_period}] -ignore_clock_latency -from [get_ports presetn]
-
-# presetn is asynchronous to every clock, so it has no hold relation.
-set_false_path -hold -from [get_ports presetn]
+# Test mode bypasses the reset synchronizers, so the tester drives rst_n and
+# presetn as data, as it drives its other inputs. The registers that take
+# the core reset from the pin have no other input, so a bound alone would
+# leave them untimed.
+set reset_inputs [get_ports {rst_n presetn}]
+set_input_delay {*}$core_outside -max [expr {0.5 * $test_period}] $reset_inputs
+set_input_delay {*}$core_outside -min 0 $reset_inputs
 
 # TAP crossings
 # The MBIST start bit enters clk_core through a sync_bit. Bound it to a test period.

@@ -20,6 +20,11 @@ set_case_analysis 1 [get_pins {u_tap.test_mode$*/QN}]
 # scan_en is held low in function.
 set_case_analysis 0 [get_ports scan_en]
 
+# Test mode holds the enable of the test clock mux's core-side gate low. Its
+# output is held low as well, so that clk_core stays off the APB registers
+# even where a timer does not carry the constant through the gate's latch.
+set_case_analysis 0 [get_pins {u_test_control.u_apb_clock_mux.u_gate1.u_icg/GCLK}]
+
 source [file join [file dirname [info script]] ammonite_mcc.common.sdc]
 
 # Ingress
@@ -61,11 +66,14 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Resets
-# rst_n only reaches the core reset synchronizer here. Bound it to one core
-# period so that assertion is seen within a cycle everywhere.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# rst_n reaches only the reset synchronizers here. Two of them close in_ready
+# and coef_valid with no register on the way, beside the north and the east
+# pins, far from rst_n. A unit enters reset at the first or second edge after
+# rst_n falls, and the registers behind both ports clear at the second edge,
+# so two core periods bound the assertion everywhere.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 
-# The core synchronizer retimes the release of rst_n, so it has no removal check.
+# The synchronizers retime the release of rst_n, so it has no removal check.
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn only reaches the APB reset synchronizer. Bound it to one pclk period.

@@ -6,7 +6,7 @@ This page lists every port of ``ammonite_mcc`` and ``mcc_part``, the register ma
 Top-level ports
 ---------------
 
-Every functional input is captured in a register at the pin, and every functional output leaves a register, except ``tdo``, which leaves a register clocked on the falling edge of ``tck`` as IEEE 1149.1 requires.
+Every functional input is captured in a register at the pin, and every functional output leaves a register, except ``tdo``, which leaves a register clocked on the falling edge of ``tck`` as IEEE 1149.1 requires. ``in_ready`` and ``coef_valid`` also pass a reset gate after their register, and ``coef_ready`` is taken only by the registers of the coefficient output stage beside its pins.
 
 .. list-table::
    :header-rows: 1
@@ -46,12 +46,12 @@ Every functional input is captured in a register at the pin, and every functiona
      - out
      - 1
      - ``clk_core``
-     - A beat transfers on an edge where ``in_valid`` and ``in_ready`` are both high
+     - A beat transfers on an edge where ``in_valid`` and ``in_ready`` are both high. Falls as soon as ``rst_n`` falls, through a gate behind its register that the synchronized core reset drives, and stays low until the core has left reset
    * - ``coef_valid``
      - out
      - 1
      - ``clk_core``
-     - Coefficient beat valid
+     - Coefficient beat valid. Falls as soon as ``rst_n`` falls, through a gate behind its register as ``in_ready`` does
    * - ``coef_ready``
      - in
      - 1

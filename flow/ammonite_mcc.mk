@@ -22,9 +22,11 @@ PART_VIEWS ?= build/mcc_part/views
 PART_LEF = $(PART_VIEWS)/mcc_part.lef
 PART_LIB_SLOW = $(PART_VIEWS)/mcc_part_ss.lib
 
-# Cell libraries at the slow corner, the partition's view last
+# Cell libraries at the slow corner, the partition's view last. Low-Vt cells
+# join the regular ones, as in the partition, and the first flavor named
+# gives the flops.
 TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
-TOP_VT ?= R
+TOP_VT ?= R L
 TOP_CELL_LIBS = $(foreach vt,$(TOP_VT),$(addprefix $(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_, \
     AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
     OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \

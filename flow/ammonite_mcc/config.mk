@@ -5,7 +5,7 @@ export DESIGN_NAME = ammonite_mcc
 export DESIGN_NICKNAME = ammonite_mcc
 export PLATFORM = asap7
 export CORNER = WC
-export ASAP7_USE_VT = RVT
+export ASAP7_USE_VT = RVT LVT
 export NUM_CORES = 4
 
 # Partition views, given by the make rules

@@ -80,9 +80,9 @@ foreach column {0 1 2 3} {
     spread_pins $scan_pins south [expr {$centre - 8.0}] [expr {$centre + 8.0}] M5
 }
 
-# Resets and TAP below column 0, west of its scan pins
+# TAP below column 0, west of its scan pins
 lassign [dict get $column_span 0] left right
-spread_pins {rst_n trst_n tck tms tdi tdo} south [expr {$left + 10.0}] [expr {$left + 20.0}] M5
+spread_pins {trst_n tck tms tdi tdo} south [expr {$left + 10.0}] [expr {$left + 20.0}] M5
 
 # APB inputs below column 1, outputs below column 2
 lassign [dict get $column_span 1] left right
@@ -92,8 +92,11 @@ lassign [dict get $column_span 2] left right
 set apb_outputs [concat {apb_pready apb_pslverr} [bus_bits apb_prdata 0 31]]
 spread_pins $apb_outputs south [expr {$left + 4.0}] [expr {$left + 36.0}] M5
 
-# Scan enable at the middle of the south edge, where its tree starts
+# Scan enable at the middle of the south edge, where its tree starts. The
+# core reset sits beside it, central to the synchronizers that close the
+# north and east ports and to the reset registers of every unit.
 spread_pins {scan_en} south $middle $middle M5
+spread_pins {rst_n} south [expr {$middle - 2.0}] [expr {$middle - 2.0}] M5
 
 # Every port must have a place
 set unplaced {}

@@ -44,6 +44,8 @@ module ammonite_mcc #(
   logic [3:0]             column_clock;
   logic                   apb_clock;
   logic                   core_rst_n;
+  logic                   ingress_port_rst_n;
+  logic                   coefficient_port_rst_n;
   logic                   apb_rst_n;
   logic [3:0]             partition_rst_n;
   logic                   test_mode;
@@ -166,23 +168,25 @@ module ammonite_mcc #(
 
   // Clocks, resets and BIST control
   test_control u_test_control (
-    .core_clock      (core_clock),
-    .pclk            (pclk),
-    .tck             (tck),
-    .rst_n           (rst_n),
-    .presetn         (presetn),
-    .trst_n          (trst_n),
-    .test_mode       (test_mode),
-    .core_rst_n      (core_rst_n),
-    .apb_clock       (apb_clock),
-    .apb_rst_n       (apb_rst_n),
-    .partition_rst_n (partition_rst_n),
-    .mbist_start     (mbist_start),
-    .bist_start      (bist_start),
-    .bist_done       (bist_done),
-    .bist_fail       (bist_fail),
-    .mbist_done      (mbist_done),
-    .mbist_fail      (mbist_fail)
+    .core_clock             (core_clock),
+    .pclk                   (pclk),
+    .tck                    (tck),
+    .rst_n                  (rst_n),
+    .presetn                (presetn),
+    .trst_n                 (trst_n),
+    .test_mode              (test_mode),
+    .core_rst_n             (core_rst_n),
+    .ingress_port_rst_n     (ingress_port_rst_n),
+    .coefficient_port_rst_n (coefficient_port_rst_n),
+    .apb_clock              (apb_clock),
+    .apb_rst_n              (apb_rst_n),
+    .partition_rst_n        (partition_rst_n),
+    .mbist_start            (mbist_start),
+    .bist_start             (bist_start),
+    .bist_done              (bist_done),
+    .bist_fail              (bist_fail),
+    .mbist_done             (mbist_done),
+    .mbist_fail             (mbist_fail)
   );
 
   tap_controller #(.IDCODE(IDCODE)) u_tap (
@@ -266,6 +270,7 @@ module ammonite_mcc #(
   ingress u_ingress (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
+    .port_rst_n    (ingress_port_rst_n),
     .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_first      (in_first),
@@ -333,6 +338,7 @@ module ammonite_mcc #(
   coefficient_engine u_engine (
     .clk              (core_clock),
     .rst_n            (core_rst_n),
+    .port_rst_n       (coefficient_port_rst_n),
     .scan_en          (scan_en),
     .stream_start     (stream_start),
     .stream_done      (stream_done),

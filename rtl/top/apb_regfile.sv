@@ -90,6 +90,7 @@ module apb_regfile (
   logic [63:0] readback_value;
   logic        status_clock;
   logic        readback_clock;
+  logic        config_rst_n;
 
   logic [7:0] write_group;
   logic [31:0] write_position;
@@ -125,9 +126,14 @@ module apb_regfile (
                     && !(port_word == WORD_RB_ADDR && readback_wanted);
   assign hold_launch = apply;
 
+  // A reset also waits until no transfer holds the bus. It clears the request
+  // at its first edge and the settings at a later one, so the core never
+  // samples a bus that is half reset.
+  assign config_rst_n = rst_n || !bus_free;
+
   config_register #(.WIDTH(1), .RESET_VALUE(1'b0)) u_mode (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (config_rst_n),
     .scan_en (scan_en),
     .write   (apply && port_word == WORD_CTRL),
     .data    (port_data[1]),
@@ -136,7 +142,7 @@ module apb_regfile (
 
   config_register #(.WIDTH(9), .RESET_VALUE(9'h002)) u_solver (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (config_rst_n),
     .scan_en (scan_en),
     .write   (apply && port_word == WORD_SOLVER),
     .data    ({port_data[12:8], port_data[3:0]}),
@@ -145,7 +151,7 @@ module apb_regfile (
 
   config_register #(.WIDTH(9), .RESET_VALUE(9'd273)) u_prb_count (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (config_rst_n),
     .scan_en (scan_en),
     .write   (apply && port_word == WORD_PRB_COUNT),
     .data    (port_data[8:0]),
@@ -154,7 +160,7 @@ module apb_regfile (
 
   config_register #(.WIDTH(16), .RESET_VALUE(16'd128)) u_strobe_interval (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (config_rst_n),
     .scan_en (scan_en),
     .write   (apply && port_word == WORD_STROBE),
     .data    (port_data[15:0]),
@@ -163,7 +169,7 @@ module apb_regfile (
 
   config_register #(.WIDTH(16), .RESET_VALUE(16'd1024)) u_holdoff (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (config_rst_n),
     .scan_en (scan_en),
     .write   (apply && port_word == WORD_HOLDOFF),
     .data    (port_data[15:0]),
@@ -172,7 +178,7 @@ module apb_regfile (
 
   config_register #(.WIDTH(15), .RESET_VALUE(15'd0)) u_readback_address (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (config_rst_n),
     .scan_en (scan_en),
     .write   (apply && port_word == WORD_RB_ADDR),
     .data    (port_data[14:0]),
@@ -190,7 +196,7 @@ module apb_regfile (
 
     config_register #(.WIDTH(24), .RESET_VALUE(ROW_RESET)) u_row (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (config_rst_n),
       .scan_en (scan_en),
       .write   (write_group[row]),
       .data    ({port_data[30:28], port_data[26:24], port_data[22:20], port_data[18:16],
@@ -205,7 +211,7 @@ module apb_regfile (
 
     config_register #(.WIDTH(9), .RESET_VALUE(9'(8 * point + 4))) u_point (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (config_rst_n),
       .scan_en (scan_en),
       .write   (write_position[point]),
       .data    (port_data[8:0]),
@@ -246,27 +252,35 @@ module apb_regfile (
     end
   end
 
-  // Keep the last status and readback word
+  // Keep the last status and readback word, both zero after a reset
   clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (complete),
+    .enable      (complete || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (status_clock)
   );
 
   always_ff @(posedge status_clock) begin
-    status_value <= core_status;
+    if (!rst_n) begin
+      status_value <= 32'd0;
+    end else begin
+      status_value <= core_status;
+    end
   end
 
   clock_gate u_readback_gate (
     .clk         (clk),
-    .enable      (readback_clearing),
+    .enable      (readback_clearing || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (readback_clock)
   );
 
   always_ff @(posedge readback_clock) begin
-    readback_value <= readback_data;
+    if (!rst_n) begin
+      readback_value <= 64'd0;
+    end else begin
+      readback_value <= readback_data;
+    end
   end
 
   // Select read data

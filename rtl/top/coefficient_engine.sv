@@ -2,6 +2,7 @@
 module coefficient_engine (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             stream_start,
   output logic             stream_done,
@@ -26,8 +27,14 @@ module coefficient_engine (
   output logic             coef_last
 );
 
-  localparam int FIFO_DEPTH = 2;
-  localparam logic [4:0] CAPACITY = 5'(4 * (FIFO_DEPTH + 1));
+  // Some 18 chains are in flight from a chain's first read to the credit of
+  // its beat, so four queue entries keep the issuer at one chain every two
+  // cycles
+  localparam int FIFO_DEPTH = 4;
+
+  // Chains in flight may fill the queue, the skid register and the output
+  // register. Credits return two cycles after a beat leaves.
+  localparam logic [4:0] CAPACITY = 5'(4 * (FIFO_DEPTH + 2));
 
   // A request held in cycle c returns from the partition's output register
   // in cycle c + 4 and from the top's register in cycle c + 5
@@ -56,6 +63,7 @@ module coefficient_engine (
     logic parity;
   } tag_t;
 
+  logic        engine_rst_n;
   plan_state_t plan_state;
   logic [8:0]  plan_prb;
   logic [4:0]  plan_segment;
@@ -116,6 +124,11 @@ module coefficient_engine (
   logic signed [15:0] ratio_q;
   logic        beat_departed;
 
+  // Register the reset beside the read side
+  always_ff @(posedge clk) begin
+    engine_rst_n <= rst_n;
+  end
+
   // Find each PRB's segment ahead of its reads, and send its weight
   // through the divider in a slot of its own
   assign plan_advance  = plan_state == PLAN_EVALUATE && plan_segment != 5'd31
@@ -127,7 +140,7 @@ module coefficient_engine (
   assign weight_issue  = plan_state == PLAN_SLOT && !next_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_rst_n) begin
       plan_state   <= PLAN_IDLE;
       plan_prb     <= 9'd0;
       plan_segment <= 5'd0;
@@ -184,7 +197,7 @@ module coefficient_engine (
   assign take_plan    = next_valid && (!current_valid || (stream_issue && high && chain == 6'd63));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_rst_n) begin
       current_valid <= 1'b0;
       chain         <= 6'd0;
       high          <= 1'b0;
@@ -228,7 +241,7 @@ module coefficient_engine (
                    && ready_seen[host_partition];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_rst_n) begin
       host_pending   <= 1'b0;
       host_in_flight <= 1'b0;
       readback_ack   <= 1'b0;
@@ -267,7 +280,7 @@ module coefficient_engine (
 
   // Drive each partition's read port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_rst_n) begin
       rd_req <= '0;
     end else begin
       for (int index = 0; index < 8; index++) begin
@@ -295,7 +308,7 @@ module coefficient_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_rst_n) begin
       returning <= '0;
     end else begin
       returning <= {returning[RETURN_STAGES-2:0], request};
@@ -306,7 +319,7 @@ module coefficient_engine (
 
   // Take the returned words, zero where nothing returned
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_rst_n) begin
       valid_seen <= '0;
     end else begin
       valid_seen <= rd_valid;
@@ -324,7 +337,7 @@ module coefficient_engine (
                        | data_seen[4] | data_seen[5] | data_seen[6] | data_seen[7];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_rst_n) begin
       word_valid <= 1'b0;
     end else begin
       word_valid <= arrival.stream || arrival.weight;
@@ -364,6 +377,7 @@ module coefficient_engine (
   ) u_stream (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .in_valid       (ratio_valid),
     .in_weight      (ratio_tag.weight),

@@ -1,9 +1,10 @@
 // Coefficient interpolation and output stream
 module coefficient_stream #(
-  parameter int FIFO_DEPTH = 2
+  parameter int FIFO_DEPTH = 4
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
   input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_weight,
@@ -22,6 +23,8 @@ module coefficient_stream #(
 
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
 
+  logic               stream_rst_n;
+
   logic [1:0][13:0]   weights;
   logic signed [15:0] low_i;
   logic signed [15:0] low_q;
@@ -33,6 +36,15 @@ module coefficient_stream #(
   logic [13:0]        weight;
   logic signed [15:0] step_base_i;
   logic signed [15:0] step_base_q;
+
+  logic               partial_valid;
+  logic               partial_last;
+  logic signed [23:0] partial_high_i;
+  logic signed [23:0] partial_high_q;
+  logic signed [23:0] partial_low_i;
+  logic signed [23:0] partial_low_q;
+  logic signed [15:0] partial_base_i;
+  logic signed [15:0] partial_base_q;
 
   logic               scaled_valid;
   logic               scaled_last;
@@ -56,7 +68,18 @@ module coefficient_stream #(
   logic [POINTER_BITS-1:0]      write_pointer;
   logic [POINTER_BITS-1:0]      read_pointer;
   logic [POINTER_BITS:0]        fill;
+  logic [128:0]                 skid_beat;
+  logic                         skid_valid;
+  logic                         output_valid;
+  logic                         output_load;
   logic                         output_clock;
+  logic                         departed;
+  logic                         last_departed;
+
+  // Register the reset beside the stream
+  always_ff @(posedge clk) begin
+    stream_rst_n <= rst_n;
+  end
 
   // Keep the weights of the PRB in flight and of the next one
   always_ff @(posedge clk) begin
@@ -75,7 +98,7 @@ module coefficient_stream #(
 
   // Take the step to the upper point
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stream_rst_n) begin
       step_valid <= 1'b0;
     end else begin
       step_valid <= in_valid && !in_weight && in_high;
@@ -91,21 +114,34 @@ module coefficient_stream #(
     step_base_q  <= low_q;
   end
 
-  // Scale the step by the weight
+  // Scale the step by the upper and the lower seven bits of the weight
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scaled_valid <= 1'b0;
+    if (!stream_rst_n) begin
+      partial_valid <= 1'b0;
+      scaled_valid  <= 1'b0;
     end else begin
-      scaled_valid <= step_valid;
+      partial_valid <= step_valid;
+      scaled_valid  <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    scaled_last <= step_last;
-    scaled_i    <= difference_i * signed'({1'b0, weight});
-    scaled_q    <= difference_q * signed'({1'b0, weight});
-    base_i      <= step_base_i;
-    base_q      <= step_base_q;
+    partial_last   <= step_last;
+    partial_high_i <= difference_i * signed'({1'b0, weight[13:7]});
+    partial_high_q <= difference_q * signed'({1'b0, weight[13:7]});
+    partial_low_i  <= difference_i * signed'({1'b0, weight[6:0]});
+    partial_low_q  <= difference_q * signed'({1'b0, weight[6:0]});
+    partial_base_i <= step_base_i;
+    partial_base_q <= step_base_q;
+  end
+
+  // Join the two halves of the scaled step
+  always_ff @(posedge clk) begin
+    scaled_last <= partial_last;
+    scaled_i    <= (32'(partial_high_i) <<< 7) + 32'(partial_low_i);
+    scaled_q    <= (32'(partial_high_q) <<< 7) + 32'(partial_low_q);
+    base_i      <= partial_base_i;
+    base_q      <= partial_base_q;
   end
 
   // Add the scaled step and saturate
@@ -113,7 +149,7 @@ module coefficient_stream #(
   assign sum_q = 18'(base_q) + 18'(scaled_q >>> 14);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stream_rst_n) begin
       coefficient_valid <= 1'b0;
     end else begin
       coefficient_valid <= scaled_valid;
@@ -143,7 +179,7 @@ module coefficient_stream #(
   assign push = coefficient_valid && lane == 2'd3;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stream_rst_n) begin
       lane <= 2'd0;
     end else if (coefficient_valid) begin
       lane <= lane + 2'd1;
@@ -179,10 +215,12 @@ module coefficient_stream #(
     assign entries[entry][128] = last_stored;
   end
 
-  assign pop = fill != '0 && (!coef_valid || coef_ready);
+  // Move a beat on whenever the skid register is free. The queue never sees
+  // coef_ready, which only the output stage beside the pins takes.
+  assign pop = fill != '0 && !skid_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stream_rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       fill          <= '0;
@@ -201,35 +239,70 @@ module coefficient_stream #(
     end
   end
 
-  // Hold the output beat until the sink takes it
+  // Output stage: the output register and a skid register behind it. A beat
+  // that leaves the queue while the output is held waits in the skid register.
+  assign output_load = !output_valid || coef_ready;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      skid_beat <= entries[read_pointer];
+    end
+  end
+
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (output_load && (skid_valid || pop) || !stream_rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    coef_data <= entries[read_pointer][127:0];
+    if (skid_valid) begin
+      coef_data <= skid_beat[127:0];
+    end else begin
+      coef_data <= entries[read_pointer][127:0];
+    end
+  end
+
+  always_ff @(posedge output_clock) begin
+    if (!stream_rst_n) begin
+      coef_last <= 1'b0;
+    end else if (skid_valid) begin
+      coef_last <= skid_beat[128];
+    end else begin
+      coef_last <= entries[read_pointer][128];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      coef_valid  <= 1'b0;
-      coef_last   <= 1'b0;
-      stream_done <= 1'b0;
+    if (!stream_rst_n) begin
+      output_valid  <= 1'b0;
+      skid_valid    <= 1'b0;
+      departed      <= 1'b0;
+      beat_departed <= 1'b0;
+      stream_done   <= 1'b0;
     end else begin
-      stream_done <= coef_valid && coef_ready && coef_last;
-      if (pop) begin
-        coef_valid <= 1'b1;
-        coef_last  <= entries[read_pointer][128];
-      end else if (coef_ready) begin
-        coef_valid <= 1'b0;
-        coef_last  <= 1'b0;
+      departed      <= output_valid && coef_ready;
+      beat_departed <= departed;
+      stream_done   <= departed && last_departed;
+      if (output_load) begin
+        output_valid <= skid_valid || pop;
+        skid_valid   <= 1'b0;
+      end else if (pop) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
-  assign beat_departed = coef_valid && coef_ready;
+  // Note whether the beat that left was the stream's last. The departure is
+  // registered beside the pins and again on its way to the issuer and the
+  // sequencer, which sit far from them.
+  always_ff @(posedge clk) begin
+    last_departed <= coef_last;
+  end
+
+  // The output register clears only at the second edge of a core reset, so
+  // the reset itself takes the beat off the port at once
+  assign coef_valid = output_valid && port_rst_n;
 
 endmodule

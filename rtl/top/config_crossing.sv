@@ -20,6 +20,7 @@ module config_crossing #(
   input  logic [STATUS_BITS-1:0] status_live
 );
 
+  logic       crossing_rst_n;
   logic       request;
   logic       acknowledge_synchronized;
   logic       request_synchronized;
@@ -51,9 +52,14 @@ module config_crossing #(
     .q     (acknowledge_synchronized)
   );
 
+  // Register the core reset beside the core side
+  always_ff @(posedge core_clock) begin
+    crossing_rst_n <= core_rst_n;
+  end
+
   sync_bit u_request_sync (
     .clk   (core_clock),
-    .rst_n (core_rst_n),
+    .rst_n (crossing_rst_n),
     .d     (request),
     .q     (request_synchronized)
   );
@@ -65,7 +71,7 @@ module config_crossing #(
   assign answer = settle == 2'd2;
 
   always_ff @(posedge core_clock) begin
-    if (!core_rst_n) begin
+    if (!crossing_rst_n) begin
       settle        <= 2'd0;
       acknowledge   <= 1'b0;
       config_update <= 1'b0;

@@ -2,6 +2,7 @@
 module ingress (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             in_valid,
   input  logic             in_first,
@@ -24,9 +25,11 @@ module ingress (
   output logic [7:0][63:0] ctx_sign_mask
 );
 
+  logic             north_rst_n;
   logic [511:0]     port_data;
   logic [7:0]       beat_count;
   logic [7:0]       partition_ready;
+  logic             ready_register;
 
   logic [3:0]       column_valid;
   logic [3:0]       column_first;
@@ -38,9 +41,14 @@ module ingress (
   logic [3:0][5:0]  spine_chain;
   logic [3:0]       spine_half;
 
+  // Register the reset beside the north port
+  always_ff @(posedge clk) begin
+    north_rst_n <= rst_n;
+  end
+
   // Take the beat at the north port, dropping it outside a measurement
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!north_rst_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= in_valid && in_ready && window;
@@ -56,7 +64,7 @@ module ingress (
   assign beat_index = beat_first ? 8'd0 : beat_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!north_rst_n) begin
       beat_count <= 8'd128;
     end else if (beat_valid && !beat_index[7]) begin
       beat_count <= beat_index + 8'd1;
@@ -65,16 +73,21 @@ module ingress (
 
   // Signal ready only while every partition has room
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!north_rst_n) begin
       partition_ready <= '0;
-      in_ready        <= 1'b0;
+      ready_register  <= 1'b0;
     end else begin
       partition_ready <= smp_ready;
-      in_ready        <= &partition_ready;
+      ready_register  <= &partition_ready;
     end
   end
 
+  // The register clears only at the second edge of a core reset, so the
+  // reset itself closes the port at once
+  assign in_ready = ready_register && port_rst_n;
+
   for (genvar column = 0; column < 4; column++) begin : g_column
+    logic         column_rst_n;
     logic         column_clock;
     logic         spine_clock;
     logic         context_clock;
@@ -82,9 +95,14 @@ module ingress (
     logic [127:0] spine_data;
     logic [127:0] spine_context;
 
+    // Register the reset for the column's slice
+    always_ff @(posedge clk) begin
+      column_rst_n <= rst_n;
+    end
+
     // Column register beside the column
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!column_rst_n) begin
         column_valid[column] <= 1'b0;
       end else begin
         column_valid[column] <= beat_accept;
@@ -111,7 +129,7 @@ module ingress (
 
     // Spine register beside the partition pins
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!column_rst_n) begin
         spine_valid[column] <= 1'b0;
       end else begin
         spine_valid[column] <= column_valid[column];

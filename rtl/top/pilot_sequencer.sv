@@ -51,6 +51,10 @@ module pilot_sequencer (
 
   localparam logic [15:0] MINIMUM_INTERVAL = 16'd128;
 
+  // The strobe countdown starts two below the interval, since its end is
+  // registered before it fires a strobe
+  localparam logic [15:0] COUNTDOWN_OFFSET = 16'd2;
+
   typedef enum logic [3:0] {
     IDLE,
     COPY,
@@ -65,6 +69,7 @@ module pilot_sequencer (
 
   run_state_t state;
 
+  logic           sequencer_rst_n;
   logic [7:0]     idle_seen;
   logic [7:0]     solving_seen;
   logic [7:0]     overflow_seen;
@@ -90,7 +95,7 @@ module pilot_sequencer (
   logic [287:0]   run_positions;
   logic [3:0]     run_iterations;
   logic [4:0]     run_shift;
-  logic [15:0]    run_interval;
+  logic [15:0]    run_countdown;
   logic           settings_clock;
   logic           group_clock;
   logic           rank_clock;
@@ -107,8 +112,12 @@ module pilot_sequencer (
   logic           prb_bad;
 
   logic [6:0]     strobe_count;
-  logic [15:0]    elapsed;
+  logic [15:0]    countdown;
+  logic           interval_due;
   logic           strobe_fire;
+  logic           strobe_issued;
+  logic [5:0]     strobe_symbol;
+  logic           strobe_mode;
   logic [6:0]     symbol_count;
   logic           symbol_active;
   logic           data_done;
@@ -117,9 +126,14 @@ module pilot_sequencer (
   logic [63:0]    tx_next;
   logic [63:0]    sign_next;
 
+  // Register the reset beside the sequencer
+  always_ff @(posedge clk) begin
+    sequencer_rst_n <= rst_n;
+  end
+
   // Take the partition status into registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sequencer_rst_n) begin
       idle_seen     <= '0;
       solving_seen  <= '0;
       overflow_seen <= '0;
@@ -148,7 +162,7 @@ module pilot_sequencer (
   assign enter_check = (state == IDLE && start_accept) || (state == COPY && sample);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sequencer_rst_n) begin
       start_ack <= 1'b0;
       pending   <= 1'b0;
     end else begin
@@ -175,7 +189,7 @@ module pilot_sequencer (
     run_iterations <= solver_iterations;
     run_shift      <= solver_shift;
     run_prb_count  <= prb_count;
-    run_interval   <= strobe_interval < MINIMUM_INTERVAL ? MINIMUM_INTERVAL : strobe_interval;
+    run_countdown  <= (strobe_interval < MINIMUM_INTERVAL ? MINIMUM_INTERVAL : strobe_interval) - COUNTDOWN_OFFSET;
   end
 
   // Rotate the group table once through the check, back to its place
@@ -236,7 +250,7 @@ module pilot_sequencer (
   assign group_south   = run_group[26:24];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sequencer_rst_n) begin
       check_step   <= 6'd0;
       member_count <= '0;
       table_bad    <= 1'b0;
@@ -269,41 +283,74 @@ module pilot_sequencer (
 
   // Count the hold-off from the core reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sequencer_rst_n) begin
       holdoff_count <= 16'd0;
     end else if (holdoff_count != 16'hFFFF) begin
       holdoff_count <= holdoff_count + 16'd1;
     end
   end
 
-  assign holdoff_active = holdoff_count < holdoff;
+  always_ff @(posedge clk) begin
+    if (!sequencer_rst_n) begin
+      holdoff_active <= 1'b1;
+    end else begin
+      holdoff_active <= holdoff_count < holdoff;
+    end
+  end
 
   // Issue 64 strobes, the first after the hold-off
   assign strobe_fire = state == MEASURE && !strobe_count[6]
-                    && (strobe_count == 7'd0 ? !holdoff_active : elapsed == run_interval);
+                    && (strobe_count == 7'd0 ? !holdoff_active : interval_due);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      strobe_count   <= 7'd0;
-      elapsed        <= 16'd0;
-      pilot_strobe   <= 1'b0;
-      pilot_hadamard <= 1'b0;
-      pilot_index    <= 6'd0;
+    if (!sequencer_rst_n) begin
+      strobe_count <= 7'd0;
+      countdown    <= 16'd0;
+      interval_due <= 1'b0;
     end else begin
-      pilot_strobe <= strobe_fire;
       if (state == CLEAR) begin
         strobe_count <= 7'd0;
       end else if (strobe_fire) begin
-        strobe_count   <= strobe_count + 7'd1;
-        pilot_hadamard <= run_mode;
-        pilot_index    <= strobe_count[5:0];
+        strobe_count <= strobe_count + 7'd1;
       end
       if (strobe_fire) begin
-        elapsed <= 16'd1;
-      end else if (elapsed != 16'hFFFF) begin
-        elapsed <= elapsed + 16'd1;
+        countdown <= run_countdown;
+      end else if (countdown != 16'd0) begin
+        countdown <= countdown - 16'd1;
+      end
+      interval_due <= !strobe_fire && countdown == 16'd0;
+    end
+  end
+
+  // Keep each strobe's symbol and mode for the pilot pins
+  always_ff @(posedge clk) begin
+    if (!sequencer_rst_n) begin
+      strobe_issued <= 1'b0;
+      strobe_symbol <= 6'd0;
+      strobe_mode   <= 1'b0;
+    end else begin
+      strobe_issued <= strobe_fire;
+      if (strobe_fire) begin
+        strobe_symbol <= strobe_count[5:0];
+        strobe_mode   <= run_mode;
       end
     end
+  end
+
+  // The pilot pins leave registers of their own with no logic before them,
+  // so that they can sit at the east edge. The strobe takes the synchronized
+  // reset itself, which clears it an edge before the sequencer's own copy.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pilot_strobe <= 1'b0;
+    end else begin
+      pilot_strobe <= strobe_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pilot_hadamard <= strobe_mode;
+    pilot_index    <= strobe_symbol;
   end
 
   // Number the symbols from the first strobe on
@@ -311,7 +358,7 @@ module pilot_sequencer (
                                                  : symbol_active && !beat_index[7]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sequencer_rst_n) begin
       symbol_count  <= 7'd0;
       symbol_active <= 1'b0;
       data_done     <= 1'b0;
@@ -355,7 +402,7 @@ module pilot_sequencer (
 
   // Step through the run
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sequencer_rst_n) begin
       state        <= IDLE;
       window       <= 1'b0;
       timer        <= 4'd0;

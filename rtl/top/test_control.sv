@@ -8,6 +8,8 @@ module test_control (
   input  logic       trst_n,
   input  logic       test_mode,
   output logic       core_rst_n,
+  output logic       ingress_port_rst_n,
+  output logic       coefficient_port_rst_n,
   output logic       apb_clock,
   output logic       apb_rst_n,
   output logic [3:0] partition_rst_n,
@@ -19,7 +21,9 @@ module test_control (
   output logic [7:0] mbist_fail
 );
 
-  logic       core_synchronized;
+  logic       control_rst_n;
+  logic       ingress_synchronized;
+  logic       coefficient_synchronized;
   logic       tck_rst_n;
   logic       start_synchronized;
   logic [7:0] done_seen;
@@ -38,7 +42,7 @@ module test_control (
     .clk       (core_clock),
     .arst_n    (rst_n),
     .test_mode (test_mode),
-    .rst_n     (core_synchronized)
+    .rst_n     (core_rst_n)
   );
 
   reset_sync u_apb_reset (
@@ -55,24 +59,46 @@ module test_control (
     .rst_n     (tck_rst_n)
   );
 
-  // Register the core reset for the top and for each column's partitions.
-  // An assertion at the pin then has to reach only these flops within a
-  // cycle, not every register of the core.
+  // Close the ingress and the coefficient port with the reset itself. Each
+  // has a synchronizer of its own beside its pins, since one flop cannot
+  // reach the north and the east edge within an output's budget. Test mode
+  // holds both gates open, so that the pin's reset reaches no output without
+  // a register, and these two synchronizers need no bypass.
+  reset_sync u_ingress_reset (
+    .clk       (core_clock),
+    .arst_n    (rst_n),
+    .test_mode (1'b0),
+    .rst_n     (ingress_synchronized)
+  );
+
+  reset_sync u_coefficient_reset (
+    .clk       (core_clock),
+    .arst_n    (rst_n),
+    .test_mode (1'b0),
+    .rst_n     (coefficient_synchronized)
+  );
+
+  assign ingress_port_rst_n     = ingress_synchronized || test_mode;
+  assign coefficient_port_rst_n = coefficient_synchronized || test_mode;
+
+  // Every unit of the core registers the synchronized reset beside itself,
+  // so no reset net crosses the die. These copies serve this block and the
+  // partition pairs of each column.
   always_ff @(posedge core_clock) begin
-    core_rst_n      <= core_synchronized;
-    partition_rst_n <= {4{core_synchronized}};
+    control_rst_n   <= core_rst_n;
+    partition_rst_n <= {4{core_rst_n}};
   end
 
   // Bring the BIST start level to the core clock
   sync_bit u_start_sync (
     .clk   (core_clock),
-    .rst_n (core_rst_n),
+    .rst_n (control_rst_n),
     .d     (mbist_start),
     .q     (start_synchronized)
   );
 
   always_ff @(posedge core_clock) begin
-    if (!core_rst_n) begin
+    if (!control_rst_n) begin
       bist_start <= '0;
       done_seen  <= '0;
       fail_seen  <= '0;
