@@ -20,7 +20,21 @@ sdc = ["constraints/ammonite_mcc.shift.sdc"]
 name = "capture"
 sdc = ["constraints/ammonite_mcc.capture.sdc"]
 
-# Drivers and loads at the pins; the budgets are the specification's
+# Budgets the specification leaves to the block: coef_ready takes half the
+# core period, and in shift and capture the functional ports and the resets,
+# which the tester drives there, half the test period
+[[timing.port]]
+name = "coef_ready"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Drivers and loads at the pins
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
