@@ -2,6 +2,7 @@
 
 include flow/mcc_part.mk
 include flow/ammonite_mcc.mk
+include flow/checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all model vectors vectors_check bench ci
@@ -30,3 +31,4 @@ bench:
 # Continuous integration, as .ci/run calls it
 ci:
 	bash scripts/ci.sh
+
