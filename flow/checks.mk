@@ -9,7 +9,7 @@ TOP_SIM_NETLIST ?= build/ammonite_mcc/final/ammonite_mcc.v
 OWN_SIMS = build/own_sims
 SIM_ENV = SIMULATE="$(SIMULATE)" SIM_THREADS=$(SIM_THREADS)
 
-own_sims: scan_shift_sim scan_shift_sim_top reset_xcheck mbist_netlist_sim column_clock_sim
+own_sims: scan_shift_sim scan_shift_sim_top reset_xcheck mbist_netlist_sim column_clock_sim top_scan_check
 
 # Scan chains of the partition and of the chip
 scan_shift_sim:
@@ -33,3 +33,10 @@ mbist_netlist_sim:
 # Column clock muxes through shift, capture and shift
 column_clock_sim:
 	$(SIM_ENV) python3 scripts/column_clock_sim.py --build $(OWN_SIMS)/column_clock
+
+# Chip scan chains of the placed top
+.PHONY: top_scan_check
+top_scan_check:
+	CHECK_DB=build/ammonite_mcc/place/ammonite_mcc.odb \
+	    CHECK_PART_LENGTHS="1050 1050 1049 1049 1049 1049 1049 1049" \
+	    $(LAYOUT) scripts/check_top_scan.tcl

@@ -30,6 +30,9 @@ export IO_CONSTRAINTS = flow/ammonite_mcc/pins.tcl
 export TAPCELL_TCL = flow/ammonite_mcc/tapcell.tcl
 export PDN_TCL = flow/ammonite_mcc/pdn.tcl
 
+# Scan flops for the top's own registers after the floorplan
+export POST_FLOORPLAN_TCL = flow/ammonite_mcc/scan_swap.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -39,3 +42,28 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/ammonite_mcc/global_place.tcl
+
+# The 32 chip chains, stitched by location through the partitions' chains,
+# whose lengths the stitch balances against
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/ammonite_mcc/scan_stitch.tcl
+export PART_CHAIN_LENGTHS = 1050 1050 1049 1049 1049 1049 1049 1049
+
+# Clock tree: a trunk and H-tree of our own to the column muxes, trees below
+# the top's mux and on the APB and TAP clocks, and the constraints read
+# again once it stands
+export PRE_CTS_TCL = flow/ammonite_mcc/cts_pre.tcl
+export POST_CTS_TCL = flow/ammonite_mcc/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -max_skew 30 -max_slew 50 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Repair after the tree and after global routing keeps the partition's
+# 15 ps of hold in hand
+export HOLD_SLACK_MARGIN = 15
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = flow/ammonite_mcc/grt_pre.tcl
+
+# GDS merge with the partitions' layout, whose register files have none
+export ADDITIONAL_GDS = $(PART_GDS)
+export GDS_ALLOW_EMPTY = fake.*
