@@ -1,11 +1,11 @@
-# Top-level flow: synthesis, floorplan and placement of ammonite_mcc
+# Top-level flow: synthesis to a routed GDS of ammonite_mcc
 
 include tools/tools.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: top_synth top_floorplan top_place FORCE
+.PHONY: top_synth top_floorplan top_place top_cts top_route top_final FORCE
 
 TOP = build/ammonite_mcc
 TOP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -130,3 +130,111 @@ $(TOP_PLACE_DIR)/ammonite_mcc.def: $(TOP_PLACE_DIR)/inputs.sha
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_PLACE_DIR)/ammonite_mcc.def.new \
 	    PICTURE_PNG=$(TOP_PLACE_DIR)/ammonite_mcc.png $(PICTURE) flow/ammonite_mcc/picture.tcl
 	mv $(TOP_PLACE_DIR)/ammonite_mcc.def.new $@
+
+# Back end in a stock-flow folder of its own, timed at both corners
+PART_GDS ?= build/mcc_part/final/mcc_part.gds
+PART_LIB_TYPICAL = $(PART_VIEWS)/mcc_part_tt.lib
+PART_LIB_FAST = $(PART_VIEWS)/mcc_part_ff.lib
+top_corner_libs = $(foreach vt,$(TOP_VT),$(addprefix $(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_, \
+    AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+    OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    SEQ_$(vt)VT_$(1)_nldm_220123.lib))
+TOP_FAST_LIBS = $(call top_corner_libs,FF) $(PART_LIB_FAST)
+TOP_BACKEND_WORK = $(TOP)/backend
+TOP_BACKEND_RESULTS = $(TOP_BACKEND_WORK)/results/asap7/ammonite_mcc/base
+TOP_BACKEND_REPORTS = $(TOP_BACKEND_WORK)/reports/asap7/ammonite_mcc/base
+TOP_BACKEND_LOGS = $(TOP_BACKEND_WORK)/logs/asap7/ammonite_mcc/base
+TOP_BACKEND_ARGS = DESIGN_CONFIG=flow/ammonite_mcc/config.mk WORK_HOME=$(TOP_BACKEND_WORK) \
+    ASAP7_USE_VT="$(foreach vt,$(TOP_VT),$(vt)VT)" PART_LEF=$(abspath $(PART_LEF)) \
+    PART_LIB_SLOW=$(abspath $(PART_LIB_SLOW)) PART_GDS=$(abspath $(PART_GDS)) CORNERS="slow fast" \
+    SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" TOP_FLOW_SDC=$(TOP_SDC) \
+    SKIP_REPORT_METRICS=1
+
+# Summary of a stage: $(1) database, $(2) report, $(3) mode, $(4) extracted parasitics if any
+top_report = REPORT_DB=$(1) REPORT_SDC=constraints/ammonite_mcc.$(3).sdc REPORT_MODE=$(3) REPORT_FILE=$(2) \
+    REPORT_SLOW_LIBS="$(TOP_SLOW_LIBS)" REPORT_FAST_LIBS="$(TOP_FAST_LIBS)" \
+    $(if $(4),REPORT_SPEF_SLOW=$(4) REPORT_SPEF_FAST=$(4)) $(LAYOUT) flow/ammonite_mcc/stage_report.tcl \
+    2>&1 | tee $(2:.txt=.log)
+
+# Clock trunk, H-tree and trees, and repair behind them
+TOP_CTS_DIR = $(TOP)/cts
+TOP_CTS_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk cts_pre.tcl cts_post.tcl export.tcl stage_report.tcl)
+top_cts: $(TOP_CTS_DIR)/ammonite_mcc.def
+
+$(TOP_CTS_DIR)/inputs.sha: $(TOP_PLACE_DIR)/ammonite_mcc.def FORCE
+	$(call top_stamp,$(TOP_PLACE_DIR)/ammonite_mcc.odb $(TOP_PLACE_DIR)/ammonite_mcc.sdc $(TOP_SDC_FILES) \
+	    $(PART_LIB_FAST) $(TOP_CTS_SCRIPTS) tools/tools.mk,$(TOP_VT))
+
+$(TOP_CTS_DIR)/ammonite_mcc.def: $(TOP_CTS_DIR)/inputs.sha
+	@echo "cts: ammonite_mcc"
+	rm -rf $(TOP_BACKEND_WORK)
+	mkdir -p $(TOP_BACKEND_RESULTS)
+	cp $(TOP_PLACE_DIR)/ammonite_mcc.odb $(TOP_BACKEND_RESULTS)/3_place.odb
+	cp $(TOP_PLACE_DIR)/ammonite_mcc.sdc $(TOP_BACKEND_RESULTS)/3_place.sdc
+	$(STOCK_FLOW) $(TOP_BACKEND_ARGS) do-cts
+	cp $(TOP_BACKEND_RESULTS)/4_cts.odb $(TOP_CTS_DIR)/ammonite_mcc.odb
+	cp $(TOP_BACKEND_RESULTS)/4_cts.sdc $(TOP_CTS_DIR)/ammonite_mcc.sdc
+	EXPORT_DB=$(TOP_CTS_DIR)/ammonite_mcc.odb EXPORT_DEF=$(TOP_CTS_DIR)/ammonite_mcc.def.new \
+	    $(LAYOUT) flow/ammonite_mcc/export.tcl
+	$(call top_report,$(TOP_CTS_DIR)/ammonite_mcc.odb,$(TOP_CTS_DIR)/summary.txt,func)
+	mv $(TOP_CTS_DIR)/ammonite_mcc.def.new $@
+
+# Global and detailed routing on M2 to M7, checks and fillers
+TOP_ROUTE_DIR = $(TOP)/route
+TOP_ROUTE_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk grt_pre.tcl export.tcl extract.tcl route_check.tcl \
+    stage_report.tcl) tools/route_figures.py
+top_route: $(TOP_ROUTE_DIR)/ammonite_mcc.def
+
+$(TOP_ROUTE_DIR)/inputs.sha: $(TOP_CTS_DIR)/ammonite_mcc.def FORCE
+	$(call top_stamp,$(TOP_CTS_DIR)/ammonite_mcc.odb $(TOP_CTS_DIR)/ammonite_mcc.sdc $(TOP_SDC_FILES) \
+	    $(TOP_ROUTE_SCRIPTS) tools/tools.mk,$(TOP_VT))
+
+$(TOP_ROUTE_DIR)/ammonite_mcc.def: $(TOP_ROUTE_DIR)/inputs.sha
+	@echo "route: ammonite_mcc"
+	mkdir -p $(TOP_BACKEND_RESULTS)
+	rm -f $(TOP_BACKEND_RESULTS)/[56]_* $(TOP_BACKEND_LOGS)/[56]_* $(TOP_BACKEND_REPORTS)/[56]_* \
+	    $(TOP_BACKEND_REPORTS)/congestion*
+	cp $(TOP_CTS_DIR)/ammonite_mcc.odb $(TOP_BACKEND_RESULTS)/4_cts.odb
+	cp $(TOP_CTS_DIR)/ammonite_mcc.sdc $(TOP_BACKEND_RESULTS)/4_cts.sdc
+	$(STOCK_FLOW) $(TOP_BACKEND_ARGS) do-route
+	cp $(TOP_BACKEND_RESULTS)/5_route.odb $(TOP_ROUTE_DIR)/ammonite_mcc.odb
+	cp $(TOP_BACKEND_RESULTS)/5_route.sdc $(TOP_ROUTE_DIR)/ammonite_mcc.sdc
+	EXPORT_DB=$(TOP_ROUTE_DIR)/ammonite_mcc.odb EXPORT_DEF=$(TOP_ROUTE_DIR)/ammonite_mcc.def.new \
+	    $(LAYOUT) flow/ammonite_mcc/export.tcl
+	$(ROUTE_FIGURES) $(TOP_BACKEND_LOGS)/5_1_grt.log $(TOP_BACKEND_LOGS)/5_2_route.log \
+	    > $(TOP_ROUTE_DIR)/route_figures.txt
+	CHECK_DB=$(TOP_ROUTE_DIR)/ammonite_mcc.odb CHECK_FIGURES=$(TOP_ROUTE_DIR)/route_figures.txt \
+	    CHECK_REPORT=$(TOP_ROUTE_DIR)/route_check.txt $(LAYOUT) flow/ammonite_mcc/route_check.tcl \
+	    2>&1 | tee $(TOP_ROUTE_DIR)/route_check.log
+	EXTRACT_DB=$(TOP_ROUTE_DIR)/ammonite_mcc.odb EXTRACT_SPEF=$(TOP_ROUTE_DIR)/ammonite_mcc.spef \
+	    $(LAYOUT) flow/ammonite_mcc/extract.tcl
+	$(call top_report,$(TOP_ROUTE_DIR)/ammonite_mcc.odb,$(TOP_ROUTE_DIR)/summary.txt,func,$(TOP_ROUTE_DIR)/ammonite_mcc.spef)
+	mv $(TOP_ROUTE_DIR)/ammonite_mcc.def.new $@
+
+# Final database, netlist, merged GDS, parasitics, timing in each mode and picture
+TOP_FINAL_DIR = $(TOP)/final
+TOP_FINAL_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk final_pre.tcl extract.tcl stage_report.tcl picture.tcl)
+top_final: $(TOP_FINAL_DIR)/ammonite_mcc.def
+
+$(TOP_FINAL_DIR)/inputs.sha: $(TOP_ROUTE_DIR)/ammonite_mcc.def FORCE
+	$(call top_stamp,$(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_ROUTE_DIR)/ammonite_mcc.sdc $(TOP_SDC_FILES) \
+	    $(PART_GDS) $(TOP_FINAL_SCRIPTS) tools/tools.mk,$(TOP_VT))
+
+$(TOP_FINAL_DIR)/ammonite_mcc.def: $(TOP_FINAL_DIR)/inputs.sha
+	@echo "final: ammonite_mcc"
+	mkdir -p $(TOP_BACKEND_RESULTS)
+	rm -f $(TOP_BACKEND_RESULTS)/6_* $(TOP_BACKEND_LOGS)/6_*
+	cp $(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_ROUTE_DIR)/ammonite_mcc.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
+	$(STOCK_FLOW) $(TOP_BACKEND_ARGS) do-finish do-gds
+	for kind in odb v gds sdc; do cp $(TOP_BACKEND_RESULTS)/6_final.$$kind $(TOP_FINAL_DIR)/ammonite_mcc.$$kind; done
+	cp $(TOP_BACKEND_RESULTS)/6_final.def $(TOP_FINAL_DIR)/ammonite_mcc.def.new
+	EXTRACT_DB=$(TOP_FINAL_DIR)/ammonite_mcc.odb \
+	    EXTRACT_SPEF="$(addprefix $(TOP_FINAL_DIR)/ammonite_mcc_,ss.spef tt.spef ff.spef)" \
+	    $(LAYOUT) flow/ammonite_mcc/extract.tcl
+	for mode in $(TOP_MODES); do \
+	    $(call top_report,$(TOP_FINAL_DIR)/ammonite_mcc.odb,$(TOP_FINAL_DIR)/timing_$$mode.txt,$$mode,$(TOP_FINAL_DIR)/ammonite_mcc_ss.spef); \
+	done
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL_DIR)/ammonite_mcc.def.new \
+	    PICTURE_PNG=$(TOP_FINAL_DIR)/ammonite_mcc.png $(PICTURE) flow/ammonite_mcc/picture.tcl
+	mv $(TOP_FINAL_DIR)/ammonite_mcc.def.new $@

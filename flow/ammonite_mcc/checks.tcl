@@ -58,12 +58,14 @@ foreach line [split $said \n] {
 }
 
 # Every endpoint timed, every register clocked, no loop. An asynchronous input
-# has a delay bound in place of an input delay.
+# has a delay bound in place of an input delay. Before placement the scan
+# inputs are still open, since the chains are stitched by location.
 check_setup -verbose > $report/check_setup.txt
 set stream [open $report/check_setup.txt]
 set gaps {}
 set listed {}
 set heading ""
+set open_scan 0
 foreach line [split [read $stream] \n] {
     if {[string trim $line] eq ""} {
         continue
@@ -74,6 +76,13 @@ foreach line [split [read $stream] \n] {
         dict set listed $heading 0
     } elseif {[regexp {^\s+(\S+)$} $line -> item] && $heading ne ""} {
         dict incr listed $heading
+        if {!$env(CHECK_PLACED) && [string match "*unconstrained endpoints*" $heading] && [string match */SI $item]} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $item]]
+            if {[llength $pin] == 1 && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+                incr open_scan
+                continue
+            }
+        }
         if {![string match "*missing set_input_delay*" $heading] || $item ni $::bounded_inputs} {
             dict lappend gaps $heading $item
         }
@@ -87,6 +96,7 @@ dict for {heading items} $gaps {
         fail "constraints: $heading [llength $items] left, such as [lrange $items 0 4]"
     }
 }
+puts "checks.tcl: $open_scan scan inputs wait for their chains"
 
 # Partitions fixed, inside the core, on the grid, apart, and facing the spine
 set core [$block getCoreArea]

@@ -67,3 +67,6 @@ export PRE_GLOBAL_ROUTE_TCL = flow/ammonite_mcc/grt_pre.tcl
 # GDS merge with the partitions' layout, whose register files have none
 export ADDITIONAL_GDS = $(PART_GDS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# Final report
+export PRE_FINAL_REPORT_TCL = flow/ammonite_mcc/final_pre.tcl

@@ -116,9 +116,11 @@ proc add_cell {master name clock x y} {
 }
 
 # Add a spine flip-flop with its D tied low, fed from a net
-set flop_master [$db findMaster SDFHx1_ASAP7_75t_R]
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
-set enable [[$block findBTerm scan_en] getNet]
+# The flow sources this script inside a procedure, so the cells and nets
+# that the procedures share are global by name
+set ::flop_master [$db findMaster SDFHx1_ASAP7_75t_R]
+set ::tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+set ::enable [[$block findBTerm scan_en] getNet]
 proc add_flop {name clock x y from} {
     global flop_master tie_master enable
     set block [ord::get_db_block]
@@ -169,7 +171,7 @@ proc scan_output {inst} {
 }
 
 # Add a lockup latch, open while its clock is low, and return its output net
-set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set ::lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 proc add_lockup {name clock x y from} {
     global lockup_master
     set latch [add_cell $lockup_master $name $clock $x $y]
@@ -180,7 +182,7 @@ proc add_lockup {name clock x y from} {
 }
 
 # Pass a chain through one partition chain and return the net on its scan_out
-set tied {}
+set ::tied {}
 proc through_partition {inst chain from} {
     global tied
     set block [ord::get_db_block]
@@ -199,12 +201,11 @@ proc through_partition {inst chain from} {
 
 # Find a partition scan pin's position in microns
 proc pin_x {inst pin} {
-    global to_um
     lassign [[$inst findITerm $pin] getAvgXY] found x y
     if {!$found} {
         error "scan_stitch.tcl: [$inst getName] has no placed pin $pin"
     }
-    expr {$x * $to_um}
+    expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
 # Size group 0's top segments so that its chains differ by one flip-flop at
@@ -313,7 +314,7 @@ for {set group 0} {$group < $groups} {incr group} {
 }
 
 # Remove the ties that held the partitions' scan inputs
-foreach net [lsort -unique $tied] {
+foreach net [lsort -unique $::tied] {
     remove_unloaded $net
 }
 

@@ -1,0 +1,17 @@
+# Global routing preparation
+
+# Keep repair after global routing from buffering long wires over the
+# partitions against noise that no limit asks for
+set_signoff_parts -noise_cures 0
+
+# Capacity of the routing layers
+# The sequencer and the register file sit in the middle of the spine and send
+# the context masks and controls to all eight partitions along it, on the
+# horizontal layers alone. With the platform's 25% reserve the global router
+# overflowed there by 2,551 tracks, while the detailed router closed the same
+# routes without a violation, so the reserve is cut, to nothing on the
+# horizontal layers.
+set_global_routing_layer_adjustment M2-M7 0.1
+foreach layer {M2 M4 M6} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
