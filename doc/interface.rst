@@ -76,12 +76,12 @@ Every functional input is captured in a register at the pin, and every functiona
      - out
      - 1
      - ``clk_core``
-     - Mode of the symbol, valid with ``pilot_strobe``
+     - Mode of the symbol, valid with ``pilot_strobe`` and held until the next strobe
    * - ``pilot_index``
      - out
      - 6
      - ``clk_core``
-     - Symbol number, valid with ``pilot_strobe``: the antenna in single-antenna mode, ``{group, chip}`` in Hadamard mode
+     - Symbol number, valid with ``pilot_strobe`` and held until the next strobe: the antenna in single-antenna mode, ``{group, chip}`` in Hadamard mode
    * - ``pclk``
      - in
      - 1

@@ -1,5 +1,5 @@
 # Partition sign-off configuration
-include = "signoff/mcc_part.limits.toml"
+include = ["signoff/mcc_part.limits.toml", "signoff/workloads/$workload.toml"]
 design = "designs/mcc_part.json"
 
 [files]
@@ -72,3 +72,12 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch that opens on the falling edge, so the next segment on another clock cannot miss its hold"
+
+# The IR workload: burst by default, shift with -D workload=shift
+[vars]
+workload = "burst"
+
+[[extra_bench]]
+top = "mcc_part_tb"
+files = ["tests/bench/mcc_part_tb.sv"]
+plusargs = ["+test=traffic", "+test=stalls", "+test=control"]

@@ -278,6 +278,8 @@ module ammonite_mcc_tb;
   // Pilot strobe monitor
   int     strobes_seen = 0;
   longint last_strobe_cycle = 0;
+  logic   held_hadamard = 1'b0;
+  logic [5:0] held_index = '0;
 
   task automatic check_strobe();
     int run;
@@ -314,6 +316,14 @@ module ammonite_mcc_tb;
       last_strobe_cycle = core_cycle;
       strobes_seen++;
     end
+
+    // The pilot pins hold their values from one strobe to the next
+    if (checks_armed && rst_n && pilot_strobe !== 1'b1 && core_cycle - release_cycle > 16 &&
+        (pilot_hadamard !== held_hadamard || pilot_index !== held_index)) begin
+      fail($sformatf("pilot_hadamard or pilot_index changed to %b, %0d without a strobe", pilot_hadamard, pilot_index));
+    end
+    held_hadamard = pilot_hadamard;
+    held_index = pilot_index;
   endtask
 
   // Coefficient stream monitor
@@ -1198,46 +1208,41 @@ module ammonite_mcc_tb;
     note("IDCODE, BYPASS and unused instructions checked");
   endtask
 
-  task automatic test_mbist();
+  // Poll the MBIST register until every partition is done. March C- makes ten
+  // accesses to each of the result memory's 256 words, so no done bit may
+  // show before 2560 core cycles; the first poll captures after about 1.9 us,
+  // while the start may still be crossing, so it is held to 2400 cycles.
+  task automatic wait_mbist(input realtime start_ns);
     logic [63:0] out;
-    logic [79:0] entry;
     int polls;
-    tap_idle(1);
-    tap_load(IR_MBIST);
-    tap_shift_dr(17, 64'd1, out);
-    if (out[16:1] !== 16'd0) begin
-      fail($sformatf("MBIST register captured %05h before the first start", out[16:0]));
+    realtime capture_ns;
+    polls = 0;
+    tap_idle(44);
+    forever begin
+      tap_shift_dr(17, 64'd1, out);
+      polls++;
+      capture_ns = $realtime - 20 * 40.0;
+      if (out[8:1] !== 8'h00 && capture_ns - start_ns < 2400 * core_period_ns) begin
+        fail($sformatf("MBIST done bits %02h %0.0f ns after the start, too soon for March C-", out[8:1],
+                       capture_ns - start_ns));
+      end
+      if (out[8:1] === 8'hFF) begin
+        break;
+      end
+      if (polls == 200) begin
+        fail($sformatf("MBIST done bits %02h after %0d polls", out[8:1], polls));
+      end
+      tap_idle(4);
     end
-    note("MBIST started");
+    if (out[16:9] !== 8'h00) begin
+      fail($sformatf("MBIST fail bits %02h", out[16:9]));
+    end
+    note($sformatf("MBIST done in every partition after %0d polls, no fail bit", polls));
+  endtask
 
-    fork
-      begin
-        polls = 0;
-        forever begin
-          tap_idle(4);
-          tap_shift_dr(17, 64'd1, out);
-          polls++;
-          if (out[8:1] === 8'hFF) begin
-            break;
-          end
-          if (polls == 200) begin
-            fail($sformatf("MBIST done bits %02h after %0d polls", out[8:1], polls));
-          end
-        end
-        if (out[16:9] !== 8'h00) begin
-          fail($sformatf("MBIST fail bits %02h", out[16:9]));
-        end
-        note($sformatf("MBIST done in every partition after %0d polls, no fail bit", polls));
-      end
-      begin
-        // A readback waits for the test and then finds zero
-        repeat (4) @(posedge tck);
-        entry = {16'h3800 | 16'd77, 64'd0};
-        readback_expect(entry, "during MBIST");
-        note("readback issued during MBIST returned zero");
-      end
-    join
-
+  task automatic clear_mbist_start();
+    logic [63:0] out;
+    int polls;
     tap_shift_dr(17, 64'd0, out);
     polls = 0;
     forever begin
@@ -1252,15 +1257,77 @@ module ammonite_mcc_tb;
       end
     end
     note("done bits fell with the start bit");
+  endtask
+
+  // MBIST in the middle of a measurement holds every bank, so the queues and
+  // FIFOs fill and in_ready falls. The spectra of the symbols before the test
+  // are lost, but the run has no iterations, so its coefficients do not depend
+  // on them and the stream still matches the model. The run's registers are
+  // written beforehand.
+  task automatic mbist_in_measurement();
+    logic [63:0] out;
+    int stalled_before;
+    realtime start_ns;
+    frontend.gap_percent = 0;
+    begin_group(1);
+    start_run(0);
+    while (frontend.last_beat_cycle[11] < 0) begin
+      @(posedge clk_core);
+    end
+    stalled_before = frontend.stalled_cycles;
+    note("MBIST started during the measurement");
+    tap_shift_dr(17, 64'd1, out);
+    start_ns = $realtime;
+    wait_mbist(start_ns);
+    note($sformatf("in_ready held the front end for %0d cycles", frontend.stalled_cycles - stalled_before));
+    if (frontend.stalled_cycles - stalled_before < 2000) begin
+      fail("in_ready did not hold the front end through MBIST");
+    end
+    clear_mbist_start();
+    wait_group();
+    expect_idle(1, "after the run with MBIST");
+  endtask
+
+  task automatic test_mbist();
+    logic [63:0] out;
+    logic [79:0] entry;
+    realtime start_ns;
+    load_run(0, "reset_all", "");
+    tap_idle(1);
+    tap_load(IR_MBIST);
+    tap_shift_dr(17, 64'd1, out);
+    start_ns = $realtime;
+    if (out[16:1] !== 16'd0) begin
+      fail($sformatf("MBIST register captured %05h before the first start", out[16:0]));
+    end
+    note("MBIST started");
+
+    fork
+      wait_mbist(start_ns);
+      begin
+        // A readback waits for the test and then finds zero
+        repeat (4) @(posedge tck);
+        entry = {16'h3800 | 16'd77, 64'd0};
+        readback_expect(entry, "during MBIST");
+        note("readback issued during MBIST returned zero");
+
+        // Configure the next run while the test goes on
+        write_run_registers(0);
+      end
+    join
 
     // Every word is zero after the test
-    for (int p = 1; p < 8; p += 3) begin
-      entry = {16'(p << 12 | 1 << 11 | (p * 37) % 256), 64'd0};
-      readback_expect(entry, "after MBIST");
-      entry = {16'(p << 12 | p << 8 | (p * 19 + 70) % 128), 64'd0};
-      readback_expect(entry, "after MBIST");
-    end
+    fork
+      clear_mbist_start();
+      for (int p = 1; p < 8; p += 3) begin
+        entry = {16'(p << 12 | 1 << 11 | (p * 37) % 256), 64'd0};
+        readback_expect(entry, "after MBIST");
+        entry = {16'(p << 12 | p << 8 | (p * 19 + 70) % 128), 64'd0};
+        readback_expect(entry, "after MBIST");
+      end
+    join
     expect_idle(0, "after MBIST");
+    mbist_in_measurement();
   endtask
 
   task automatic shift_pulses(input int count);
