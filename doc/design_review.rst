@@ -21,12 +21,12 @@ The plan was reviewed before design work by working concrete cases through it: a
      - A delay-line step sized at FF is about twice as long at SS, so groups 0 and 2 coincide and group 3's last shift pulse is cut by the ``scan_en`` change.
      - high
      - Group 2 takes the inverted tap, half a period at every corner. Groups 1 and 3 add one step of a quarter period at TT, held between an eighth and three eighths of the period at FF and SS. Three quiet periods surround each ``scan_en`` change.
-     - The groups' offsets at SS, TT and FF from shift-mode timing, and a timed simulation of the test clock path through shift, capture and shift. Both are planned for the first routed top and not run yet.
+     - The column clock simulation (``scripts/column_clock_sim.py``) through shift, capture and shift, with the delay lines timed at FF, TT and SS from their cells' figures. The offsets from the routed top's shift timing and a simulation with its SDF are not run yet.
    * - R3
      - At fewer lanes, or with a host readback near the end of a burst, the FIFO still holds beats when the last beat enters, and the solvers would start with updates unwritten.
      - high
      - Each partition reports ``sts_idle`` and the sequencer waits for all eight after its 8-cycle count.
-     - Bench run ``readback_stall``.
+     - Bench runs ``readback_stall`` and ``mbist``, whose test starts mid-measurement and holds every bank, so the queues and FIFOs fill and ``in_ready`` holds the front end; the partition bench's ``stalls`` run, which fills one bank's queue and the FIFO with held readbacks.
    * - R4
      - With synchronous resets, ``trst_n`` low and ``tck`` stopped leave the instruction register at its power-up value, and one that decodes as SCAN turns test mode on in mission mode.
      - high
@@ -66,7 +66,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Entering shift with the clock held low, group 2's mux switches from the low tap to the high inverted tap and gives groups 2 and 3 an extra rising edge, which corrupts the captured response.
      - high
      - Each column mux ORs a functional part and a shift part, both behind integrated clock gates whose latches open only while their clock is low, and the shift part of groups 2 and 3 is ANDed with the shift enable so that leaving shift gives only a falling edge.
-     - A directed simulation of the column clock muxes that counts each group's edges through shift, capture and shift.
+     - The column clock simulation (``scripts/column_clock_sim.py``), which counts each group's edges in every phase of the test procedure and finds none at a ``scan_en`` change. A copy of the mux without the AND on the inverted tap fails it.
    * - S2
      - After ``rst_n`` alone, a symbol strobed before the reset arrives with ``in_first`` and is labelled as the first symbol of the next measurement, so every label is off by one.
      - high
