@@ -190,7 +190,7 @@ A measurement is single-antenna (64 symbols, antenna 0 to 63) or Hadamard (8 gro
 Register file and crossings
 ---------------------------
 
-The register file is on ``pclk``. The configuration crosses to ``clk_core`` as one bus, copied by a request and acknowledge handshake that runs continuously, and the core's status returns with each acknowledge. The handshake's request and acknowledge pass through ``sync_bit`` synchronisers, and the bus is stable whenever the other side samples it. A write to a register waits until a complete transfer that began after it has ended. ``START`` and a readback request travel as levels that the pclk side holds until the core acknowledges them, so no request is lost or doubled when either side is reset alone.
+The register file is on ``pclk``. The configuration crosses to ``clk_core`` as one bus, copied by a request and acknowledge handshake that runs continuously, and the core's status returns with each acknowledge. The handshake's request and acknowledge pass through ``sync_bit`` synchronisers, and the bus is stable whenever the other side samples it. A write to a register waits until a complete transfer that began after it has ended. ``START`` and a readback request travel as levels that the pclk side holds until the core acknowledges them, so no request is lost or doubled when either side is reset alone. On ``presetn`` the request is withdrawn at the first ``pclk`` edge and the settings return to their reset values only once no transfer holds the bus, so the core never takes a half-reset copy.
 
 Clocks
 ------
@@ -298,7 +298,7 @@ Test
 Scan
 ~~~~
 
-Flops are swapped to scan flops after the floorplan and stitched by location after global placement. Each partition has 8 chains, each ending in a lockup latch. Chip chain ``8g+c`` runs from a head flop through the top's segment ``c`` (group 0 only), partition ``g`` chain ``c`` and partition ``g+4`` chain ``c`` to a tail flop. Head and tail flops sit in the spine on their group's clock. No chain crosses a group, and the chains of a group are balanced.
+Flops are swapped to scan flops after the floorplan and stitched by location after global placement. Each partition has 8 chains, each ending in a lockup latch. Chip chain ``8g+c`` runs from a head flop through the top's segment ``c`` (group 0 only), partition ``g`` chain ``c`` and partition ``g+4`` chain ``c`` to a tail flop. Head and tail flops sit in the spine on their group's clock. No chain crosses a group, and the chains of a group are balanced. A lockup latch stands wherever a chain changes clock inside the top, and each partition chain already ends in its own, so none is added between two partitions. The partition chains differ by one flop (1,050 or 1,049), so the six shorter chip chains of groups 1 to 3 each get one padding flop beside the head, and group 0 is balanced by the lengths of the top's segments.
 
 Clock gates use the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
 
