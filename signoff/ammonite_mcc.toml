@@ -20,13 +20,20 @@ sdc = ["constraints/ammonite_mcc.shift.sdc"]
 name = "capture"
 sdc = ["constraints/ammonite_mcc.capture.sdc"]
 
-# Budgets the specification leaves to the block: coef_ready takes half the
-# core period, and in shift and capture the functional ports and the resets,
-# which the tester drives there, half the test period
+# Budgets the specification leaves to the block: coef_ready and the scan
+# ports take half the core period in func, and in shift and capture the
+# functional ports and the resets, which the tester drives there, half the
+# test period
 [[timing.port]]
 name = "coef_ready"
 modes = ["func"]
 input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "*"
