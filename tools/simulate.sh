@@ -3,7 +3,7 @@
 set -uo pipefail
 
 # Read the words, then the sources
-declare -A setting=([threads]=3 [seed]=1 [gates]=0 [timeout_s]=1800)
+declare -A setting=([threads]=3 [seed]=1 [gates]=0 [timed]=0 [timeout_s]=1800)
 sources=()
 for word in "$@"; do
     case $word in
@@ -27,6 +27,12 @@ options=(--top "${setting[top]}" --seed "${setting[seed]}"
          --threads "${setting[threads]}" --build-threads "${setting[threads]}")
 if [[ ${setting[gates]} == 1 ]]; then
     options+=(-nospecify)
+fi
+
+# Timed netlists keep their SDF delays to the picosecond, where the kit's
+# cell models would round them to 10 ps
+if [[ ${setting[timed]} == 1 ]]; then
+    options+=(--timescale-override 1ns/1ps)
 fi
 
 # Compile and run at once, with the simulator's report in the log
