@@ -25,33 +25,51 @@ own_libs = $(foreach vt,$(2),$(addprefix $(OWN_ASAP7)/lib/NLDM/asap7sc7p5t_, \
     $(OWN_ASAP7)/lib/NLDM/fakeregfile_128x64.lib $(OWN_ASAP7)/lib/NLDM/fakeram_256x64.lib
 own_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
-# One timer session for each mode and corner, three at a time with make -j3
-OWN_FLAT_RUNS = $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN)/flat/$(mode)_$(corner).pass))
-own_flat_timing: $(OWN_FLAT_RUNS)
+# One timing session for each mode and corner, run one after another on four
+# threads. The layout tool reads the flat design, since it joins the top's and
+# the partitions' parasitics of a boundary net at the partition pin. Each run
+# keeps its exit status, so that every mode and corner is reported before the
+# target fails.
+OWN_THREADS = 4
+OWN_FLAT_NAMES = $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode)_$(corner)))
+own_flat_timing: $(addprefix $(OWN)/flat/,$(addsuffix .status,$(OWN_FLAT_NAMES)))
+	@failed=0; for run in $(OWN_FLAT_NAMES); do \
+	    status=$$(cat $(OWN)/flat/$$run.status); \
+	    figures=$$(grep -h -E '^(setup_wns|setup_tns|hold_wns|hold_tns|insertion_late_max|skew)_ps' $(OWN)/flat/$$run.txt | tr -s ' ' | paste -sd ',' -); \
+	    echo "own_flat_timing: $$run exit $$status: $$figures"; \
+	    [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed
 
-$(OWN)/flat/%.pass: scripts/flat_timing.tcl scripts/flat_design.tcl FORCE
+$(OWN)/flat/%.status: THREADS = $(OWN_THREADS)
+$(OWN)/flat/%.status: scripts/flat_timing.tcl scripts/flat_design.tcl FORCE
 	@mkdir -p $(@D)
-	rm -f $@
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	rm -f $@ $(OWN)/flat/$*.txt
+	status=0; mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call own_libs,$(call own_upper,$(lastword $(subst _, ,$*))),R L)" \
 	    FLAT_PART_NETLIST=$(OWN_PART_NETLIST) FLAT_PART_SPEF=$(call OWN_PART_SPEF,$$corner) \
 	    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_REPORT=$(OWN)/flat/$* \
-	    sta -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat/$*.log
-	touch $@
+	    $(LAYOUT) scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat/$*.log || status=$$?; \
+	echo $$status > $@
 
 # Shift clocks of the four groups at each corner
-OWN_STAGGER_RUNS = $(foreach corner,$(OWN_CORNERS),$(OWN)/stagger/shift_$(corner).pass)
-own_stagger: $(OWN_STAGGER_RUNS)
+own_stagger: $(foreach corner,$(OWN_CORNERS),$(OWN)/stagger/shift_$(corner).status)
+	@failed=0; for corner in $(OWN_CORNERS); do \
+	    status=$$(cat $(OWN)/stagger/shift_$$corner.status); \
+	    figures=$$(grep -h -E '^(offsets|steps)_ps' $(OWN)/stagger/shift_$$corner.txt | tr -s ' ' | paste -sd ',' -); \
+	    echo "own_stagger: $$corner exit $$status: $$figures"; \
+	    [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed
 
-$(OWN)/stagger/shift_%.pass: scripts/stagger_offsets.tcl scripts/flat_design.tcl FORCE
+$(OWN)/stagger/shift_%.status: THREADS = $(OWN_THREADS)
+$(OWN)/stagger/shift_%.status: scripts/stagger_offsets.tcl scripts/flat_design.tcl FORCE
 	@mkdir -p $(@D)
-	rm -f $@
-	corner=$*; \
+	rm -f $@ $(OWN)/stagger/shift_$*.txt
+	status=0; corner=$*; \
 	FLAT_MODE=shift FLAT_CORNER=$$corner FLAT_LIBS="$(call own_libs,$(call own_upper,$*),R L)" \
 	    FLAT_PART_NETLIST=$(OWN_PART_NETLIST) FLAT_PART_SPEF=$(call OWN_PART_SPEF,$$corner) \
 	    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_REPORT=$(OWN)/stagger/shift_$* \
-	    sta -no_splash -exit scripts/stagger_offsets.tcl 2>&1 | tee $(OWN)/stagger/shift_$*.log
-	touch $@
+	    $(LAYOUT) scripts/stagger_offsets.tcl 2>&1 | tee $(OWN)/stagger/shift_$*.log || status=$$?; \
+	echo $$status > $@
 
 # Threshold-voltage and hold-buffer shares, utilization and channels
 OWN_LEFS = $(OWN_ASAP7)/lef/asap7_tech_1x_201209.lef \
@@ -66,4 +84,4 @@ $(OWN)/shares/shares.pass: scripts/cell_shares.py FORCE
 	    --partition-def $(OWN_PART_DEF) --top-def $(OWN_TOP_DEF) 2>&1 | tee $(OWN)/shares/shares.log
 	touch $@
 
-own_timing: own_flat_timing own_stagger own_shares
+own_timing: own_flat_timing own_stagger own_shares own_sdf_sim

@@ -11,6 +11,9 @@ HOLD_AREA_PCT = 8.0
 UTILIZATION_PCT = 53.0
 UTILIZATION_SPAN = 2.0
 CHANNEL_UM = 12.0
+SPINE_UM = 20.0
+EDGE_UM = {"north": 8.0, "east": 8.0, "west": 8.0, "south": 12.0}
+GRID_SPAN_UM = 0.5
 
 # The hold repair names each buffer it inserts hold<N>
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -181,10 +184,16 @@ def channels(top, partition, checks):
                          f"top: channel {name} to {next_name} {gap:.3f} um, at most {CHANNEL_UM:.0f} um")
     die_left, die_bottom, die_right, die_top = top["die"]
     lower, upper = sorted(rows)
-    print(f"cell_shares: top die {die_right - die_left:.3f} x {die_top - die_bottom:.3f} um, "
-          f"spine {upper - (lower + height):.3f} um, south {lower - die_bottom:.3f} um, "
-          f"north {die_top - (upper + height):.3f} um, west {min(x for x, _, _ in placed) - die_left:.3f} um, "
-          f"east {die_right - (max(x for x, _, _ in placed) + width):.3f} um", flush=True)
+    spine = upper - (lower + height)
+    edges = {"south": lower - die_bottom, "north": die_top - (upper + height),
+             "west": min(x for x, _, _ in placed) - die_left,
+             "east": die_right - (max(x for x, _, _ in placed) + width)}
+    print(f"cell_shares: top die {die_right - die_left:.3f} x {die_top - die_bottom:.3f} um", flush=True)
+    checks.check(abs(spine - SPINE_UM) <= GRID_SPAN_UM,
+                 f"top: spine {spine:.3f} um, {SPINE_UM:.0f} um within {GRID_SPAN_UM} um")
+    for side, planned in EDGE_UM.items():
+        checks.check(abs(edges[side] - planned) <= GRID_SPAN_UM,
+                     f"top: {side} strip {edges[side]:.3f} um, {planned:.0f} um within {GRID_SPAN_UM} um")
 
 
 def main():

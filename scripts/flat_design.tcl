@@ -74,6 +74,47 @@ proc register_clock_pins {} {
     return $pins
 }
 
+# Read a SPEF's names: its nets the design lacks under the prefix, the
+# partition pins its connections name and the ports it names
+proc spef_names {path prefix} {
+    set map {}
+    set absent {}
+    set pins {}
+    set ports {}
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+        if {[string index $line 0] ne "*"} {
+            continue
+        }
+        set words [split $line]
+        set key [lindex $words 0]
+        if {$key eq "*D_NET"} {
+            set name [lindex $words 1]
+            if {[dict exists $map $name]} {
+                set name [dict get $map $name]
+            }
+            if {[get_nets -quiet $prefix$name] eq ""} {
+                lappend absent $prefix$name
+            }
+        } elseif {$key eq "*I"} {
+            set split [string last : [lindex $words 1]]
+            set instance [string range [lindex $words 1] 0 [expr {$split - 1}]]
+            if {[dict exists $map $instance]} {
+                set instance [dict get $map $instance]
+            }
+            if {[string match u_part* $instance]} {
+                lappend pins $instance/[string range [lindex $words 1] [expr {$split + 1}] end]
+            }
+        } elseif {$key eq "*P"} {
+            lappend ports [lindex $words 1]
+        } elseif {[regexp {^\*\d+$} $key]} {
+            dict set map $key [lindex $words 1]
+        }
+    }
+    close $stream
+    list $absent [lsort -unique $pins] [lsort -unique $ports]
+}
+
 set corner [setting FLAT_CORNER]
 set mode [setting FLAT_MODE]
 set report_base [setting FLAT_REPORT]
@@ -153,16 +194,62 @@ if {$top_spef eq ""} {
     check 0 "top parasitics $top_spef missing"
 }
 
+# Match the names of both SPEFs with the design. Every net of either must be
+# found, and every partition pin that one names the other must name too.
+if {[file exists $part_spef] && $top_spef ne "" && [file exists $top_spef]} {
+    puts "$script: matching SPEF names with the design"
+    lassign [spef_names $part_spef [lindex $partitions 0]/] part_absent - part_ports
+    lassign [spef_names $top_spef ""] top_absent top_pins -
+    set unmatched {}
+    foreach partition $partitions {
+        foreach port $part_ports {
+            if {[lsearch -sorted $top_pins $partition/$port] < 0} {
+                lappend unmatched "$partition/$port (top SPEF)"
+            }
+        }
+    }
+    foreach pin $top_pins {
+        if {[lsearch -sorted $part_ports [file tail $pin]] < 0} {
+            lappend unmatched "$pin (partition SPEF)"
+        }
+    }
+    figure boundary_pins_in_top_spef [llength $top_pins]
+    figure spef_nets_not_in_design [expr {[llength $part_absent] + [llength $top_absent]}]
+    figure boundary_pins_in_one_spef_only [llength $unmatched]
+    check [expr {![llength $part_absent]}] \
+        "every partition SPEF net found in the design ([llength $part_absent] not[expr {[llength $part_absent] ? ", first [lrange $part_absent 0 4]" : ""}])"
+    check [expr {![llength $top_absent]}] \
+        "every top SPEF net found in the design ([llength $top_absent] not[expr {[llength $top_absent] ? ", first [lrange $top_absent 0 4]" : ""}])"
+    check [expr {![llength $unmatched]}] \
+        "every boundary pin named by both SPEFs ([llength $unmatched] not[expr {[llength $unmatched] ? ", first [lrange $unmatched 0 4]" : ""}])"
+}
+
 # Count the loaded nets that no SPEF annotates. Unused adder outputs drive
-# nets with no load and are left out.
+# nets with no load and are left out. A net across the partition boundary is
+# one net here but two pieces of parasitics, the top's up to the partition's
+# pin and the partition's from its port, and the timer must join them at that
+# pin. A timer that keeps the pieces apart reports each such driver as
+# partially annotated, about 1,900 of them, and drops the inner piece's load.
 with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
-if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
+if {![regexp {Found (\d+) unannotated drivers} $text]} {
     error "no unannotated driver count in the annotation report"
 }
+if {![regexp {Found (\d+) partially unannotated drivers} $text]} {
+    error "no partially annotated driver count in the annotation report"
+}
 set missing {}
+set partial {}
 foreach line [split $text \n] {
     set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
+    if {[string match "Found * partially unannotated drivers*" $name]} {
+        set section partial
+        continue
+    }
+    if {[string match "Found * unannotated drivers*" $name]} {
+        set section missing
+        continue
+    }
+    if {$name eq ""} {
         continue
     }
     set pin [get_pins -quiet $name]
@@ -174,20 +261,27 @@ foreach line [split $text \n] {
         error "unparsed line in the annotation report: $line"
     }
     if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-        lappend missing $name
+        lappend $section $name
     }
 }
-if {[regexp {Found (\d+) partially unannotated drivers} $text -> partial] && $partial > 0} {
-    lappend missing "$partial partially annotated"
+set listing [open $report_base.unannotated.txt w]
+foreach name $missing {
+    puts $listing "unannotated $name"
 }
+foreach name $partial {
+    puts $listing "partial $name"
+}
+close $listing
 set inner [lsearch -all -inline -glob $missing u_part*/*]
 set outer [lsearch -all -inline -not -glob $missing u_part*/*]
 figure unannotated_partition_drivers [llength $inner]
 figure unannotated_top_drivers [llength $outer]
-foreach {level names} [list partition $inner top $outer] {
+figure partially_annotated_drivers [llength $partial]
+foreach {what names} [list "loaded partition net annotated" $inner "loaded top net annotated" $outer \
+                          "driver's parasitics reaching all its loads" $partial] {
     set shown [lrange $names 0 4]
     check [expr {![llength $names]}] \
-        "every loaded $level net annotated ([llength $names] not[expr {[llength $shown] ? ", first $shown" : ""}])"
+        "every $what ([llength $names] not[expr {[llength $shown] ? ", first $shown" : ""}])"
 }
 
 # Read the mode's constraints with port budgets from the built tree

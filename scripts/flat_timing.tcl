@@ -19,9 +19,9 @@ try {
     puts "$script: timing the flat design"
 
     # Check setup and hold over both levels
-    set setup_wns [expr {min(0.0, [sta::worst_slack -max])}]
+    set setup_wns [sta::worst_slack -max]
     set setup_tns [sta::total_negative_slack -max]
-    set hold_wns [expr {min(0.0, [sta::worst_slack -min])}]
+    set hold_wns [sta::worst_slack -min]
     set hold_tns [sta::total_negative_slack -min]
     figure setup_wns_ps [format %.1f $setup_wns]
     figure setup_tns_ps [format %.1f $setup_tns]
@@ -43,7 +43,25 @@ try {
     # stagger_offsets.tcl compares. The tree of clk_core is measured in
     # function and capture.
     if {$mode eq "shift"} {
-        puts "$script: clk_core tree not measured in shift"
+        puts "$script: clk_core tree not measured in shift, group clocks reported without limits"
+        set pins [register_clock_pins]
+        foreach group {0 1 2 3} {
+            set times {}
+            foreach pin $pins {
+                set arrival [rise_arrival $pin shift_clk$group]
+                if {[llength $arrival]} {
+                    lappend times [expr {[tcl::mathop::+ {*}$arrival] / 2.0}]
+                }
+            }
+            if {![llength $times]} {
+                error "shift_clk$group reaches no register"
+            }
+            set least [tcl::mathfunc::min {*}$times]
+            set most [tcl::mathfunc::max {*}$times]
+            figure shift_clk${group}_registers [llength $times]
+            figure shift_clk${group}_insertion_min_max_ps [format "%.1f %.1f" $least $most]
+            figure shift_clk${group}_skew_ps [format %.1f [expr {$most - $least}]]
+        }
     } else {
 
         # Arrival at the corner pin
