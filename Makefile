@@ -4,6 +4,7 @@ include flow/mcc_part.mk
 include flow/ammonite_mcc.mk
 include flow/checks.mk
 include flow/targets.mk
+include flow/signoff.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all model vectors vectors_check bench ci

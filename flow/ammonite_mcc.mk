@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: top_synth top_floorplan top_place top_cts top_route top_final FORCE
+.PHONY: top_synth top_floorplan top_place top_cts top_route top_eco top_final FORCE
 
 TOP = build/ammonite_mcc
 TOP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -140,6 +140,14 @@ top_corner_libs = $(foreach vt,$(TOP_VT),$(addprefix $(TOP_ASAP7)/lib/NLDM/asap7
     OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
     SEQ_$(vt)VT_$(1)_nldm_220123.lib))
 TOP_FAST_LIBS = $(call top_corner_libs,FF) $(PART_LIB_FAST)
+# Cells that repair may not use, the platform's list, and the delay cells
+# that only hold repair takes. Each of the 512 ingress inputs needs about 90
+# ps of hold delay at the fast corner, since the derates act on the whole
+# tree there and no common path is credited from the reference pin; with
+# buffers alone hold repair came to 18% of the cell area. Setup repair, given
+# the delay cells too, rebuffered long wires with them.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+TOP_HOLD_CELLS = $(foreach vt,$(TOP_VT),$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
 TOP_BACKEND_WORK = $(TOP)/backend
 TOP_BACKEND_RESULTS = $(TOP_BACKEND_WORK)/results/asap7/ammonite_mcc/base
 TOP_BACKEND_REPORTS = $(TOP_BACKEND_WORK)/reports/asap7/ammonite_mcc/base
@@ -148,7 +156,7 @@ TOP_BACKEND_ARGS = DESIGN_CONFIG=flow/ammonite_mcc/config.mk WORK_HOME=$(TOP_BAC
     ASAP7_USE_VT="$(foreach vt,$(TOP_VT),$(vt)VT)" PART_LEF=$(abspath $(PART_LEF)) \
     PART_LIB_SLOW=$(abspath $(PART_LIB_SLOW)) PART_GDS=$(abspath $(PART_GDS)) CORNERS="slow fast" \
     SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" TOP_FLOW_SDC=$(TOP_SDC) \
-    SKIP_REPORT_METRICS=1
+    SKIP_REPORT_METRICS=1 HOLD_CELLS="$(TOP_HOLD_CELLS)"
 
 # Summary of a stage: $(1) database, $(2) report, $(3) mode, $(4) extracted parasitics if any
 top_report = REPORT_DB=$(1) REPORT_SDC=constraints/ammonite_mcc.$(3).sdc REPORT_MODE=$(3) REPORT_FILE=$(2) \
@@ -158,7 +166,9 @@ top_report = REPORT_DB=$(1) REPORT_SDC=constraints/ammonite_mcc.$(3).sdc REPORT_
 
 # Clock trunk, H-tree and trees, and repair behind them
 TOP_CTS_DIR = $(TOP)/cts
-TOP_CTS_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk cts_pre.tcl cts_post.tcl export.tcl stage_report.tcl)
+TOP_CTS_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk cts_pre.tcl cts_post.tcl test_hold.tcl export.tcl \
+    stage_report.tcl)
+TOP_TEST_HOLD_MARGIN = 10
 top_cts: $(TOP_CTS_DIR)/ammonite_mcc.def
 
 $(TOP_CTS_DIR)/inputs.sha: $(TOP_PLACE_DIR)/ammonite_mcc.def FORCE
@@ -174,6 +184,10 @@ $(TOP_CTS_DIR)/ammonite_mcc.def: $(TOP_CTS_DIR)/inputs.sha
 	$(STOCK_FLOW) $(TOP_BACKEND_ARGS) do-cts
 	cp $(TOP_BACKEND_RESULTS)/4_cts.odb $(TOP_CTS_DIR)/ammonite_mcc.odb
 	cp $(TOP_BACKEND_RESULTS)/4_cts.sdc $(TOP_CTS_DIR)/ammonite_mcc.sdc
+	HOLD_DB=$(TOP_CTS_DIR)/ammonite_mcc.odb HOLD_MODES="$(TOP_MODES)" HOLD_MARGIN=$(TOP_TEST_HOLD_MARGIN) \
+	    HOLD_SLOW_LIBS="$(TOP_SLOW_LIBS)" HOLD_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	    HOLD_DONT_USE="$(TOP_DONT_USE)" HOLD_CELLS="$(TOP_HOLD_CELLS)" FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT) flow/ammonite_mcc/test_hold.tcl 2>&1 | tee $(TOP_CTS_DIR)/test_hold.log
 	EXPORT_DB=$(TOP_CTS_DIR)/ammonite_mcc.odb EXPORT_DEF=$(TOP_CTS_DIR)/ammonite_mcc.def.new \
 	    $(LAYOUT) flow/ammonite_mcc/export.tcl
 	$(call top_report,$(TOP_CTS_DIR)/ammonite_mcc.odb,$(TOP_CTS_DIR)/summary.txt,func)
@@ -211,21 +225,48 @@ $(TOP_ROUTE_DIR)/ammonite_mcc.def: $(TOP_ROUTE_DIR)/inputs.sha
 	$(call top_report,$(TOP_ROUTE_DIR)/ammonite_mcc.odb,$(TOP_ROUTE_DIR)/summary.txt,func,$(TOP_ROUTE_DIR)/ammonite_mcc.spef)
 	mv $(TOP_ROUTE_DIR)/ammonite_mcc.def.new $@
 
+# Repair of the last misses on the routed layout in every mode, and fill
+TOP_ECO_DIR = $(TOP)/eco
+TOP_ECO_SCRIPTS = $(addprefix flow/ammonite_mcc/,eco.tcl grt_pre.tcl export.tcl extract.tcl stage_report.tcl)
+TOP_ECO_HOLD_MARGIN = 5
+TOP_FILL_CELLS = $(foreach vt,$(TOP_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
+    $(cell)_ASAP7_75t_$(vt)))
+top_eco: $(TOP_ECO_DIR)/ammonite_mcc.def
+
+$(TOP_ECO_DIR)/inputs.sha: $(TOP_ROUTE_DIR)/ammonite_mcc.def FORCE
+	$(call top_stamp,$(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_SDC_FILES) $(TOP_ECO_SCRIPTS) tools/tools.mk,$(TOP_VT) \
+	    $(TOP_MODES) $(TOP_ECO_HOLD_MARGIN) $(TOP_DONT_USE))
+
+$(TOP_ECO_DIR)/ammonite_mcc.def: $(TOP_ECO_DIR)/inputs.sha
+	@echo "eco: ammonite_mcc"
+	cp $(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_ECO_DIR)/ammonite_mcc.odb
+	cp $(TOP_ROUTE_DIR)/ammonite_mcc.sdc $(TOP_ECO_DIR)/ammonite_mcc.sdc
+	ECO_DB=$(TOP_ECO_DIR)/ammonite_mcc.odb ECO_MODES="$(TOP_MODES)" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	    ECO_DONT_USE="$(TOP_DONT_USE)" ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT) flow/ammonite_mcc/eco.tcl 2>&1 | tee $(TOP_ECO_DIR)/eco.log
+	EXPORT_DB=$(TOP_ECO_DIR)/ammonite_mcc.odb EXPORT_DEF=$(TOP_ECO_DIR)/ammonite_mcc.def.new \
+	    $(LAYOUT) flow/ammonite_mcc/export.tcl
+	EXTRACT_DB=$(TOP_ECO_DIR)/ammonite_mcc.odb EXTRACT_SPEF=$(TOP_ECO_DIR)/ammonite_mcc.spef \
+	    $(LAYOUT) flow/ammonite_mcc/extract.tcl
+	$(call top_report,$(TOP_ECO_DIR)/ammonite_mcc.odb,$(TOP_ECO_DIR)/summary.txt,func,$(TOP_ECO_DIR)/ammonite_mcc.spef)
+	mv $(TOP_ECO_DIR)/ammonite_mcc.def.new $@
+
 # Final database, netlist, merged GDS, parasitics, timing in each mode and picture
 TOP_FINAL_DIR = $(TOP)/final
 TOP_FINAL_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk final_pre.tcl extract.tcl stage_report.tcl picture.tcl)
 top_final: $(TOP_FINAL_DIR)/ammonite_mcc.def
 
-$(TOP_FINAL_DIR)/inputs.sha: $(TOP_ROUTE_DIR)/ammonite_mcc.def FORCE
-	$(call top_stamp,$(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_ROUTE_DIR)/ammonite_mcc.sdc $(TOP_SDC_FILES) \
+$(TOP_FINAL_DIR)/inputs.sha: $(TOP_ECO_DIR)/ammonite_mcc.def FORCE
+	$(call top_stamp,$(TOP_ECO_DIR)/ammonite_mcc.odb $(TOP_ECO_DIR)/ammonite_mcc.sdc $(TOP_SDC_FILES) \
 	    $(PART_GDS) $(TOP_FINAL_SCRIPTS) tools/tools.mk,$(TOP_VT))
 
 $(TOP_FINAL_DIR)/ammonite_mcc.def: $(TOP_FINAL_DIR)/inputs.sha
 	@echo "final: ammonite_mcc"
 	mkdir -p $(TOP_BACKEND_RESULTS)
 	rm -f $(TOP_BACKEND_RESULTS)/6_* $(TOP_BACKEND_LOGS)/6_*
-	cp $(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_BACKEND_RESULTS)/5_route.odb
-	cp $(TOP_ROUTE_DIR)/ammonite_mcc.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
+	cp $(TOP_ECO_DIR)/ammonite_mcc.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_ECO_DIR)/ammonite_mcc.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(STOCK_FLOW) $(TOP_BACKEND_ARGS) do-finish do-gds
 	for kind in odb v gds sdc; do cp $(TOP_BACKEND_RESULTS)/6_final.$$kind $(TOP_FINAL_DIR)/ammonite_mcc.$$kind; done
 	cp $(TOP_BACKEND_RESULTS)/6_final.def $(TOP_FINAL_DIR)/ammonite_mcc.def.new
@@ -237,4 +278,5 @@ $(TOP_FINAL_DIR)/ammonite_mcc.def: $(TOP_FINAL_DIR)/inputs.sha
 	done
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL_DIR)/ammonite_mcc.def.new \
 	    PICTURE_PNG=$(TOP_FINAL_DIR)/ammonite_mcc.png $(PICTURE) flow/ammonite_mcc/picture.tcl
+	python3 scripts/bump_sources.py --def $(TOP_FINAL_DIR)/ammonite_mcc.def.new --out signoff/ammonite_mcc.bumps.toml
 	mv $(TOP_FINAL_DIR)/ammonite_mcc.def.new $@

@@ -1,5 +1,5 @@
 # Top-level sign-off configuration
-include = "signoff/ammonite_mcc.limits.toml"
+include = ["signoff/ammonite_mcc.limits.toml", "signoff/workloads/top_$workload.toml", "signoff/ammonite_mcc.bumps.toml"]
 design = "designs/ammonite_mcc.json"
 patience = 4
 
@@ -60,6 +60,10 @@ name = "mcc_part"
 lef = "build/mcc_part/views/mcc_part.lef"
 gds = "build/mcc_part/final/mcc_part.gds"
 lib = { slow = "build/mcc_part/views/mcc_part_ss.lib", typical = "build/mcc_part/views/mcc_part_tt.lib", fast = "build/mcc_part/views/mcc_part_ff.lib" }
+
+# The IR workload: burst by default, shift with -D workload=shift
+[vars]
+workload = "burst"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -57,9 +57,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -max_skew 30 -max_slew 50 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
     BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# Repair after the tree and after global routing keeps the partition's
-# 15 ps of hold in hand
-export HOLD_SLACK_MARGIN = 15
+# Repair after the tree and after global routing keeps 10 ps of hold in
+# hand; the delay cells that hold repair alone may use come from the make
+# rules (TOP_HOLD_CELLS).
+export HOLD_SLACK_MARGIN = 10
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = flow/ammonite_mcc/grt_pre.tcl

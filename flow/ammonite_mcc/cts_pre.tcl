@@ -12,11 +12,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Repeaters of the trunk and the H-tree. Inverters in pairs, 75 um apart, came
-# out 40 ps faster at the slow corner than buffers at any spacing, since a
-# buffer's own delay dominates each stage there.
+# Repeaters of the trunk and the H-tree. Inverters in pairs came out 40 ps
+# faster at the slow corner than buffers at any spacing, since a buffer's own
+# delay dominates each stage there. At 75 um apart on M5 the pins were reached
+# in about 440 ps against 330, so the trunk nets keep to M6 and M7 at twice
+# the width and spacing, and a repeater drives up to 200 um.
 set trunk_master [$db findMaster INVx13_ASAP7_75t_L]
-set trunk_step 75.0
+set trunk_step 200.0
 set pin_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
 
@@ -50,11 +52,13 @@ proc put {inst x y} {
 
 # Add a kept clock buffer at a point, from a net, and return its output net
 set ::clock_buffers 0
+set ::trunk_nets {}
 proc add_buffer {master name input x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
+    lappend ::trunk_nets $name
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
     put $buffer $x $y
@@ -208,8 +212,10 @@ for {set stage 1} {$stage <= $tap_stages} {incr stage} {
 }
 dict set tap_nets top $net
 
-# Move each mux to its tap, hang its inputs on the tap, and drive the
-# partition pins through a leaf buffer beside it
+# Move each mux to its tap and hang its inputs on the tap. The mux's output
+# OR drives its two partition pins itself: a leaf buffer there cost 40 ps of
+# the trunk's 330 ps budget.
+set ::scan_clock_nets {}
 dict for {mux iterms} $mux_inputs {
     if {$mux eq "u_clock_top"} {
         set column top
@@ -230,21 +236,126 @@ dict for {mux iterms} $mux_inputs {
     }
     if {$column ne "top"} {
         set mux_net [$block findNet $mux.clk_out]
-        set pins {}
+        set scan_pins {}
+        set lockup_pins {}
         foreach iterm [$mux_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend pins $iterm
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [$master getName] eq "mcc_part"} {
+                continue
+            }
+            if {[string match DLL* [$master getName]]} {
+                lappend lockup_pins $iterm
+            } else {
+                lappend scan_pins $iterm
             }
         }
-        set leaf_net [add_buffer $leaf_master clock_col$column $mux_net $x $spine_y]
-        foreach iterm $pins {
-            $iterm connect $leaf_net
+
+        # Hang the top's scan heads and tails on a tree of their own behind
+        # the mux, which cts_post.tcl delays to the time of the top's other
+        # registers, and the lockups on another that keeps the partition
+        # pins' time, since a lockup's half cycle into a partition's chain
+        # missed setup by 180 ps when it was delayed as well
+        foreach {kind loads} [list scan $scan_pins lockup $lockup_pins] {
+            if {![llength $loads]} {
+                continue
+            }
+            set net [add_buffer $leaf_master clock_$kind$column $mux_net $x $spine_y]
+            foreach iterm $loads {
+                $iterm connect $net
+            }
+            lappend ::scan_clock_nets $net
+            puts "cts_pre.tcl: [llength $loads] $kind cells of column $column on [$net getName]"
         }
     }
     puts "cts_pre.tcl: $mux at [format %.2f $x] um on [[dict get $tap_nets $column] getName]"
 }
+
+# Return the partition pin that a net reaches through buffers and
+# inverters, or nothing
+proc partition_pin_behind {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set master [[[$load getInst] getMaster] getName]
+            if {$master eq "mcc_part"} {
+                return $load
+            }
+            if {[regexp {^(BUF|INV)} $master]} {
+                set next [output_net [$load getInst]]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Move the lockups that lead from the top's registers into a partition's
+# chain onto column 0's lockup tree, which serves the same group's clock, and
+# stand each beside the pin that it feeds. On the top's tree, or on a gated
+# branch of it, they opened 350 ps after the partition pins, and their half
+# cycle into the partition missed setup; early, they still close before the
+# top's registers launch.
+set lockup_net [$block findNet clock_lockup0]
+if {$lockup_net eq "NULL"} {
+    error "cts_pre.tcl: column 0 has no lockup tree"
+}
+set moved 0
+foreach lockup [$block getInsts] {
+    if {![string match DLL* [[$lockup getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$lockup findITerm CLK]
+    if {[string match clock_lockup* [[$clock_pin getNet] getName]]} {
+        continue
+    }
+    set pin [partition_pin_behind [[$lockup findITerm Q] getNet]]
+    if {$pin eq ""} {
+        continue
+    }
+    $clock_pin connect $lockup_net
+    incr moved
+}
+puts "cts_pre.tcl: $moved lockups moved from the top's tree to [$lockup_net getName]"
+
+# Stand every lockup of column 0 in the spine, beside the partition pin that
+# it feeds or the head flip-flop that feeds it. Placed beside the top's
+# registers across the die, they spread column 0's lockup tree over 1.5 mm
+# of wire and nine levels.
+foreach iterm [$lockup_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set lockup [$iterm getInst]
+    set pin [partition_pin_behind [[$lockup findITerm Q] getNet]]
+    if {$pin ne ""} {
+        lassign [$pin getAvgXY] found x y
+    } else {
+        lassign [[[[$lockup findITerm D] getNet] getFirstOutput] getAvgXY] found x y
+    }
+    put $lockup [expr {double($x) / $dbu}] $spine_y
+}
+
 global_connect
 puts "cts_pre.tcl: $::clock_buffers trunk, H-tree and leaf buffers"
+
+# Route the trunk and H-tree wide on M6 and M7
+create_ndr -name clock_trunk_rule -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_routed {}
+foreach name $::trunk_nets {
+    if {[regexp {^clock_(scan|lockup)} $name]} {
+        continue
+    }
+    assign_ndr -ndr clock_trunk_rule -net $name
+    lappend trunk_routed [$block findNet $name]
+}
+set_net_routing -layers M6-M7 $trunk_routed
+puts "cts_pre.tcl: [llength $trunk_routed] trunk nets on M6 and M7 at twice the width"
 
 # Build trees only below the top's mux and on the APB and TAP clocks: on
 # every net there that clocks a register or a clock gate, walking through
@@ -287,6 +398,14 @@ proc tree_nets {roots} {
     return $found
 }
 set roots [list [$block findNet u_clock_top.clk_out] [[$block findBTerm pclk] getNet] [[$block findBTerm tck] getNet]]
+set roots [concat $roots $::scan_clock_nets]
+
+# Free test mode while the trees are built. The functional constraints hold
+# the test clock mux's core-side gate off, which hid the APB tree behind it:
+# the gate then sat at a leaf of the top's tree, and in test mode the APB
+# registers were clocked 250 ps after the top's.
+unset_case_analysis [get_pins {u_tap.test_mode$*/QN}]
+unset_case_analysis [get_pins {u_test_control.u_apb_clock_mux.u_gate1.u_icg/GCLK}]
 set depths [tree_nets $roots]
 
 # Build the trees behind clock gates first, the deepest first, so that each
@@ -298,6 +417,16 @@ for {set depth $deepest} {$depth > 0} {incr depth -1} {
     puts "cts_pre.tcl: trees on [llength $nets] nets behind $depth clock gates"
     clock_tree_synthesis -clk_nets $nets {*}$::env(CTS_ARGS)
 }
+
+# Build the lockups' trees on their own and early. Left to wait for the
+# other trees, they came 280 ps after the partition pins, and a lockup's half
+# cycle into a partition's chain missed setup.
+set lockup_nets [lsearch -all -inline [dict keys $depths] clock_lockup*]
+if {[llength $lockup_nets]} {
+    puts "cts_pre.tcl: trees on [llength $lockup_nets] lockup nets, not held back for the others"
+    clock_tree_synthesis -clk_nets $lockup_nets -no_tree_balance {*}$::env(CTS_ARGS)
+}
 set nets [dict keys [dict filter $depths value 0]]
+set nets [lmap net $nets { expr {$net in $lockup_nets ? [continue] : $net} }]
 puts "cts_pre.tcl: trees on [llength $nets] nets ahead of the clock gates: $nets"
 set ::env(CTS_ARGS) [concat [list -clk_nets $nets] $::env(CTS_ARGS)]

@@ -1,0 +1,26 @@
+# Whole sign-off of both levels, rebuilt from committed files
+
+.PHONY: signoff signoff_part signoff_top own_checks
+
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT = build/signoff
+
+# Run with make -k, so that one level's failure leaves the other's run
+signoff: signoff_part signoff_top own_checks
+
+# Partition: every check with the burst workload, then the shift workload's
+# power and drop
+signoff_part: part_views part_final_equivalence
+	signoff run signoff/mcc_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mcc_part
+	signoff run signoff/mcc_part.toml -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/mcc_part_shift
+
+# Top: the same, with the partitions' views and GDS
+signoff_top: top_final
+	signoff run signoff/ammonite_mcc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ammonite_mcc
+	signoff run signoff/ammonite_mcc.toml -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/ammonite_mcc_shift
+
+# The project's own checks on the final layouts
+own_checks: part_views top_final
+	$(MAKE) --no-print-directory -k own_sims own_timing

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+# Bump feed points of the top's grid
+import argparse
+import re
+import sys
+
+# Feed each bump's strap at three points, since its 16 um pad covers that
+# much of the strap and one point alone overstates the drop
+PAD_POINTS = (-6.0, 0.0, 6.0)
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+args = parser.parse_args()
+
+# Read the straps of each supply net
+print("bump_sources: reading " + args.def_file, flush=True)
+units = None
+straps = {net: {"M8": [], "M9": []} for net in args.nets}
+net = None
+in_special = False
+stripe = re.compile(r"(M8|M9) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
+with open(args.def_file) as handle:
+    for line in handle:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("SPECIALNETS"):
+            in_special = True
+        elif line.startswith("END SPECIALNETS"):
+            in_special = False
+        elif in_special:
+            name = re.match(r"\s*- (\S+)", line)
+            if name:
+                net = name.group(1)
+            if net not in straps:
+                continue
+            found = stripe.search(line)
+            if found:
+                layer, _, x1, y1, x2, y2 = found.groups()
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                straps[net][layer].append(tuple(int(v) for v in (x1, y1, x2, y2)))
+if units is None:
+    sys.exit("bump_sources: no UNITS line in " + args.def_file)
+
+# Put a bump at each crossing of a rail's M8 and M9 straps, which gives each
+# rail a 50 um pitch
+lines = ["# Bump feed points of the top's grid, written by scripts/bump_sources.py",
+         "# from the final layout; do not edit", "[power]"]
+for net in args.nets:
+    rows = [s for s in straps[net]["M8"] if s[1] == s[3]]
+    columns = [s for s in straps[net]["M9"] if s[0] == s[2]]
+    if not rows or not columns:
+        sys.exit("bump_sources: %s has %d M8 and %d M9 straps" % (net, len(rows), len(columns)))
+    points = []
+    for x1, y, x2, _ in sorted(rows, key=lambda s: s[1]):
+        for x, y1, _, y2 in sorted(columns, key=lambda s: s[0]):
+            if min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2):
+                for step in PAD_POINTS:
+                    point = y / units + step
+                    if min(y1, y2) / units <= point <= max(y1, y2) / units:
+                        points.append((x / units, point))
+    print("bump_sources: %s %d bumps, %d points" % (net, len(rows) * len(columns), len(points)), flush=True)
+    lines.append("sources.%s = [" % net)
+    lines += ['    ["M9", %.3f, %.3f],' % point for point in points]
+    lines.append("]")
+with open(args.out, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print("bump_sources: wrote " + args.out, flush=True)
