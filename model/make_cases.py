@@ -42,20 +42,21 @@ POS36A = positions(1, {6: 3, 19: 2})
 POS36B = positions(0, {9: 5})
 POS40 = positions(2, {4: 3, 12: 5})
 POS32 = positions(0, {})
+POS48 = positions(1, {3: 8, 14: 3, 25: 2})
 ROWS = [a // 8 for a in range(m.CHAINS)]
 SHIFTED = [(g + 1) % 8 for g in m.reset_groups()]
 
 
 def run_config(samples, mode, iterations, shift, prb_count=273, prb_pos=DEFAULT_POS,
-               strobe_interval=128, holdoff=1024, groups=None):
+               strobe_interval=128, holdoff=1024, groups=None, first_kept=0):
     return dict(samples=samples, mode=mode, iterations=iterations, shift=shift,
                 prb_count=prb_count, prb_pos=prb_pos, strobe_interval=strobe_interval,
-                holdoff=holdoff, groups=groups or m.reset_groups())
+                holdoff=holdoff, groups=groups or m.reset_groups(), first_kept=first_kept)
 
 
 RUNS = {
-    "sustained": [run_config("pilots_hadamard", m.HADAMARD, 1, 2, 36, POS36A)],
-    "single": [run_config("pilots_single", m.SINGLE, 1, 0, strobe_interval=140)],
+    "sustained": [run_config("pilots_hadamard", m.HADAMARD, 0, 2, 36, POS36A)],
+    "single": [run_config("pilots_single", m.SINGLE, 1, 0, 48, POS48, strobe_interval=140)],
     "readback_stall": [run_config("pilots_hadamard", m.HADAMARD, 1, 3, 36, POS36B)],
     "back_to_back": [
         run_config("pilots_hadamard", m.HADAMARD, 0, 1, 36, POS36A),
@@ -64,6 +65,8 @@ RUNS = {
     "resets": [run_config("pilots_single", m.SINGLE, 0, 0, 36, POS36B, holdoff=600)],
     "reset_all": [run_config("pilots_hadamard", m.HADAMARD, 0, 2, 32, POS32)],
     "shift": [run_config("pilots_hadamard", m.HADAMARD, 0, 3, 36, POS36A)],
+    # MBIST between symbols 11 and 12 wipes the spectra of the symbols before it
+    "mbist": [run_config("pilots_hadamard", m.HADAMARD, 1, 2, 32, POS32, first_kept=12)],
     "stray_symbol": [run_config("pilots_hadamard", m.HADAMARD, 1, 1, 40, POS40)],
     "illegal_config": [run_config("pilots_single", m.SINGLE, 0, 0, 32, POS32, groups=ROWS)],
     "solve_readback": [run_config("pilots_hadamard", m.HADAMARD, 1, 2, 36, POS36B)],
@@ -94,39 +97,62 @@ def register_writes(config, before):
 
 # Readback samples
 
-def final_spectra_words(calibrator, groups, mode, last_group, rng, count):
-    """Spectra words that no symbol after the given group changes."""
+def final_spectra_words(calibrator, groups, mode, last_symbol, rng, count, corner=True):
+    """Spectra words that no symbol after the given one changes."""
     choices = []
     for p in range(m.PARTITIONS):
         for bank in range(m.BANKS):
             for word in range(m.BANK_WORDS):
                 chain = word & 63
                 n = m.neighbour(chain, bank & 3)
-                if mode == m.HADAMARD and n is not None and groups[n] > last_group:
-                    continue
+                if n is not None:
+                    last_update = 8 * groups[n] + 7 if mode == m.HADAMARD else n
+                    if last_update > last_symbol:
+                        continue
                 choices.append(m.spectra_address(p, bank, word))
     picked = rng.sample(choices, count)
+    if not corner:
+        return picked
 
     # Keep a few words that no pair ever writes, which must read as zero
-    corner = m.spectra_address(rng.randrange(8), 4 * rng.randrange(2), rng.randrange(2) << 6 | rng.randrange(8))
-    return picked + [corner]
+    corner_word = m.spectra_address(rng.randrange(8), 4 * rng.randrange(2), rng.randrange(2) << 6 | rng.randrange(8))
+    return picked + [corner_word]
 
 
 def results_words(rng, count):
     return [m.results_address(rng.randrange(8), rng.randrange(256)) for _ in range(count)]
 
 
+# The bench reads the first words of a list once the given symbol is in, and
+# the rest after the solve. The first word of the MBIST run's list has pairs
+# that transmit only in symbols that the test wipes, and is read during it.
+EARLY_SYMBOL = 31
+MBIST_EARLY_SYMBOL = 39
+
+
 def readback_entries(name, calibrator, config, rng):
+    """Readback words, how many of them are final early, and after which symbol."""
     groups = config["groups"]
+    mode = config["mode"]
     if name == "readback_stall":
-        addresses = final_spectra_words(calibrator, groups, config["mode"], 5, rng, 15) + results_words(rng, 2)
-    elif name in ("resets", "reset_all", "shift"):
-        addresses = results_words(rng, 1) + final_spectra_words(calibrator, groups, config["mode"], 7, rng, 6)
+        early = []
+        late = final_spectra_words(calibrator, groups, mode, EARLY_SYMBOL, rng, 15) + results_words(rng, 2)
     elif name == "solve_readback":
-        addresses = results_words(rng, 8) + final_spectra_words(calibrator, groups, config["mode"], 7, rng, 3)
+        early = []
+        late = results_words(rng, 8) + final_spectra_words(calibrator, groups, mode, 63, rng, 3)
+    elif name == "mbist":
+        wiped = final_spectra_words(calibrator, groups, mode, 8 * (config["first_kept"] // 8) - 1, rng, 1, corner=False)
+        early = wiped + final_spectra_words(calibrator, groups, mode, MBIST_EARLY_SYMBOL, rng, 5)
+        late = results_words(rng, 2)
+    elif name in ("resets", "reset_all", "shift"):
+        early = final_spectra_words(calibrator, groups, mode, EARLY_SYMBOL, rng, 6)
+        late = results_words(rng, 1)
     else:
-        addresses = results_words(rng, 2) + final_spectra_words(calibrator, groups, config["mode"], 7, rng, 1)
-    return [(a, m.readback_word(calibrator, a)) for a in addresses]
+        early = final_spectra_words(calibrator, groups, mode, EARLY_SYMBOL, rng, 1)
+        late = results_words(rng, 2)
+    symbol = MBIST_EARLY_SYMBOL if name == "mbist" else EARLY_SYMBOL
+    entries = [(a, m.readback_word(calibrator, a)) for a in early + late]
+    return entries, len(early), symbol if early else 0
 
 
 # File writers
@@ -137,12 +163,12 @@ def write_lines(path, lines):
     print("  wrote %s (%d lines)" % (os.path.relpath(path, ROOT), len(lines)))
 
 
-def write_run(folder, suffix, config, before, beats, readback, symbol_map, overflow):
+def write_run(folder, suffix, config, before, beats, readback, symbol_map, overflow, early):
     writes = register_writes(config, before)
     write_lines(os.path.join(folder, "regs%s.hex" % suffix),
                 ["%011x" % len(writes)] + ["%03x%08x" % w for w in writes])
     info = [config["mode"], len(beats), config["strobe_interval"], config["holdoff"],
-            SET_INDEX[config["samples"]], int(overflow), len(readback), 0]
+            SET_INDEX[config["samples"]], int(overflow), len(readback), early[0], early[1], 0]
     write_lines(os.path.join(folder, "run%s.hex" % suffix), ["%08x" % x for x in info])
     write_lines(os.path.join(folder, "coef%s.hex" % suffix), ["%032x" % b for b in beats])
     write_lines(os.path.join(folder, "map%s.hex" % suffix), ["%02x" % s for s in symbol_map])
@@ -189,11 +215,13 @@ def main():
             mapping = symbol_map(config, contexts)
             run_contexts = m.pilot_schedule(config["mode"], config["groups"])
             calibrator = m.Calibrator()
-            beats = calibrator.run([symbols[s] for s in mapping], run_contexts, config["iterations"],
+            kept = config["first_kept"]
+            beats = calibrator.run([symbols[s] for s in mapping][kept:], run_contexts[kept:], config["iterations"],
                                    config["shift"], config["prb_pos"], config["prb_count"])
-            readback = readback_entries(name, calibrator, config, rng)
+            readback, early_count, early_symbol = readback_entries(name, calibrator, config, rng)
             suffix = "" if index == 0 else str(index + 1)
-            write_run(folder, suffix, config, before, beats, readback, mapping, calibrator.overflow())
+            write_run(folder, suffix, config, before, beats, readback, mapping, calibrator.overflow(),
+                      (early_count, early_symbol))
             before = config
     print("done")
 

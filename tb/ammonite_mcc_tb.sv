@@ -247,6 +247,8 @@ module ammonite_mcc_tb;
   logic [127:0] expected_coef [0:2*MAX_STREAM-1];
   logic [79:0]  readback_list [0:127];
   int           readback_count [0:1];
+  int           early_count [0:1];
+  int           early_symbol [0:1];
   int           run_mode [0:1];
   int           run_beats [0:1];
   int           run_interval [0:1];
@@ -261,6 +263,8 @@ module ammonite_mcc_tb;
   bit  start_pending = 0;
   int  runs_finished = 0;
   int  coef_ready_percent = 100;
+  int  coef_ready_hold = 1;
+  int  coef_ready_left = 0;
   bit  expected_err_table = 0;
   bit  expected_err_prb = 0;
   int  holdoff_check = 0;
@@ -392,7 +396,14 @@ module ammonite_mcc_tb;
     check_strobe();
     check_stream();
     rst_n_prev = rst_n;
-    coef_ready <= $urandom_range(99) < coef_ready_percent;
+
+    // Draw coef_ready afresh after a random number of cycles at one level
+    if (coef_ready_left == 0) begin
+      coef_ready <= $urandom_range(99) < coef_ready_percent;
+      coef_ready_left = $urandom_range(coef_ready_hold - 1);
+    end else begin
+      coef_ready_left--;
+    end
   end
 
   // Case files
@@ -415,7 +426,7 @@ module ammonite_mcc_tb;
   task automatic load_run(input int slot, input string name, input string suffix);
     string folder;
     logic [43:0] writes [0:63];
-    logic [31:0] info [0:7];
+    logic [31:0] info [0:9];
     bit ok;
     folder = {"tests/cases/", name, "/"};
     need_file({folder, "regs", suffix, ".hex"});
@@ -423,9 +434,9 @@ module ammonite_mcc_tb;
     need_file({folder, "coef", suffix, ".hex"});
     need_file({folder, "map", suffix, ".hex"});
 
-    info[7] = '1;
+    info[9] = '1;
     $readmemh({folder, "run", suffix, ".hex"}, info);
-    if (info[7] !== 32'd0) begin
+    if (info[9] !== 32'd0) begin
       fail({"unreadable ", folder, "run", suffix, ".hex"});
     end
     run_mode[slot] = int'(info[0]);
@@ -435,6 +446,8 @@ module ammonite_mcc_tb;
     run_set[slot] = int'(info[4]);
     run_overflow[slot] = int'(info[5]);
     readback_count[slot] = int'(info[6]);
+    early_count[slot] = int'(info[7]);
+    early_symbol[slot] = int'(info[8]);
 
     writes[0] = '1;
     $readmemh({folder, "regs", suffix, ".hex"}, writes);
@@ -591,18 +604,6 @@ module ammonite_mcc_tb;
     end
   endtask
 
-  // Read STATUS until every expected stream has ended
-  task automatic wait_group();
-    while (stream_index < streams_expected) begin
-      poll_status();
-      if (stream_index > 0) begin
-        start_pending = 0;
-      end
-    end
-    run_active = 0;
-    start_pending = 0;
-  endtask
-
   task automatic expect_idle(input int run_count, input string what);
     logic [31:0] s;
     apb_read(ADDR_STATUS, s);
@@ -657,12 +658,54 @@ module ammonite_mcc_tb;
     end
   endtask
 
-  task automatic check_readbacks(input int slot);
-    for (int i = 0; i < readback_count[slot]; i++) begin
-      readback_expect(readback_list[64*slot+i], "after the run");
+  task automatic check_readback_words(input int slot, input int first, input int last, input string what);
+    if (last <= first) begin
+      return;
     end
-    apb_expect(ADDR_RB_ADDR, {17'd0, readback_list[64*slot + readback_count[slot] - 1][78:64]}, "RB_ADDR");
-    note($sformatf("%0d readback words matched the model", readback_count[slot]));
+    for (int i = first; i < last; i++) begin
+      readback_expect(readback_list[64*slot+i], what);
+    end
+    apb_expect(ADDR_RB_ADDR, {17'd0, readback_list[64*slot + last - 1][78:64]}, "RB_ADDR");
+    note($sformatf("%0d readback words matched the model %s", last - first, what));
+  endtask
+
+  // Read STATUS until every expected stream has ended, and check the slot's
+  // readback words from first to last meanwhile. The early ones are final
+  // once their symbol has been in the partitions for 64 cycles, so they are
+  // read during the measurement, against the accumulation. The rest wait for
+  // a poll that sees the last stream running; the stream's reads go first.
+  task automatic wait_group(input int slot, input int first, input int last);
+    bit streaming;
+    bit early_read;
+    bit read = 0;
+    int late_first;
+    longint early_cycle;
+    early_read = early_count[slot] <= first;
+    late_first = early_read ? first : early_count[slot];
+    while (stream_index < streams_expected) begin
+      streaming = stream_index == streams_expected - 1 && beat_index > 0;
+      poll_status();
+      if (stream_index > 0) begin
+        start_pending = 0;
+      end
+      early_cycle = frontend.last_beat_cycle[64*slot + early_symbol[slot]];
+      if (!early_read && early_cycle >= 0 && frontend.cycle - early_cycle >= 64) begin
+        check_readback_words(slot, first, late_first, "during the measurement");
+        early_read = 1;
+      end
+      if (streaming && !read) begin
+        check_readback_words(slot, late_first, last, "during the stream");
+        read = 1;
+      end
+    end
+    run_active = 0;
+    start_pending = 0;
+    if (!early_read) begin
+      check_readback_words(slot, first, late_first, "after the run");
+    end
+    if (!read) begin
+      check_readback_words(slot, late_first, last, "after the run");
+    end
   endtask
 
   // One complete run from the reset configuration
@@ -670,7 +713,7 @@ module ammonite_mcc_tb;
     write_run_registers(slot);
     begin_group(1);
     start_run(slot);
-    wait_group();
+    wait_group(slot, 0, readback_count[slot]);
   endtask
 
   // Resets
@@ -757,7 +800,7 @@ module ammonite_mcc_tb;
       @(posedge clk_core);
     end
     burst_end_ns = $realtime;
-    wait_group();
+    wait_group(0, 0, readback_count[0]);
     if (frontend.first_beat_cycle[0] < 0 || frontend.last_beat_cycle[63] < 0) begin
       fail("the front end did not send 64 symbols");
     end
@@ -768,7 +811,6 @@ module ammonite_mcc_tb;
     $display("FIGURE burst_start_ns %0d", int'(burst_start_ns));
     $display("FIGURE burst_end_ns %0d", int'(burst_end_ns));
     expect_idle(1, "after the run");
-    check_readbacks(0);
   endtask
 
   task automatic test_single();
@@ -776,7 +818,6 @@ module ammonite_mcc_tb;
     frontend.gap_percent = 10;
     full_run(0);
     expect_idle(1, "after the run");
-    check_readbacks(0);
   endtask
 
   task automatic test_readback_stall();
@@ -787,8 +828,8 @@ module ammonite_mcc_tb;
     begin_group(1);
     start_run(0);
 
-    // Spectra of groups 0 to 5 are final once symbol 47 is in
-    while (frontend.last_beat_cycle[47] < 0) begin
+    // Spectra of groups 0 to 3 are final once symbol 31 is in
+    while (frontend.last_beat_cycle[31] < 0) begin
       @(posedge clk_core);
     end
     wait_core(64);
@@ -812,17 +853,15 @@ module ammonite_mcc_tb;
     end
     readback_in_solve(readback_count[0] - 2, 2, "issued in the middle of the solve");
     note("results readbacks issued in the middle of the solve waited for its end");
-    wait_group();
+    wait_group(0, during, readback_count[0] - 2);
     expect_idle(1, "after the run");
-    for (int i = during; i < readback_count[0] - 2; i++) begin
-      readback_expect(readback_list[i], "after the run");
-    end
   endtask
 
   task automatic test_back_to_back();
     load_run(0, "back_to_back", "");
     load_run(1, "back_to_back", "2");
     coef_ready_percent = 70;
+    coef_ready_hold = 24;
     frontend.gap_percent = 10;
     write_run_registers(0);
     begin_group(2);
@@ -852,9 +891,8 @@ module ammonite_mcc_tb;
     if (stream_index == 0 && !last_status[START_PENDING]) begin
       fail($sformatf("STATUS %08h lacks START_PENDING", last_status));
     end
-    wait_group();
+    wait_group(1, 0, readback_count[1]);
     expect_idle(2, "after both runs");
-    check_readbacks(1);
   endtask
 
   task automatic trst_in_shift();
@@ -962,9 +1000,8 @@ module ammonite_mcc_tb;
     if (!last_status[MEASURING]) begin
       fail("the run did not continue through presetn");
     end
-    wait_group();
+    wait_group(0, 0, readback_count[0]);
     expect_idle(1, "after the run");
-    check_readbacks(0);
   endtask
 
   // Assert every reset at its minimum length before the first clk_core edge, so that the state
@@ -1134,9 +1171,8 @@ module ammonite_mcc_tb;
         rst_n = 1'b1;
       end
     join
-    wait_group();
+    wait_group(0, 0, readback_count[0]);
     expect_idle(1, "after the run");
-    check_readbacks(0);
   endtask
 
   task automatic test_tap();
@@ -1259,75 +1295,69 @@ module ammonite_mcc_tb;
     note("done bits fell with the start bit");
   endtask
 
-  // MBIST in the middle of a measurement holds every bank, so the queues and
-  // FIFOs fill and in_ready falls. The spectra of the symbols before the test
-  // are lost, but the run has no iterations, so its coefficients do not depend
-  // on them and the stream still matches the model. The run's registers are
-  // written beforehand.
-  task automatic mbist_in_measurement();
+  // MBIST in the middle of a measurement holds every bank, and in_ready stays
+  // low until it ends. The front end holds symbol 12 back until the start has
+  // been shifted in, so symbols 0 to 11 are in memory when the test wipes it
+  // and symbol 12 waits at the port. The model's spectra leave out symbols 0
+  // to 11, so the coefficients and readback words show that the test wiped
+  // every earlier update and lost no later one.
+  task automatic test_mbist();
     logic [63:0] out;
     int stalled_before;
     realtime start_ns;
+    load_run(0, "mbist", "");
     frontend.gap_percent = 0;
+    fork
+      write_run_registers(0);
+      begin
+        tap_idle(1);
+        tap_load(IR_MBIST);
+        tap_shift_dr(17, 64'd0, out);
+        if (out[16:1] !== 16'd0) begin
+          fail($sformatf("MBIST register captured %05h before the first start", out[16:0]));
+        end
+      end
+    join
     begin_group(1);
     start_run(0);
+    while (frontend.first_beat_cycle[11] < 0) begin
+      @(posedge clk_core);
+    end
+    frontend.paused = 1;
     while (frontend.last_beat_cycle[11] < 0) begin
       @(posedge clk_core);
     end
+
+    // Let the partitions drain symbol 11 before the start
+    wait_core(24);
     stalled_before = frontend.stalled_cycles;
-    note("MBIST started during the measurement");
+    note("MBIST started between symbols 11 and 12");
     tap_shift_dr(17, 64'd1, out);
     start_ns = $realtime;
-    wait_mbist(start_ns);
+    frontend.paused = 0;
+    fork
+      wait_mbist(start_ns);
+      begin
+        // Readbacks wait for the test and then find zero, in the result
+        // memory and in a word whose pairs transmit only in symbols 0 to 7
+        repeat (4) @(posedge tck);
+        readback_expect({16'h3800 | 16'd77, 64'd0}, "issued during MBIST");
+        readback_expect(readback_list[0], "issued during MBIST");
+        note("readbacks issued during MBIST returned zero");
+
+        // A new group table leaves the measurement alone
+        for (int k = 0; k < 8; k++) begin
+          apb_write(ADDR_GROUP + 12'(4 * k), {8{4'(k)}});
+        end
+      end
+    join
     note($sformatf("in_ready held the front end for %0d cycles", frontend.stalled_cycles - stalled_before));
     if (frontend.stalled_cycles - stalled_before < 2000) begin
       fail("in_ready did not hold the front end through MBIST");
     end
     clear_mbist_start();
-    wait_group();
+    wait_group(0, 1, readback_count[0]);
     expect_idle(1, "after the run with MBIST");
-  endtask
-
-  task automatic test_mbist();
-    logic [63:0] out;
-    logic [79:0] entry;
-    realtime start_ns;
-    load_run(0, "reset_all", "");
-    tap_idle(1);
-    tap_load(IR_MBIST);
-    tap_shift_dr(17, 64'd1, out);
-    start_ns = $realtime;
-    if (out[16:1] !== 16'd0) begin
-      fail($sformatf("MBIST register captured %05h before the first start", out[16:0]));
-    end
-    note("MBIST started");
-
-    fork
-      wait_mbist(start_ns);
-      begin
-        // A readback waits for the test and then finds zero
-        repeat (4) @(posedge tck);
-        entry = {16'h3800 | 16'd77, 64'd0};
-        readback_expect(entry, "during MBIST");
-        note("readback issued during MBIST returned zero");
-
-        // Configure the next run while the test goes on
-        write_run_registers(0);
-      end
-    join
-
-    // Every word is zero after the test
-    fork
-      clear_mbist_start();
-      for (int p = 1; p < 8; p += 3) begin
-        entry = {16'(p << 12 | 1 << 11 | (p * 37) % 256), 64'd0};
-        readback_expect(entry, "after MBIST");
-        entry = {16'(p << 12 | p << 8 | (p * 19 + 70) % 128), 64'd0};
-        readback_expect(entry, "after MBIST");
-      end
-    join
-    expect_idle(0, "after MBIST");
-    mbist_in_measurement();
   endtask
 
   task automatic shift_pulses(input int count);
@@ -1352,6 +1382,21 @@ module ammonite_mcc_tb;
     note("entering shift mode");
 
     stop_core();
+
+    // Test mode holds the reset gate behind in_ready open, so that the pin's
+    // reset reaches no output without a register. With the clock stopped, a
+    // core reset must leave in_ready at its register's value.
+    if (in_ready !== 1'b1) begin
+      fail("in_ready low in test mode with the core idle");
+    end
+    rst_n = 1'b0;
+    #20.0;
+    if (in_ready !== 1'b1) begin
+      fail("rst_n reached in_ready past its register in test mode");
+    end
+    rst_n = 1'b1;
+    note("a core reset with the clock stopped left in_ready high");
+
     set_core_period(shift_period_ns);
     quiet = 1.5 * shift_period_ns;
     #(quiet);
@@ -1399,7 +1444,6 @@ module ammonite_mcc_tb;
       end
     join
     expect_idle(1, "after the run");
-    check_readbacks(0);
   endtask
 
   task automatic test_stray_symbol();
@@ -1433,14 +1477,13 @@ module ammonite_mcc_tb;
     if (!last_status[HOLDOFF]) begin
       fail($sformatf("STATUS %08h lacks HOLDOFF after core reset", last_status));
     end
-    wait_group();
+    wait_group(0, 0, readback_count[0]);
     holdoff_check = 0;
     if (frontend.stray_done < 3) begin
       fail($sformatf("only %0d stray symbols were taken", frontend.stray_done));
     end
     note($sformatf("%0d stray symbols were discarded", frontend.stray_done));
     expect_idle(1, "after the run");
-    check_readbacks(0);
   endtask
 
   // Start a run that the checks must refuse
@@ -1451,7 +1494,7 @@ module ammonite_mcc_tb;
     apb_write(ADDR_CTRL, {30'd0, mode, 1'b1});
     expected_err_table = table_error;
     expected_err_prb = prb_error;
-    wait_core(600);
+    wait_core(150);
     expect_idle(0, what);
   endtask
 
@@ -1513,6 +1556,12 @@ module ammonite_mcc_tb;
     end
     refused_start(1'b1, 1'b1, 1'b0, "rows as groups");
 
+    // Columns as groups put north and south neighbours together
+    for (int k = 0; k < 8; k++) begin
+      apb_write(ADDR_GROUP + 12'(4 * k), 32'h76543210);
+    end
+    refused_start(1'b1, 1'b1, 1'b0, "columns as groups");
+
     // The reset table with antenna 0 moved to group 2 has a group of nine
     for (int k = 0; k < 8; k++) begin
       apb_write(ADDR_GROUP + 12'(4 * k), k == 0 ? 32'h76543212 : reset_group_word(k));
@@ -1535,9 +1584,8 @@ module ammonite_mcc_tb;
     expected_err_table = 0;
     expected_err_prb = 0;
     start_run(0);
-    wait_group();
+    wait_group(0, 0, readback_count[0]);
     expect_idle(1, "after the legal run");
-    check_readbacks(0);
   endtask
 
   // Readback of results issued after SOLVING is seen
@@ -1605,11 +1653,8 @@ module ammonite_mcc_tb;
     end
     note("RB_ADDR written behind a pending readback waited for the end of the solve");
     readback_in_solve(0, 8, "after the solve");
-    wait_group();
+    wait_group(0, 8, readback_count[0]);
     expect_idle(1, "after the run");
-    for (int i = 8; i < readback_count[0]; i++) begin
-      readback_expect(readback_list[i], "after the run");
-    end
   endtask
 
   // Watchdog

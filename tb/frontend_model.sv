@@ -25,6 +25,7 @@ module frontend_model (
   int gap_percent = 0;
   bit enabled = 0;
   bit extra_after_last = 0;
+  bit paused = 0;
 
   // Symbols waiting to be sent
   int     queue_symbol [0:QUEUE-1];
@@ -157,7 +158,8 @@ module frontend_model (
       strobe_number = strobe_number + 1;
     end
 
-    if (!presenting && queue_head != queue_tail && queue_due[queue_head] <= cycle &&
+    // A pause holds back the next symbol, never the rest of one
+    if (!presenting && queue_head != queue_tail && queue_due[queue_head] <= cycle && !(paused && beat == 0) &&
         $urandom_range(99) >= gap_percent) begin
       presenting = 1;
     end
