@@ -101,6 +101,8 @@ module coefficient_engine (
   logic        host_pending;
   logic        host_in_flight;
   logic        host_begin;
+  logic [14:0] host_request;
+  logic        host_current;
   logic [2:0]  host_partition;
   logic        host_sel;
   logic [9:0]  host_address;
@@ -235,10 +237,16 @@ module coefficient_engine (
     end
   end
 
-  // Hold a host readback until the stream leaves a cycle free
-  assign host_begin = config_update && readback_request && !readback_ack && !host_pending;
-  assign host_issue = host_pending && !host_in_flight && !stream_issue && !weight_issue
-                   && ready_seen[host_partition];
+  // Hold a host readback until the stream leaves a cycle free. The request
+  // that the register file now holds is the current one: a request that the
+  // host withdrew, or replaced by another address, as a presetn and a new
+  // RB_ADDR write do, ends without an answer, so that the answer always
+  // belongs to the last RB_ADDR write.
+  assign host_current = readback_request && readback_address == host_request;
+  assign host_begin   = config_update && readback_request && !host_in_flight
+                     && (readback_address != host_request || !(host_pending || readback_ack));
+  assign host_issue   = host_pending && !host_in_flight && !stream_issue && !weight_issue
+                     && ready_seen[host_partition];
 
   always_ff @(posedge clk) begin
     if (!engine_rst_n) begin
@@ -248,21 +256,34 @@ module coefficient_engine (
     end else begin
       if (host_begin) begin
         host_pending <= 1'b1;
+      end else if (config_update && !readback_request) begin
+        host_pending <= 1'b0;
       end
-      if (config_update && !readback_request) begin
+      if (config_update && !host_current) begin
         readback_ack <= 1'b0;
       end
       if (host_issue) begin
         host_in_flight <= 1'b1;
       end
-      // A request that met rd_ready low returns nothing and is sent again
+      // A request that met rd_ready low returns nothing and is sent again,
+      // and the answer to one that is no longer current is dropped
       if (arrival.host) begin
         host_in_flight <= 1'b0;
-        if (valid_seen[host_partition]) begin
+        if (valid_seen[host_partition] || !host_current) begin
           host_pending <= 1'b0;
+        end
+        if (valid_seen[host_partition] && host_current) begin
           readback_ack <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!engine_rst_n) begin
+      host_request <= '0;
+    end else if (host_begin) begin
+      host_request <= readback_address;
     end
   end
 
@@ -273,7 +294,7 @@ module coefficient_engine (
       host_address   <= readback_address[11] ? {2'b00, readback_address[7:0]}
                                              : {readback_address[10:8], readback_address[6:0]};
     end
-    if (arrival.host && valid_seen[host_partition]) begin
+    if (arrival.host && valid_seen[host_partition] && host_current) begin
       readback_data <= returned_word;
     end
   end
