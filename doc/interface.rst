@@ -136,7 +136,7 @@ Every functional input is captured in a register at the pin, and every functiona
      - in
      - 1
      - async
-     - TAP reset, active low, low at power-up
+     - TAP reset, active low, low at power-up; ``tms`` is held high while it rises, so that the TAP stays in Test-Logic-Reset
    * - ``scan_en``
      - in
      - 1
