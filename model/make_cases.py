@@ -60,14 +60,14 @@ RUNS = {
     "readback_stall": [run_config("pilots_hadamard", m.HADAMARD, 1, 3, 36, POS36B)],
     "back_to_back": [
         run_config("pilots_hadamard", m.HADAMARD, 0, 1, 36, POS36A),
-        run_config("pilots_hadamard", m.HADAMARD, 1, 2, 40, POS40, strobe_interval=136, groups=SHIFTED),
+        run_config("pilots_hadamard", m.HADAMARD, 0, 2, 40, POS40, strobe_interval=136, groups=SHIFTED),
     ],
     "resets": [run_config("pilots_single", m.SINGLE, 0, 0, 36, POS36B, holdoff=600)],
     "reset_all": [run_config("pilots_hadamard", m.HADAMARD, 0, 2, 32, POS32)],
     "shift": [run_config("pilots_hadamard", m.HADAMARD, 0, 3, 36, POS36A)],
     # MBIST between symbols 11 and 12 wipes the spectra of the symbols before it
-    "mbist": [run_config("pilots_hadamard", m.HADAMARD, 1, 2, 32, POS32, first_kept=12)],
-    "stray_symbol": [run_config("pilots_hadamard", m.HADAMARD, 1, 1, 40, POS40)],
+    "mbist": [run_config("pilots_hadamard", m.HADAMARD, 0, 2, 32, POS32, first_kept=12)],
+    "stray_symbol": [run_config("pilots_hadamard", m.HADAMARD, 0, 1, 40, POS40)],
     "illegal_config": [run_config("pilots_single", m.SINGLE, 0, 0, 32, POS32, groups=ROWS)],
     "solve_readback": [run_config("pilots_hadamard", m.HADAMARD, 1, 2, 36, POS36B)],
 }
@@ -128,6 +128,7 @@ def results_words(rng, count):
 # that transmit only in symbols that the test wipes, and is read during it.
 EARLY_SYMBOL = 31
 MBIST_EARLY_SYMBOL = 39
+SOLVE_RESULTS = 4
 
 
 def readback_entries(name, calibrator, config, rng):
@@ -139,7 +140,7 @@ def readback_entries(name, calibrator, config, rng):
         late = final_spectra_words(calibrator, groups, mode, EARLY_SYMBOL, rng, 15) + results_words(rng, 2)
     elif name == "solve_readback":
         early = []
-        late = results_words(rng, 8) + final_spectra_words(calibrator, groups, mode, 63, rng, 3)
+        late = results_words(rng, SOLVE_RESULTS) + final_spectra_words(calibrator, groups, mode, 63, rng, 3)
     elif name == "mbist":
         wiped = final_spectra_words(calibrator, groups, mode, 8 * (config["first_kept"] // 8) - 1, rng, 1, corner=False)
         early = wiped + final_spectra_words(calibrator, groups, mode, MBIST_EARLY_SYMBOL, rng, 5)
@@ -153,6 +154,27 @@ def readback_entries(name, calibrator, config, rng):
     symbol = MBIST_EARLY_SYMBOL if name == "mbist" else EARLY_SYMBOL
     entries = [(a, m.readback_word(calibrator, a)) for a in early + late]
     return entries, len(early), symbol if early else 0
+
+
+def idle_pairs(calibrator, rng):
+    """Two words of different value in each result memory, and in bank p of
+    partition p, for readbacks in capture mode, where the memories stay idle."""
+    pairs = []
+    for p in range(m.PARTITIONS):
+        candidates = [m.results_address(p, word) for word in range(256)]
+        pairs.append(pick_pair(calibrator, candidates, rng))
+    for p in range(m.PARTITIONS):
+        candidates = [m.spectra_address(p, p, word) for word in range(m.BANK_WORDS)]
+        pairs.append(pick_pair(calibrator, candidates, rng))
+    return [entry for pair in pairs for entry in pair]
+
+
+def pick_pair(calibrator, candidates, rng):
+    words = [(a, m.readback_word(calibrator, a)) for a in candidates]
+    words = [entry for entry in words if entry[1] != 0]
+    first = rng.choice(words)
+    second = rng.choice([entry for entry in words if entry[1] != first[1]])
+    return [first, second]
 
 
 # File writers
@@ -222,6 +244,9 @@ def main():
             suffix = "" if index == 0 else str(index + 1)
             write_run(folder, suffix, config, before, beats, readback, mapping, calibrator.overflow(),
                       (early_count, early_symbol))
+            if name == "solve_readback":
+                pairs = idle_pairs(calibrator, random.Random(name + " idle"))
+                write_lines(os.path.join(folder, "idle.hex"), ["%04x%016x" % entry for entry in pairs])
             before = config
     print("done")
 

@@ -165,15 +165,24 @@ module ammonite_mcc_tb;
     end
   end
 
-  // pclk at 10 ns, started at an odd phase to clk_core
+  // pclk at 10 ns, started at an odd phase to clk_core. In test mode the
+  // register file runs on clk_core, so pclk can follow it there and the APB
+  // tasks keep step with the design.
+  bit pclk_follows_core = 0;
+
   initial begin
     pclk = 1'b0;
     #2.345;
     forever begin
-      pclk = 1'b1;
-      #5.0;
-      pclk = 1'b0;
-      #5.0;
+      if (pclk_follows_core) begin
+        @(clk_core);
+        pclk = clk_core;
+      end else begin
+        pclk = 1'b1;
+        #5.0;
+        pclk = 1'b0;
+        #5.0;
+      end
     end
   end
 
@@ -820,6 +829,53 @@ module ammonite_mcc_tb;
     expect_idle(1, "after the run");
   endtask
 
+  // Pulse presetn for 40 ns, just after a pclk edge
+  task automatic pulse_presetn();
+    @(posedge pclk);
+    #3.1;
+    presetn = 1'b0;
+    #40.0;
+    presetn = 1'b1;
+  endtask
+
+  // RB_ADDR of the first word, presetn, RB_ADDR of the second, presetn, and
+  // the second again, all while the solve holds the readback back. Only the
+  // second word may come back.
+  task automatic presetn_withdraws_readback(input logic [79:0] first, input logic [79:0] second);
+    logic [31:0] status;
+    logic [63:0] word;
+    note($sformatf("RB_ADDR %s, presetn, RB_ADDR %s twice with presetn between",
+                   describe_address(first[79:64]), describe_address(second[79:64])));
+    apb_write(ADDR_RB_ADDR, {17'd0, first[78:64]});
+    apb_read(ADDR_RB_STATUS, status);
+    if (status[1:0] !== 2'b10) begin
+      fail($sformatf("RB_STATUS %08h after an RB_ADDR write in the solve, expected PENDING alone", status));
+    end
+    pulse_presetn();
+    apb_expect(ADDR_RB_ADDR, 32'd0, "RB_ADDR after presetn");
+    apb_write(ADDR_RB_ADDR, {17'd0, second[78:64]});
+    pulse_presetn();
+    apb_write(ADDR_RB_ADDR, {17'd0, second[78:64]});
+    poll_status();
+    if (!last_status[SOLVING]) begin
+      fail("the solve ended before the presetn checks were complete, so they did not meet a pending readback");
+    end
+    readback_data(word);
+    if (word !== second[63:0]) begin
+      fail($sformatf("readback after presetn gave %h, expected %h of %s (the withdrawn %s holds %h)", word,
+                     second[63:0], describe_address(second[79:64]), describe_address(first[79:64]), first[63:0]));
+    end
+    apb_read(ADDR_STATUS, status);
+    if (status[SOLVING]) begin
+      fail($sformatf("readback returned while STATUS %08h shows SOLVING", status));
+    end
+    apb_read(ADDR_RB_STATUS, status);
+    if (status[1:0] !== 2'b01) begin
+      fail($sformatf("RB_STATUS %08h after the answer, expected DONE alone", status));
+    end
+    note("presetn withdrew the pending readback, and the last RB_ADDR write was answered");
+  endtask
+
   task automatic test_readback_stall();
     int during;
     load_run(0, "readback_stall", "");
@@ -844,14 +900,17 @@ module ammonite_mcc_tb;
       fail("no readback fell inside the burst");
     end
 
-    // Results requested in the middle of the solve wait for its end
+    // Results requested in the middle of the solve wait for its end, and a
+    // presetn withdraws a pending request, so that only the last RB_ADDR
+    // write is answered
     wait_solving();
     wait_core(3000);
     poll_status();
     if (!last_status[SOLVING]) begin
       fail("the solve ended within 3000 cycles, too early for a readback in its middle");
     end
-    readback_in_solve(readback_count[0] - 2, 2, "issued in the middle of the solve");
+    presetn_withdraws_readback(readback_list[readback_count[0] - 1], readback_list[readback_count[0] - 2]);
+    readback_in_solve(readback_count[0] - 1, 1, "after the presetn checks");
     note("results readbacks issued in the middle of the solve waited for its end");
     wait_group(0, during, readback_count[0] - 2);
     expect_idle(1, "after the run");
@@ -1176,6 +1235,7 @@ module ammonite_mcc_tb;
   endtask
 
   task automatic test_tap();
+    logic [63:0] out;
     logic [31:0] data;
     bit slverr;
     bit abandoned;
@@ -1219,12 +1279,23 @@ module ammonite_mcc_tb;
     wait_core(20);
     checks_armed = 1;
 
-    // The TAP needs no clk_core, so hold it to save simulation time
-    stop_core();
-
     // IDCODE is selected in Test-Logic-Reset
     tap_idle(1);
     tap_expect_idcode("after trst_n");
+
+    // A core reset clears every done and fail bit, and they read zero before it ends
+    note("MBIST register during a core reset");
+    tap_load(IR_MBIST);
+    rst_n = 1'b0;
+    tap_idle(3);
+    tap_shift_dr(17, 64'd0, out);
+    rst_n = 1'b1;
+    if (out[16:1] !== 16'd0) begin
+      fail($sformatf("MBIST register captured %05h during a core reset", out[16:0]));
+    end
+
+    // The TAP needs no clk_core, so hold it to save simulation time
+    stop_core();
     tap_load(IR_BYPASS);
     tap_expect_bypass("BYPASS");
     foreach (unused_codes[i]) begin
@@ -1244,10 +1315,15 @@ module ammonite_mcc_tb;
     note("IDCODE, BYPASS and unused instructions checked");
   endtask
 
-  // Poll the MBIST register until every partition is done. March C- makes ten
-  // accesses to each of the result memory's 256 words, so no done bit may
-  // show before 2560 core cycles; the first poll captures after about 1.9 us,
-  // while the start may still be crossing, so it is held to 2400 cycles.
+  // March C- makes ten accesses to each of the result memory's 256 words, so
+  // the test takes 2560 core cycles, and the drain before it and the finish
+  // after it add about a dozen
+  localparam int MARCH_CYCLES = 2560;
+  localparam int MARCH_MARGIN = 64;
+
+  // Poll the MBIST register until every partition is done. No done bit may
+  // show before the march can have ended; the first poll captures after about
+  // 1.9 us, while the start may still be crossing, so it is held to 2400 cycles.
   task automatic wait_mbist(input realtime start_ns);
     logic [63:0] out;
     int polls;
@@ -1258,7 +1334,7 @@ module ammonite_mcc_tb;
       tap_shift_dr(17, 64'd1, out);
       polls++;
       capture_ns = $realtime - 20 * 40.0;
-      if (out[8:1] !== 8'h00 && capture_ns - start_ns < 2400 * core_period_ns) begin
+      if (out[8:1] !== 8'h00 && capture_ns - start_ns < (MARCH_CYCLES - 160) * core_period_ns) begin
         fail($sformatf("MBIST done bits %02h %0.0f ns after the start, too soon for March C-", out[8:1],
                        capture_ns - start_ns));
       end
@@ -1304,6 +1380,7 @@ module ammonite_mcc_tb;
   task automatic test_mbist();
     logic [63:0] out;
     int stalled_before;
+    int stalled;
     realtime start_ns;
     load_run(0, "mbist", "");
     frontend.gap_percent = 0;
@@ -1351,9 +1428,15 @@ module ammonite_mcc_tb;
         end
       end
     join
-    note($sformatf("in_ready held the front end for %0d cycles", frontend.stalled_cycles - stalled_before));
-    if (frontend.stalled_cycles - stalled_before < 2000) begin
-      fail("in_ready did not hold the front end through MBIST");
+    // The front end waits from the drain to the finish of the test, so the
+    // stall bounds the test's length from both sides
+    stalled = frontend.stalled_cycles - stalled_before;
+    note($sformatf("in_ready held the front end for %0d cycles", stalled));
+    if (stalled < MARCH_CYCLES) begin
+      fail($sformatf("in_ready held the front end for %0d cycles, shorter than March C-", stalled));
+    end
+    if (stalled > MARCH_CYCLES + MARCH_MARGIN) begin
+      fail($sformatf("in_ready held the front end for %0d cycles, longer than March C- takes", stalled));
     end
     clear_mbist_start();
     wait_group(0, 1, readback_count[0]);
@@ -1612,12 +1695,54 @@ module ammonite_mcc_tb;
     end
   endtask
 
+  // In capture mode every memory stays idle, so a readback returns the word
+  // that its macro last put out, and two readbacks of words that differ give
+  // the same data
+  localparam int IDLE_WORDS = 32;
+
+  task automatic capture_mode_readbacks();
+    logic [79:0] pairs [0:IDLE_WORDS-1];
+    logic [63:0] first;
+    logic [63:0] second;
+    need_file("tests/cases/solve_readback/idle.hex");
+    pairs[IDLE_WORDS-1] = '1;
+    $readmemh("tests/cases/solve_readback/idle.hex", pairs);
+    if (pairs[IDLE_WORDS-1] === '1) begin
+      fail("unreadable tests/cases/solve_readback/idle.hex");
+    end
+
+    note("readbacks in capture mode, from each result memory and from bank p of partition p");
+    tap_idle(1);
+    tap_load(IR_SCAN);
+    pclk_follows_core = 1;
+    for (int i = 0; i < IDLE_WORDS; i += 2) begin
+      if (pairs[i][63:0] === pairs[i+1][63:0]) begin
+        fail($sformatf("idle.hex pairs two equal words at line %0d", i + 1));
+      end
+      readback(pairs[i][79:64], first);
+      readback(pairs[i+1][79:64], second);
+      if (second !== first) begin
+        fail($sformatf("capture mode: readbacks of %s and %s gave %h and %h, so the memory was read",
+                       describe_address(pairs[i][79:64]), describe_address(pairs[i+1][79:64]), first, second));
+      end
+    end
+    tap_load(IR_BYPASS);
+    pclk_follows_core = 0;
+    apb_expect(ADDR_ID, ID_VALUE, "after capture mode");
+    note($sformatf("%0d readbacks in capture mode left every memory idle", IDLE_WORDS));
+  endtask
+
   task automatic test_solve_readback();
     logic [63:0] word;
+    logic [31:0] status;
     int spectra;
     int early;
+    int results;
     load_run(0, "solve_readback", "");
     write_run_registers(0);
+
+    // The list holds results words first and four spectra words last
+    results = readback_count[0] - 4;
 
     note("readbacks from the end of the measurement into the solve");
     begin_group(1);
@@ -1626,7 +1751,7 @@ module ammonite_mcc_tb;
       @(posedge clk_core);
     end
     wait_core(100);
-    spectra = 8;
+    spectra = results;
     early = 0;
     while (1) begin
       poll_status();
@@ -1634,13 +1759,18 @@ module ammonite_mcc_tb;
         break;
       end
       readback_expect(readback_list[spectra], "at the end of the measurement");
-      spectra = spectra == readback_count[0] - 1 ? 8 : spectra + 1;
+      spectra = spectra == readback_count[0] - 1 ? results : spectra + 1;
       early++;
     end
     note($sformatf("%0d spectra readbacks before SOLVING, results readbacks follow", early));
 
-    // A second RB_ADDR write waits for the pending readback, which waits for the solve
+    // A second RB_ADDR write before DONE waits for the pending readback, which
+    // waits for the solve, and the data registers then hold the second word
     apb_write(ADDR_RB_ADDR, {17'd0, readback_list[0][78:64]});
+    apb_read(ADDR_RB_STATUS, status);
+    if (status[1:0] !== 2'b10) begin
+      fail($sformatf("RB_STATUS %08h after an RB_ADDR write in the solve, expected PENDING alone", status));
+    end
     apb_write(ADDR_RB_ADDR, {17'd0, readback_list[1][78:64]});
     poll_status();
     if (last_status[SOLVING]) begin
@@ -1652,9 +1782,10 @@ module ammonite_mcc_tb;
                      describe_address(readback_list[1][79:64]), word, readback_list[1][63:0]));
     end
     note("RB_ADDR written behind a pending readback waited for the end of the solve");
-    readback_in_solve(0, 8, "after the solve");
-    wait_group(0, 8, readback_count[0]);
+    readback_in_solve(0, results, "after the solve");
+    wait_group(0, results, readback_count[0]);
     expect_idle(1, "after the run");
+    capture_mode_readbacks();
   endtask
 
   // Watchdog
