@@ -228,7 +228,7 @@ $(TOP_ROUTE_DIR)/ammonite_mcc.def: $(TOP_ROUTE_DIR)/inputs.sha
 # Repair of the last misses on the routed layout in every mode, and fill
 TOP_ECO_DIR = $(TOP)/eco
 TOP_ECO_SCRIPTS = $(addprefix flow/ammonite_mcc/,eco.tcl grt_pre.tcl export.tcl extract.tcl stage_report.tcl)
-TOP_ECO_HOLD_MARGIN = 5
+TOP_ECO_HOLD_MARGIN = 8
 TOP_FILL_CELLS = $(foreach vt,$(TOP_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
     $(cell)_ASAP7_75t_$(vt)))
 top_eco: $(TOP_ECO_DIR)/ammonite_mcc.def

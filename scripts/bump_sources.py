@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+parser.add_argument("--pitch", type=float, default=50.0)
 args = parser.parse_args()
 
 # Read the straps of each supply net
@@ -44,13 +45,22 @@ with open(args.def_file) as handle:
 if units is None:
     sys.exit("bump_sources: no UNITS line in " + args.def_file)
 
-# Put a bump at each crossing of a rail's M8 and M9 straps, which gives each
-# rail a 50 um pitch
+# Keep the straps that stand on a rail's bump pitch, counted from the first
+# rail's first strap, each further rail half a pitch on
+def on_pitch(straps, axis, origin):
+    step = int(round(args.pitch * units))
+    return [s for s in straps if (s[axis] - origin) % step == 0]
+
+# Put a bump at each crossing of a rail's M8 and M9 straps on its pitch
 lines = ["# Bump feed points of the top's grid, written by scripts/bump_sources.py",
          "# from the final layout; do not edit", "[power]"]
-for net in args.nets:
-    rows = [s for s in straps[net]["M8"] if s[1] == s[3]]
-    columns = [s for s in straps[net]["M9"] if s[0] == s[2]]
+first = args.nets[0]
+origin_y = min(s[1] for s in straps[first]["M8"])
+origin_x = min(s[0] for s in straps[first]["M9"])
+for index, net in enumerate(args.nets):
+    shift = int(round(index * args.pitch / 2 * units))
+    rows = on_pitch([s for s in straps[net]["M8"] if s[1] == s[3]], 1, origin_y + shift)
+    columns = on_pitch([s for s in straps[net]["M9"] if s[0] == s[2]], 0, origin_x + shift)
     if not rows or not columns:
         sys.exit("bump_sources: %s has %d M8 and %d M9 straps" % (net, len(rows), len(columns)))
     points = []

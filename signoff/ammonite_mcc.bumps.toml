@@ -2,438 +2,438 @@
 # from the final layout; do not edit
 [power]
 sources.VDD = [
-    ["M9", 32.080, 26.080],
-    ["M9", 32.080, 32.080],
-    ["M9", 32.080, 38.080],
-    ["M9", 82.080, 26.080],
-    ["M9", 82.080, 32.080],
-    ["M9", 82.080, 38.080],
-    ["M9", 132.080, 26.080],
-    ["M9", 132.080, 32.080],
-    ["M9", 132.080, 38.080],
-    ["M9", 182.080, 26.080],
-    ["M9", 182.080, 32.080],
-    ["M9", 182.080, 38.080],
-    ["M9", 232.080, 26.080],
-    ["M9", 232.080, 32.080],
-    ["M9", 232.080, 38.080],
-    ["M9", 282.080, 26.080],
-    ["M9", 282.080, 32.080],
-    ["M9", 282.080, 38.080],
-    ["M9", 332.080, 26.080],
-    ["M9", 332.080, 32.080],
-    ["M9", 332.080, 38.080],
-    ["M9", 382.080, 26.080],
-    ["M9", 382.080, 32.080],
-    ["M9", 382.080, 38.080],
-    ["M9", 432.080, 26.080],
-    ["M9", 432.080, 32.080],
-    ["M9", 432.080, 38.080],
-    ["M9", 482.080, 26.080],
-    ["M9", 482.080, 32.080],
-    ["M9", 482.080, 38.080],
-    ["M9", 532.080, 26.080],
-    ["M9", 532.080, 32.080],
-    ["M9", 532.080, 38.080],
-    ["M9", 582.080, 26.080],
-    ["M9", 582.080, 32.080],
-    ["M9", 582.080, 38.080],
-    ["M9", 32.080, 76.080],
-    ["M9", 32.080, 82.080],
-    ["M9", 32.080, 88.080],
-    ["M9", 82.080, 76.080],
-    ["M9", 82.080, 82.080],
-    ["M9", 82.080, 88.080],
-    ["M9", 132.080, 76.080],
-    ["M9", 132.080, 82.080],
-    ["M9", 132.080, 88.080],
-    ["M9", 182.080, 76.080],
-    ["M9", 182.080, 82.080],
-    ["M9", 182.080, 88.080],
-    ["M9", 232.080, 76.080],
-    ["M9", 232.080, 82.080],
-    ["M9", 232.080, 88.080],
-    ["M9", 282.080, 76.080],
-    ["M9", 282.080, 82.080],
-    ["M9", 282.080, 88.080],
-    ["M9", 332.080, 76.080],
-    ["M9", 332.080, 82.080],
-    ["M9", 332.080, 88.080],
-    ["M9", 382.080, 76.080],
-    ["M9", 382.080, 82.080],
-    ["M9", 382.080, 88.080],
-    ["M9", 432.080, 76.080],
-    ["M9", 432.080, 82.080],
-    ["M9", 432.080, 88.080],
-    ["M9", 482.080, 76.080],
-    ["M9", 482.080, 82.080],
-    ["M9", 482.080, 88.080],
-    ["M9", 532.080, 76.080],
-    ["M9", 532.080, 82.080],
-    ["M9", 532.080, 88.080],
-    ["M9", 582.080, 76.080],
-    ["M9", 582.080, 82.080],
-    ["M9", 582.080, 88.080],
-    ["M9", 32.080, 126.080],
-    ["M9", 32.080, 132.080],
-    ["M9", 32.080, 138.080],
-    ["M9", 82.080, 126.080],
-    ["M9", 82.080, 132.080],
-    ["M9", 82.080, 138.080],
-    ["M9", 132.080, 126.080],
-    ["M9", 132.080, 132.080],
-    ["M9", 132.080, 138.080],
-    ["M9", 182.080, 126.080],
-    ["M9", 182.080, 132.080],
-    ["M9", 182.080, 138.080],
-    ["M9", 232.080, 126.080],
-    ["M9", 232.080, 132.080],
-    ["M9", 232.080, 138.080],
-    ["M9", 282.080, 126.080],
-    ["M9", 282.080, 132.080],
-    ["M9", 282.080, 138.080],
-    ["M9", 332.080, 126.080],
-    ["M9", 332.080, 132.080],
-    ["M9", 332.080, 138.080],
-    ["M9", 382.080, 126.080],
-    ["M9", 382.080, 132.080],
-    ["M9", 382.080, 138.080],
-    ["M9", 432.080, 126.080],
-    ["M9", 432.080, 132.080],
-    ["M9", 432.080, 138.080],
-    ["M9", 482.080, 126.080],
-    ["M9", 482.080, 132.080],
-    ["M9", 482.080, 138.080],
-    ["M9", 532.080, 126.080],
-    ["M9", 532.080, 132.080],
-    ["M9", 532.080, 138.080],
-    ["M9", 582.080, 126.080],
-    ["M9", 582.080, 132.080],
-    ["M9", 582.080, 138.080],
-    ["M9", 32.080, 176.080],
-    ["M9", 32.080, 182.080],
-    ["M9", 32.080, 188.080],
-    ["M9", 82.080, 176.080],
-    ["M9", 82.080, 182.080],
-    ["M9", 82.080, 188.080],
-    ["M9", 132.080, 176.080],
-    ["M9", 132.080, 182.080],
-    ["M9", 132.080, 188.080],
-    ["M9", 182.080, 176.080],
-    ["M9", 182.080, 182.080],
-    ["M9", 182.080, 188.080],
-    ["M9", 232.080, 176.080],
-    ["M9", 232.080, 182.080],
-    ["M9", 232.080, 188.080],
-    ["M9", 282.080, 176.080],
-    ["M9", 282.080, 182.080],
-    ["M9", 282.080, 188.080],
-    ["M9", 332.080, 176.080],
-    ["M9", 332.080, 182.080],
-    ["M9", 332.080, 188.080],
-    ["M9", 382.080, 176.080],
-    ["M9", 382.080, 182.080],
-    ["M9", 382.080, 188.080],
-    ["M9", 432.080, 176.080],
-    ["M9", 432.080, 182.080],
-    ["M9", 432.080, 188.080],
-    ["M9", 482.080, 176.080],
-    ["M9", 482.080, 182.080],
-    ["M9", 482.080, 188.080],
-    ["M9", 532.080, 176.080],
-    ["M9", 532.080, 182.080],
-    ["M9", 532.080, 188.080],
-    ["M9", 582.080, 176.080],
-    ["M9", 582.080, 182.080],
-    ["M9", 582.080, 188.080],
-    ["M9", 32.080, 226.080],
-    ["M9", 32.080, 232.080],
-    ["M9", 32.080, 238.080],
-    ["M9", 82.080, 226.080],
-    ["M9", 82.080, 232.080],
-    ["M9", 82.080, 238.080],
-    ["M9", 132.080, 226.080],
-    ["M9", 132.080, 232.080],
-    ["M9", 132.080, 238.080],
-    ["M9", 182.080, 226.080],
-    ["M9", 182.080, 232.080],
-    ["M9", 182.080, 238.080],
-    ["M9", 232.080, 226.080],
-    ["M9", 232.080, 232.080],
-    ["M9", 232.080, 238.080],
-    ["M9", 282.080, 226.080],
-    ["M9", 282.080, 232.080],
-    ["M9", 282.080, 238.080],
-    ["M9", 332.080, 226.080],
-    ["M9", 332.080, 232.080],
-    ["M9", 332.080, 238.080],
-    ["M9", 382.080, 226.080],
-    ["M9", 382.080, 232.080],
-    ["M9", 382.080, 238.080],
-    ["M9", 432.080, 226.080],
-    ["M9", 432.080, 232.080],
-    ["M9", 432.080, 238.080],
-    ["M9", 482.080, 226.080],
-    ["M9", 482.080, 232.080],
-    ["M9", 482.080, 238.080],
-    ["M9", 532.080, 226.080],
-    ["M9", 532.080, 232.080],
-    ["M9", 532.080, 238.080],
-    ["M9", 582.080, 226.080],
-    ["M9", 582.080, 232.080],
-    ["M9", 582.080, 238.080],
-    ["M9", 32.080, 276.080],
-    ["M9", 32.080, 282.080],
-    ["M9", 32.080, 288.080],
-    ["M9", 82.080, 276.080],
-    ["M9", 82.080, 282.080],
-    ["M9", 82.080, 288.080],
-    ["M9", 132.080, 276.080],
-    ["M9", 132.080, 282.080],
-    ["M9", 132.080, 288.080],
-    ["M9", 182.080, 276.080],
-    ["M9", 182.080, 282.080],
-    ["M9", 182.080, 288.080],
-    ["M9", 232.080, 276.080],
-    ["M9", 232.080, 282.080],
-    ["M9", 232.080, 288.080],
-    ["M9", 282.080, 276.080],
-    ["M9", 282.080, 282.080],
-    ["M9", 282.080, 288.080],
-    ["M9", 332.080, 276.080],
-    ["M9", 332.080, 282.080],
-    ["M9", 332.080, 288.080],
-    ["M9", 382.080, 276.080],
-    ["M9", 382.080, 282.080],
-    ["M9", 382.080, 288.080],
-    ["M9", 432.080, 276.080],
-    ["M9", 432.080, 282.080],
-    ["M9", 432.080, 288.080],
-    ["M9", 482.080, 276.080],
-    ["M9", 482.080, 282.080],
-    ["M9", 482.080, 288.080],
-    ["M9", 532.080, 276.080],
-    ["M9", 532.080, 282.080],
-    ["M9", 532.080, 288.080],
-    ["M9", 582.080, 276.080],
-    ["M9", 582.080, 282.080],
-    ["M9", 582.080, 288.080],
+    ["M9", 12.080, 6.080],
+    ["M9", 12.080, 12.080],
+    ["M9", 12.080, 18.080],
+    ["M9", 62.080, 6.080],
+    ["M9", 62.080, 12.080],
+    ["M9", 62.080, 18.080],
+    ["M9", 112.080, 6.080],
+    ["M9", 112.080, 12.080],
+    ["M9", 112.080, 18.080],
+    ["M9", 162.080, 6.080],
+    ["M9", 162.080, 12.080],
+    ["M9", 162.080, 18.080],
+    ["M9", 212.080, 6.080],
+    ["M9", 212.080, 12.080],
+    ["M9", 212.080, 18.080],
+    ["M9", 262.080, 6.080],
+    ["M9", 262.080, 12.080],
+    ["M9", 262.080, 18.080],
+    ["M9", 312.080, 6.080],
+    ["M9", 312.080, 12.080],
+    ["M9", 312.080, 18.080],
+    ["M9", 362.080, 6.080],
+    ["M9", 362.080, 12.080],
+    ["M9", 362.080, 18.080],
+    ["M9", 412.080, 6.080],
+    ["M9", 412.080, 12.080],
+    ["M9", 412.080, 18.080],
+    ["M9", 462.080, 6.080],
+    ["M9", 462.080, 12.080],
+    ["M9", 462.080, 18.080],
+    ["M9", 512.080, 6.080],
+    ["M9", 512.080, 12.080],
+    ["M9", 512.080, 18.080],
+    ["M9", 562.080, 6.080],
+    ["M9", 562.080, 12.080],
+    ["M9", 562.080, 18.080],
+    ["M9", 12.080, 56.080],
+    ["M9", 12.080, 62.080],
+    ["M9", 12.080, 68.080],
+    ["M9", 62.080, 56.080],
+    ["M9", 62.080, 62.080],
+    ["M9", 62.080, 68.080],
+    ["M9", 112.080, 56.080],
+    ["M9", 112.080, 62.080],
+    ["M9", 112.080, 68.080],
+    ["M9", 162.080, 56.080],
+    ["M9", 162.080, 62.080],
+    ["M9", 162.080, 68.080],
+    ["M9", 212.080, 56.080],
+    ["M9", 212.080, 62.080],
+    ["M9", 212.080, 68.080],
+    ["M9", 262.080, 56.080],
+    ["M9", 262.080, 62.080],
+    ["M9", 262.080, 68.080],
+    ["M9", 312.080, 56.080],
+    ["M9", 312.080, 62.080],
+    ["M9", 312.080, 68.080],
+    ["M9", 362.080, 56.080],
+    ["M9", 362.080, 62.080],
+    ["M9", 362.080, 68.080],
+    ["M9", 412.080, 56.080],
+    ["M9", 412.080, 62.080],
+    ["M9", 412.080, 68.080],
+    ["M9", 462.080, 56.080],
+    ["M9", 462.080, 62.080],
+    ["M9", 462.080, 68.080],
+    ["M9", 512.080, 56.080],
+    ["M9", 512.080, 62.080],
+    ["M9", 512.080, 68.080],
+    ["M9", 562.080, 56.080],
+    ["M9", 562.080, 62.080],
+    ["M9", 562.080, 68.080],
+    ["M9", 12.080, 106.080],
+    ["M9", 12.080, 112.080],
+    ["M9", 12.080, 118.080],
+    ["M9", 62.080, 106.080],
+    ["M9", 62.080, 112.080],
+    ["M9", 62.080, 118.080],
+    ["M9", 112.080, 106.080],
+    ["M9", 112.080, 112.080],
+    ["M9", 112.080, 118.080],
+    ["M9", 162.080, 106.080],
+    ["M9", 162.080, 112.080],
+    ["M9", 162.080, 118.080],
+    ["M9", 212.080, 106.080],
+    ["M9", 212.080, 112.080],
+    ["M9", 212.080, 118.080],
+    ["M9", 262.080, 106.080],
+    ["M9", 262.080, 112.080],
+    ["M9", 262.080, 118.080],
+    ["M9", 312.080, 106.080],
+    ["M9", 312.080, 112.080],
+    ["M9", 312.080, 118.080],
+    ["M9", 362.080, 106.080],
+    ["M9", 362.080, 112.080],
+    ["M9", 362.080, 118.080],
+    ["M9", 412.080, 106.080],
+    ["M9", 412.080, 112.080],
+    ["M9", 412.080, 118.080],
+    ["M9", 462.080, 106.080],
+    ["M9", 462.080, 112.080],
+    ["M9", 462.080, 118.080],
+    ["M9", 512.080, 106.080],
+    ["M9", 512.080, 112.080],
+    ["M9", 512.080, 118.080],
+    ["M9", 562.080, 106.080],
+    ["M9", 562.080, 112.080],
+    ["M9", 562.080, 118.080],
+    ["M9", 12.080, 156.080],
+    ["M9", 12.080, 162.080],
+    ["M9", 12.080, 168.080],
+    ["M9", 62.080, 156.080],
+    ["M9", 62.080, 162.080],
+    ["M9", 62.080, 168.080],
+    ["M9", 112.080, 156.080],
+    ["M9", 112.080, 162.080],
+    ["M9", 112.080, 168.080],
+    ["M9", 162.080, 156.080],
+    ["M9", 162.080, 162.080],
+    ["M9", 162.080, 168.080],
+    ["M9", 212.080, 156.080],
+    ["M9", 212.080, 162.080],
+    ["M9", 212.080, 168.080],
+    ["M9", 262.080, 156.080],
+    ["M9", 262.080, 162.080],
+    ["M9", 262.080, 168.080],
+    ["M9", 312.080, 156.080],
+    ["M9", 312.080, 162.080],
+    ["M9", 312.080, 168.080],
+    ["M9", 362.080, 156.080],
+    ["M9", 362.080, 162.080],
+    ["M9", 362.080, 168.080],
+    ["M9", 412.080, 156.080],
+    ["M9", 412.080, 162.080],
+    ["M9", 412.080, 168.080],
+    ["M9", 462.080, 156.080],
+    ["M9", 462.080, 162.080],
+    ["M9", 462.080, 168.080],
+    ["M9", 512.080, 156.080],
+    ["M9", 512.080, 162.080],
+    ["M9", 512.080, 168.080],
+    ["M9", 562.080, 156.080],
+    ["M9", 562.080, 162.080],
+    ["M9", 562.080, 168.080],
+    ["M9", 12.080, 206.080],
+    ["M9", 12.080, 212.080],
+    ["M9", 12.080, 218.080],
+    ["M9", 62.080, 206.080],
+    ["M9", 62.080, 212.080],
+    ["M9", 62.080, 218.080],
+    ["M9", 112.080, 206.080],
+    ["M9", 112.080, 212.080],
+    ["M9", 112.080, 218.080],
+    ["M9", 162.080, 206.080],
+    ["M9", 162.080, 212.080],
+    ["M9", 162.080, 218.080],
+    ["M9", 212.080, 206.080],
+    ["M9", 212.080, 212.080],
+    ["M9", 212.080, 218.080],
+    ["M9", 262.080, 206.080],
+    ["M9", 262.080, 212.080],
+    ["M9", 262.080, 218.080],
+    ["M9", 312.080, 206.080],
+    ["M9", 312.080, 212.080],
+    ["M9", 312.080, 218.080],
+    ["M9", 362.080, 206.080],
+    ["M9", 362.080, 212.080],
+    ["M9", 362.080, 218.080],
+    ["M9", 412.080, 206.080],
+    ["M9", 412.080, 212.080],
+    ["M9", 412.080, 218.080],
+    ["M9", 462.080, 206.080],
+    ["M9", 462.080, 212.080],
+    ["M9", 462.080, 218.080],
+    ["M9", 512.080, 206.080],
+    ["M9", 512.080, 212.080],
+    ["M9", 512.080, 218.080],
+    ["M9", 562.080, 206.080],
+    ["M9", 562.080, 212.080],
+    ["M9", 562.080, 218.080],
+    ["M9", 12.080, 256.080],
+    ["M9", 12.080, 262.080],
+    ["M9", 12.080, 268.080],
+    ["M9", 62.080, 256.080],
+    ["M9", 62.080, 262.080],
+    ["M9", 62.080, 268.080],
+    ["M9", 112.080, 256.080],
+    ["M9", 112.080, 262.080],
+    ["M9", 112.080, 268.080],
+    ["M9", 162.080, 256.080],
+    ["M9", 162.080, 262.080],
+    ["M9", 162.080, 268.080],
+    ["M9", 212.080, 256.080],
+    ["M9", 212.080, 262.080],
+    ["M9", 212.080, 268.080],
+    ["M9", 262.080, 256.080],
+    ["M9", 262.080, 262.080],
+    ["M9", 262.080, 268.080],
+    ["M9", 312.080, 256.080],
+    ["M9", 312.080, 262.080],
+    ["M9", 312.080, 268.080],
+    ["M9", 362.080, 256.080],
+    ["M9", 362.080, 262.080],
+    ["M9", 362.080, 268.080],
+    ["M9", 412.080, 256.080],
+    ["M9", 412.080, 262.080],
+    ["M9", 412.080, 268.080],
+    ["M9", 462.080, 256.080],
+    ["M9", 462.080, 262.080],
+    ["M9", 462.080, 268.080],
+    ["M9", 512.080, 256.080],
+    ["M9", 512.080, 262.080],
+    ["M9", 512.080, 268.080],
+    ["M9", 562.080, 256.080],
+    ["M9", 562.080, 262.080],
+    ["M9", 562.080, 268.080],
 ]
 sources.VSS = [
-    ["M9", 7.080, 1.080],
-    ["M9", 7.080, 7.080],
-    ["M9", 7.080, 13.080],
-    ["M9", 57.080, 1.080],
-    ["M9", 57.080, 7.080],
-    ["M9", 57.080, 13.080],
-    ["M9", 107.080, 1.080],
-    ["M9", 107.080, 7.080],
-    ["M9", 107.080, 13.080],
-    ["M9", 157.080, 1.080],
-    ["M9", 157.080, 7.080],
-    ["M9", 157.080, 13.080],
-    ["M9", 207.080, 1.080],
-    ["M9", 207.080, 7.080],
-    ["M9", 207.080, 13.080],
-    ["M9", 257.080, 1.080],
-    ["M9", 257.080, 7.080],
-    ["M9", 257.080, 13.080],
-    ["M9", 307.080, 1.080],
-    ["M9", 307.080, 7.080],
-    ["M9", 307.080, 13.080],
-    ["M9", 357.080, 1.080],
-    ["M9", 357.080, 7.080],
-    ["M9", 357.080, 13.080],
-    ["M9", 407.080, 1.080],
-    ["M9", 407.080, 7.080],
-    ["M9", 407.080, 13.080],
-    ["M9", 457.080, 1.080],
-    ["M9", 457.080, 7.080],
-    ["M9", 457.080, 13.080],
-    ["M9", 507.080, 1.080],
-    ["M9", 507.080, 7.080],
-    ["M9", 507.080, 13.080],
-    ["M9", 557.080, 1.080],
-    ["M9", 557.080, 7.080],
-    ["M9", 557.080, 13.080],
-    ["M9", 7.080, 51.080],
-    ["M9", 7.080, 57.080],
-    ["M9", 7.080, 63.080],
-    ["M9", 57.080, 51.080],
-    ["M9", 57.080, 57.080],
-    ["M9", 57.080, 63.080],
-    ["M9", 107.080, 51.080],
-    ["M9", 107.080, 57.080],
-    ["M9", 107.080, 63.080],
-    ["M9", 157.080, 51.080],
-    ["M9", 157.080, 57.080],
-    ["M9", 157.080, 63.080],
-    ["M9", 207.080, 51.080],
-    ["M9", 207.080, 57.080],
-    ["M9", 207.080, 63.080],
-    ["M9", 257.080, 51.080],
-    ["M9", 257.080, 57.080],
-    ["M9", 257.080, 63.080],
-    ["M9", 307.080, 51.080],
-    ["M9", 307.080, 57.080],
-    ["M9", 307.080, 63.080],
-    ["M9", 357.080, 51.080],
-    ["M9", 357.080, 57.080],
-    ["M9", 357.080, 63.080],
-    ["M9", 407.080, 51.080],
-    ["M9", 407.080, 57.080],
-    ["M9", 407.080, 63.080],
-    ["M9", 457.080, 51.080],
-    ["M9", 457.080, 57.080],
-    ["M9", 457.080, 63.080],
-    ["M9", 507.080, 51.080],
-    ["M9", 507.080, 57.080],
-    ["M9", 507.080, 63.080],
-    ["M9", 557.080, 51.080],
-    ["M9", 557.080, 57.080],
-    ["M9", 557.080, 63.080],
-    ["M9", 7.080, 101.080],
-    ["M9", 7.080, 107.080],
-    ["M9", 7.080, 113.080],
-    ["M9", 57.080, 101.080],
-    ["M9", 57.080, 107.080],
-    ["M9", 57.080, 113.080],
-    ["M9", 107.080, 101.080],
-    ["M9", 107.080, 107.080],
-    ["M9", 107.080, 113.080],
-    ["M9", 157.080, 101.080],
-    ["M9", 157.080, 107.080],
-    ["M9", 157.080, 113.080],
-    ["M9", 207.080, 101.080],
-    ["M9", 207.080, 107.080],
-    ["M9", 207.080, 113.080],
-    ["M9", 257.080, 101.080],
-    ["M9", 257.080, 107.080],
-    ["M9", 257.080, 113.080],
-    ["M9", 307.080, 101.080],
-    ["M9", 307.080, 107.080],
-    ["M9", 307.080, 113.080],
-    ["M9", 357.080, 101.080],
-    ["M9", 357.080, 107.080],
-    ["M9", 357.080, 113.080],
-    ["M9", 407.080, 101.080],
-    ["M9", 407.080, 107.080],
-    ["M9", 407.080, 113.080],
-    ["M9", 457.080, 101.080],
-    ["M9", 457.080, 107.080],
-    ["M9", 457.080, 113.080],
-    ["M9", 507.080, 101.080],
-    ["M9", 507.080, 107.080],
-    ["M9", 507.080, 113.080],
-    ["M9", 557.080, 101.080],
-    ["M9", 557.080, 107.080],
-    ["M9", 557.080, 113.080],
-    ["M9", 7.080, 151.080],
-    ["M9", 7.080, 157.080],
-    ["M9", 7.080, 163.080],
-    ["M9", 57.080, 151.080],
-    ["M9", 57.080, 157.080],
-    ["M9", 57.080, 163.080],
-    ["M9", 107.080, 151.080],
-    ["M9", 107.080, 157.080],
-    ["M9", 107.080, 163.080],
-    ["M9", 157.080, 151.080],
-    ["M9", 157.080, 157.080],
-    ["M9", 157.080, 163.080],
-    ["M9", 207.080, 151.080],
-    ["M9", 207.080, 157.080],
-    ["M9", 207.080, 163.080],
-    ["M9", 257.080, 151.080],
-    ["M9", 257.080, 157.080],
-    ["M9", 257.080, 163.080],
-    ["M9", 307.080, 151.080],
-    ["M9", 307.080, 157.080],
-    ["M9", 307.080, 163.080],
-    ["M9", 357.080, 151.080],
-    ["M9", 357.080, 157.080],
-    ["M9", 357.080, 163.080],
-    ["M9", 407.080, 151.080],
-    ["M9", 407.080, 157.080],
-    ["M9", 407.080, 163.080],
-    ["M9", 457.080, 151.080],
-    ["M9", 457.080, 157.080],
-    ["M9", 457.080, 163.080],
-    ["M9", 507.080, 151.080],
-    ["M9", 507.080, 157.080],
-    ["M9", 507.080, 163.080],
-    ["M9", 557.080, 151.080],
-    ["M9", 557.080, 157.080],
-    ["M9", 557.080, 163.080],
-    ["M9", 7.080, 201.080],
-    ["M9", 7.080, 207.080],
-    ["M9", 7.080, 213.080],
-    ["M9", 57.080, 201.080],
-    ["M9", 57.080, 207.080],
-    ["M9", 57.080, 213.080],
-    ["M9", 107.080, 201.080],
-    ["M9", 107.080, 207.080],
-    ["M9", 107.080, 213.080],
-    ["M9", 157.080, 201.080],
-    ["M9", 157.080, 207.080],
-    ["M9", 157.080, 213.080],
-    ["M9", 207.080, 201.080],
-    ["M9", 207.080, 207.080],
-    ["M9", 207.080, 213.080],
-    ["M9", 257.080, 201.080],
-    ["M9", 257.080, 207.080],
-    ["M9", 257.080, 213.080],
-    ["M9", 307.080, 201.080],
-    ["M9", 307.080, 207.080],
-    ["M9", 307.080, 213.080],
-    ["M9", 357.080, 201.080],
-    ["M9", 357.080, 207.080],
-    ["M9", 357.080, 213.080],
-    ["M9", 407.080, 201.080],
-    ["M9", 407.080, 207.080],
-    ["M9", 407.080, 213.080],
-    ["M9", 457.080, 201.080],
-    ["M9", 457.080, 207.080],
-    ["M9", 457.080, 213.080],
-    ["M9", 507.080, 201.080],
-    ["M9", 507.080, 207.080],
-    ["M9", 507.080, 213.080],
-    ["M9", 557.080, 201.080],
-    ["M9", 557.080, 207.080],
-    ["M9", 557.080, 213.080],
-    ["M9", 7.080, 251.080],
-    ["M9", 7.080, 257.080],
-    ["M9", 7.080, 263.080],
-    ["M9", 57.080, 251.080],
-    ["M9", 57.080, 257.080],
-    ["M9", 57.080, 263.080],
-    ["M9", 107.080, 251.080],
-    ["M9", 107.080, 257.080],
-    ["M9", 107.080, 263.080],
-    ["M9", 157.080, 251.080],
-    ["M9", 157.080, 257.080],
-    ["M9", 157.080, 263.080],
-    ["M9", 207.080, 251.080],
-    ["M9", 207.080, 257.080],
-    ["M9", 207.080, 263.080],
-    ["M9", 257.080, 251.080],
-    ["M9", 257.080, 257.080],
-    ["M9", 257.080, 263.080],
-    ["M9", 307.080, 251.080],
-    ["M9", 307.080, 257.080],
-    ["M9", 307.080, 263.080],
-    ["M9", 357.080, 251.080],
-    ["M9", 357.080, 257.080],
-    ["M9", 357.080, 263.080],
-    ["M9", 407.080, 251.080],
-    ["M9", 407.080, 257.080],
-    ["M9", 407.080, 263.080],
-    ["M9", 457.080, 251.080],
-    ["M9", 457.080, 257.080],
-    ["M9", 457.080, 263.080],
-    ["M9", 507.080, 251.080],
-    ["M9", 507.080, 257.080],
-    ["M9", 507.080, 263.080],
-    ["M9", 557.080, 251.080],
-    ["M9", 557.080, 257.080],
-    ["M9", 557.080, 263.080],
+    ["M9", 37.080, 31.080],
+    ["M9", 37.080, 37.080],
+    ["M9", 37.080, 43.080],
+    ["M9", 87.080, 31.080],
+    ["M9", 87.080, 37.080],
+    ["M9", 87.080, 43.080],
+    ["M9", 137.080, 31.080],
+    ["M9", 137.080, 37.080],
+    ["M9", 137.080, 43.080],
+    ["M9", 187.080, 31.080],
+    ["M9", 187.080, 37.080],
+    ["M9", 187.080, 43.080],
+    ["M9", 237.080, 31.080],
+    ["M9", 237.080, 37.080],
+    ["M9", 237.080, 43.080],
+    ["M9", 287.080, 31.080],
+    ["M9", 287.080, 37.080],
+    ["M9", 287.080, 43.080],
+    ["M9", 337.080, 31.080],
+    ["M9", 337.080, 37.080],
+    ["M9", 337.080, 43.080],
+    ["M9", 387.080, 31.080],
+    ["M9", 387.080, 37.080],
+    ["M9", 387.080, 43.080],
+    ["M9", 437.080, 31.080],
+    ["M9", 437.080, 37.080],
+    ["M9", 437.080, 43.080],
+    ["M9", 487.080, 31.080],
+    ["M9", 487.080, 37.080],
+    ["M9", 487.080, 43.080],
+    ["M9", 537.080, 31.080],
+    ["M9", 537.080, 37.080],
+    ["M9", 537.080, 43.080],
+    ["M9", 587.080, 31.080],
+    ["M9", 587.080, 37.080],
+    ["M9", 587.080, 43.080],
+    ["M9", 37.080, 81.080],
+    ["M9", 37.080, 87.080],
+    ["M9", 37.080, 93.080],
+    ["M9", 87.080, 81.080],
+    ["M9", 87.080, 87.080],
+    ["M9", 87.080, 93.080],
+    ["M9", 137.080, 81.080],
+    ["M9", 137.080, 87.080],
+    ["M9", 137.080, 93.080],
+    ["M9", 187.080, 81.080],
+    ["M9", 187.080, 87.080],
+    ["M9", 187.080, 93.080],
+    ["M9", 237.080, 81.080],
+    ["M9", 237.080, 87.080],
+    ["M9", 237.080, 93.080],
+    ["M9", 287.080, 81.080],
+    ["M9", 287.080, 87.080],
+    ["M9", 287.080, 93.080],
+    ["M9", 337.080, 81.080],
+    ["M9", 337.080, 87.080],
+    ["M9", 337.080, 93.080],
+    ["M9", 387.080, 81.080],
+    ["M9", 387.080, 87.080],
+    ["M9", 387.080, 93.080],
+    ["M9", 437.080, 81.080],
+    ["M9", 437.080, 87.080],
+    ["M9", 437.080, 93.080],
+    ["M9", 487.080, 81.080],
+    ["M9", 487.080, 87.080],
+    ["M9", 487.080, 93.080],
+    ["M9", 537.080, 81.080],
+    ["M9", 537.080, 87.080],
+    ["M9", 537.080, 93.080],
+    ["M9", 587.080, 81.080],
+    ["M9", 587.080, 87.080],
+    ["M9", 587.080, 93.080],
+    ["M9", 37.080, 131.080],
+    ["M9", 37.080, 137.080],
+    ["M9", 37.080, 143.080],
+    ["M9", 87.080, 131.080],
+    ["M9", 87.080, 137.080],
+    ["M9", 87.080, 143.080],
+    ["M9", 137.080, 131.080],
+    ["M9", 137.080, 137.080],
+    ["M9", 137.080, 143.080],
+    ["M9", 187.080, 131.080],
+    ["M9", 187.080, 137.080],
+    ["M9", 187.080, 143.080],
+    ["M9", 237.080, 131.080],
+    ["M9", 237.080, 137.080],
+    ["M9", 237.080, 143.080],
+    ["M9", 287.080, 131.080],
+    ["M9", 287.080, 137.080],
+    ["M9", 287.080, 143.080],
+    ["M9", 337.080, 131.080],
+    ["M9", 337.080, 137.080],
+    ["M9", 337.080, 143.080],
+    ["M9", 387.080, 131.080],
+    ["M9", 387.080, 137.080],
+    ["M9", 387.080, 143.080],
+    ["M9", 437.080, 131.080],
+    ["M9", 437.080, 137.080],
+    ["M9", 437.080, 143.080],
+    ["M9", 487.080, 131.080],
+    ["M9", 487.080, 137.080],
+    ["M9", 487.080, 143.080],
+    ["M9", 537.080, 131.080],
+    ["M9", 537.080, 137.080],
+    ["M9", 537.080, 143.080],
+    ["M9", 587.080, 131.080],
+    ["M9", 587.080, 137.080],
+    ["M9", 587.080, 143.080],
+    ["M9", 37.080, 181.080],
+    ["M9", 37.080, 187.080],
+    ["M9", 37.080, 193.080],
+    ["M9", 87.080, 181.080],
+    ["M9", 87.080, 187.080],
+    ["M9", 87.080, 193.080],
+    ["M9", 137.080, 181.080],
+    ["M9", 137.080, 187.080],
+    ["M9", 137.080, 193.080],
+    ["M9", 187.080, 181.080],
+    ["M9", 187.080, 187.080],
+    ["M9", 187.080, 193.080],
+    ["M9", 237.080, 181.080],
+    ["M9", 237.080, 187.080],
+    ["M9", 237.080, 193.080],
+    ["M9", 287.080, 181.080],
+    ["M9", 287.080, 187.080],
+    ["M9", 287.080, 193.080],
+    ["M9", 337.080, 181.080],
+    ["M9", 337.080, 187.080],
+    ["M9", 337.080, 193.080],
+    ["M9", 387.080, 181.080],
+    ["M9", 387.080, 187.080],
+    ["M9", 387.080, 193.080],
+    ["M9", 437.080, 181.080],
+    ["M9", 437.080, 187.080],
+    ["M9", 437.080, 193.080],
+    ["M9", 487.080, 181.080],
+    ["M9", 487.080, 187.080],
+    ["M9", 487.080, 193.080],
+    ["M9", 537.080, 181.080],
+    ["M9", 537.080, 187.080],
+    ["M9", 537.080, 193.080],
+    ["M9", 587.080, 181.080],
+    ["M9", 587.080, 187.080],
+    ["M9", 587.080, 193.080],
+    ["M9", 37.080, 231.080],
+    ["M9", 37.080, 237.080],
+    ["M9", 37.080, 243.080],
+    ["M9", 87.080, 231.080],
+    ["M9", 87.080, 237.080],
+    ["M9", 87.080, 243.080],
+    ["M9", 137.080, 231.080],
+    ["M9", 137.080, 237.080],
+    ["M9", 137.080, 243.080],
+    ["M9", 187.080, 231.080],
+    ["M9", 187.080, 237.080],
+    ["M9", 187.080, 243.080],
+    ["M9", 237.080, 231.080],
+    ["M9", 237.080, 237.080],
+    ["M9", 237.080, 243.080],
+    ["M9", 287.080, 231.080],
+    ["M9", 287.080, 237.080],
+    ["M9", 287.080, 243.080],
+    ["M9", 337.080, 231.080],
+    ["M9", 337.080, 237.080],
+    ["M9", 337.080, 243.080],
+    ["M9", 387.080, 231.080],
+    ["M9", 387.080, 237.080],
+    ["M9", 387.080, 243.080],
+    ["M9", 437.080, 231.080],
+    ["M9", 437.080, 237.080],
+    ["M9", 437.080, 243.080],
+    ["M9", 487.080, 231.080],
+    ["M9", 487.080, 237.080],
+    ["M9", 487.080, 243.080],
+    ["M9", 537.080, 231.080],
+    ["M9", 537.080, 237.080],
+    ["M9", 537.080, 243.080],
+    ["M9", 587.080, 231.080],
+    ["M9", 587.080, 237.080],
+    ["M9", 587.080, 243.080],
+    ["M9", 37.080, 281.080],
+    ["M9", 37.080, 287.080],
+    ["M9", 37.080, 293.080],
+    ["M9", 87.080, 281.080],
+    ["M9", 87.080, 287.080],
+    ["M9", 87.080, 293.080],
+    ["M9", 137.080, 281.080],
+    ["M9", 137.080, 287.080],
+    ["M9", 137.080, 293.080],
+    ["M9", 187.080, 281.080],
+    ["M9", 187.080, 287.080],
+    ["M9", 187.080, 293.080],
+    ["M9", 237.080, 281.080],
+    ["M9", 237.080, 287.080],
+    ["M9", 237.080, 293.080],
+    ["M9", 287.080, 281.080],
+    ["M9", 287.080, 287.080],
+    ["M9", 287.080, 293.080],
+    ["M9", 337.080, 281.080],
+    ["M9", 337.080, 287.080],
+    ["M9", 337.080, 293.080],
+    ["M9", 387.080, 281.080],
+    ["M9", 387.080, 287.080],
+    ["M9", 387.080, 293.080],
+    ["M9", 437.080, 281.080],
+    ["M9", 437.080, 287.080],
+    ["M9", 437.080, 293.080],
+    ["M9", 487.080, 281.080],
+    ["M9", 487.080, 287.080],
+    ["M9", 487.080, 293.080],
+    ["M9", 537.080, 281.080],
+    ["M9", 537.080, 287.080],
+    ["M9", 537.080, 293.080],
+    ["M9", 587.080, 281.080],
+    ["M9", 587.080, 287.080],
+    ["M9", 587.080, 293.080],
 ]

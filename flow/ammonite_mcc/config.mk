@@ -38,7 +38,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.55
+# The top's cells fill about a fifth of the channels, and at 0.55 they
+# gathered where the middle channel meets the spine, around the register
+# file, sequencer and crossing, until global routes there reached 130% of what
+# the detailed router could fill and it left 20 to 300 violations uncleared
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/ammonite_mcc/global_place.tcl

@@ -107,9 +107,24 @@ dict for {column sinks} $scan_sinks {
         $column $gap $added]
 }
 
-# The functional constraints hold scan_en low, and repair leaves a port under
-# case analysis unbuffered, so its tree of clock gate enables is built here
-repair_design -case_ports
+# The functional constraints hold scan_en low and the TAP's test mode flop
+# high, and repair leaves a net under case analysis unbuffered, so the trees
+# of both, and of the shift enable that the column muxes form from them, are
+# built here with both freed for the while, with a margin for the wires that
+# routing adds, since no later repair sees them. Left alone, the test mode
+# net into the partitions and the shift enable into the column muxes broke the
+# slew limit by up to 0.3 ns, and without the margin the scan enable's pins
+# by up to 0.1 ns.
+set test_mode_pin [get_pins {u_tap.test_mode$*/QN}]
+set apb_gate_pin [get_pins {u_test_control.u_apb_clock_mux.u_gate1.u_icg/GCLK}]
+set scan_en_port [get_ports scan_en]
+unset_case_analysis $test_mode_pin
+unset_case_analysis $apb_gate_pin
+unset_case_analysis $scan_en_port
+repair_design -case_ports -slew_margin 30
+set_case_analysis 1 $test_mode_pin
+set_case_analysis 0 $apb_gate_pin
+set_case_analysis 0 $scan_en_port
 
 # Record the hold misses that repair is about to pad
 report_checks -path_delay min -scene fast -group_path_count 40 -endpoint_path_count 1 -digits 1 \

@@ -16,9 +16,9 @@ set dbu [$block getDbUnitsPerMicron]
 # faster at the slow corner than buffers at any spacing, since a buffer's own
 # delay dominates each stage there. At 75 um apart on M5 the pins were reached
 # in about 440 ps against 330, so the trunk nets keep to M6 and M7 at twice
-# the width and spacing, and a repeater drives up to 200 um.
+# the width and spacing, and a repeater drives up to 230 um.
 set trunk_master [$db findMaster INVx13_ASAP7_75t_L]
-set trunk_step 200.0
+set trunk_step 230.0
 set pin_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
 
@@ -186,19 +186,18 @@ set trunk_points [list [list $pin_x 0.0] [list $pin_x $south_y] [list $channel_x
 set pin_net [add_buffer $pin_master clock_pin $clock_net $pin_x 1.2]
 set root_net [lay_chain $pin_net $trunk_points $trunk_step $trunk_master clock_trunk]
 
-# H-tree along the spine: root to the middle of each half, then to the taps
+# H-tree along the spine: root to the middle of each half, whose last
+# repeater drives both taps of its half 75 um to either side. A pair of
+# repeaters of its own for each tap cost 30 ps.
 set tap_nets {}
-set tap_stages 0
 foreach {half middle} [list west $west_middle east $east_middle] {
     set half_net [lay_chain $root_net [list [list $root_x $spine_y] [list $middle $spine_y]] \
         $trunk_step $trunk_master clock_${half}]
-    set half_stages $::chain_stages
+    set tap_stages $::chain_stages
     foreach column {0 1 2 3} {
         set tap [lindex $taps $column]
         if {($half eq "west") == ($tap < $root_x)} {
-            dict set tap_nets $column [lay_chain $half_net [list [list $middle $spine_y] [list $tap $spine_y]] \
-                $trunk_step $trunk_master clock_tap$column]
-            set tap_stages [expr {$half_stages + $::chain_stages}]
+            dict set tap_nets $column $half_net
         }
     }
 }
@@ -344,11 +343,13 @@ foreach iterm [$lockup_net getITerms] {
 global_connect
 puts "cts_pre.tcl: $::clock_buffers trunk, H-tree and leaf buffers"
 
-# Route the trunk and H-tree wide on M6 and M7
+# Route the trunk and H-tree wide on M6 and M7. The top's short branch in
+# the crowded middle of the spine keeps the usual rule: routed wide there, its
+# wires left the detailed router 20 to 40 violations that it did not clear.
 create_ndr -name clock_trunk_rule -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_routed {}
 foreach name $::trunk_nets {
-    if {[regexp {^clock_(scan|lockup)} $name]} {
+    if {[regexp {^clock_(scan|lockup|top)} $name]} {
         continue
     }
     assign_ndr -ndr clock_trunk_rule -net $name

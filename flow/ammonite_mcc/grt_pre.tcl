@@ -15,3 +15,9 @@ set_global_routing_layer_adjustment M2-M7 0.1
 foreach layer {M2 M4 M6} {
     set_global_routing_layer_adjustment $layer 0.0
 }
+
+# Repair setup on the global routes, but leave hold to the ECO on extracted
+# wires. Global-route estimates of the clock nets asked for 7,851 hold
+# buffers on 1,950 endpoints, which the extracted layout did not need and
+# which then cost 140 ps of setup that the ECO could not win back.
+set ::env(HOLD_SLACK_MARGIN) -1000

@@ -20,22 +20,26 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # M7 straps over everything, joining M6 to M8. A whole number of pairs
 # repeats with each column of partitions, and one pair runs down the middle
-# of each channel.
+# of each channel. Pairs about 5.5 um apart keep the partitions' current
+# short on their M6 pins: at 11 um the drop there reached 3.5%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set first [[$block findInst u_part0] getBBox]
 set second [[$block findInst u_part1] getBBox]
 set column_pitch [expr {double([$second xMin] - [$first xMin]) / $dbu}]
-set strap_pitch [format %.3f [expr {$column_pitch / round($column_pitch / 11.0)}]]
+set strap_pitch [format %.3f [expr {$column_pitch / round($column_pitch / 5.5)}]]
 set channel_middle [expr {double([$first xMax] + [$second xMin]) / 2 / $dbu}]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set strap_offset [format %.3f [expr {fmod($channel_middle - 1.044 - $core_left, $strap_pitch)}]]
 puts "M7 straps every $strap_pitch um from $strap_offset um"
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset
 
-# Mesh fed from the bumps, each rail's straps 50 um apart
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 6.0
+# Mesh fed from the bumps. Each rail's bumps stand 50 um apart, on every
+# fifth of its straps. With one strap a rail every 50 um the drop reached 8.8%
+# at the partitions' power, since M8 and M9 are thin and the deck allows them
+# no wider than 2 um, so each rail has a strap every 10 um.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 6.0
 
 # Vias. The M6 to M7 and M8 to M9 cuts are spread wider than the default
 # arrays, which break the via spacing rules.
