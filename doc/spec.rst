@@ -253,6 +253,13 @@ The functional part is ``tap`` gated by ``~shift``. The gates are integrated clo
 
 A delay step is a chain of kit delay cells sized for a quarter period (2.5 ns) at the typical corner. Its delay roughly doubles from the fast to the slow corner, and it must stay between an eighth and three eighths of the period there.
 
+Clock structure in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk is laid by the flow rather than by the tree builder. A buffer at the southwest pin drives pairs of inverters, up to 230 um apart, along the south strip, up the middle channel and along the spine to its centre, on M6 and M7 at twice the width and spacing. From the centre one chain runs to the middle of each half, and its last inverter drives the two column taps 75 um to either side. The top's own branch has as many inverters over the short way to the die's middle. Each column mux drives its two partition clock pins directly.
+
+Behind each column mux the top's scan cells hang on trees of their own. The scan heads and tails are clocked by a tree that the flow delays, buffer by buffer, to the mean arrival of the top's other registers, so that they meet the port skew limit with the ports' other registers. The lockup latches are clocked by an early tree beside the partition pins, because a lockup passes its data on the falling edge and has half a period to reach the next partition's first register. The lockups that lead from group 0's top registers into a partition's chain hang on column 0's lockup tree for the same reason; column 0 carries the same shift clock as the top's mux. Test mode is free while the trees are built, so the APB tree behind the test clock mux is balanced against the top's tree, as it is clocked in shift and capture.
+
 Test procedure
 ~~~~~~~~~~~~~~
 
@@ -364,6 +371,13 @@ The partition's outline is set by its placed area. The first synthesis gave 32,1
 The die follows from the partition: ``4 * 137.052 + 3 * 12 + 2 * 8 = 600.2`` um wide and ``2 * 130.68 + 20 + 8 + 12 = 301.4`` um high, each rounded up to the placement grid. That keeps the 2:1 outline, and the top's own cells (about 21,600 logic cells and 6,600 registers at the first synthesis, against the plan's 15,000 cells) fit in the channels and strips, which hold about 37,000 um2.
 
 ``LANES`` stays at 8. The count is dominated by the eight read-modify-write pipelines and the solver (about 10,000 cells, half of it in the ratio unit), while the lanes carry only a valid bit, a bank index and a negate flag each. Four lanes would remove a small part of the decoder and crossbar and add the second issue cycle, so no lane count brings the partition nearer 25,000 cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit 56efc75, the last change to it, which makes the core answer only the readback request that the register file currently holds. From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+
+The outlines that the freeze fixes follow from the sizes above. The partition is 137.052 x 130.68 um: its core of 134.9 x 128.5 um holds the 8,821 um2 that placement reads at 51%, and with the tree, the hold repair and the scan flops the routed partition stands at 54.2%, inside the 53% plan's margin. The die is 600.264 x 301.5 um: four partitions across with three 12 um channels and 8 um side strips give ``4 * 137.052 + 3 * 12 + 2 * 8`` = 600.2 um, and two rows around the 20 um spine with a 12 um south strip and an 8 um north strip give ``2 * 130.68 + 20 + 12 + 8`` = 301.4 um, each rounded up to the placement grid. The routed top measures channels of 11.99 um, a 20.25 um spine and strips of 8.10 um north, 7.83 um east, 8.21 um west and 11.88 um south, the differences from the plan coming from the row and site grid.
 
 Budgets
 -------
