@@ -5,19 +5,23 @@
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT = build/signoff
 
+# Give SIGNOFF_FLAGS=--record to write the whole runs' figures to
+# runs/signoff.csv, which is then committed
+SIGNOFF_FLAGS ?=
+
 # Run with make -k, so that one level's failure leaves the other's run
 signoff: signoff_part signoff_top own_checks
 
 # Partition: every check with the burst workload, then the shift workload's
 # power and drop
 signoff_part: part_views part_final_equivalence
-	signoff run signoff/mcc_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mcc_part
+	signoff run signoff/mcc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mcc_part
 	signoff run signoff/mcc_part.toml -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/mcc_part_shift
 
 # Top: the same, with the partitions' views and GDS
 signoff_top: top_final
-	signoff run signoff/ammonite_mcc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ammonite_mcc
+	signoff run signoff/ammonite_mcc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ammonite_mcc
 	signoff run signoff/ammonite_mcc.toml -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/ammonite_mcc_shift
 
