@@ -80,7 +80,8 @@ $(TOP_FLOORPLAN_DIR)/ammonite_mcc.def: $(TOP_FLOORPLAN_DIR)/inputs.sha
 	mkdir -p $(TOP_ORFS_RESULTS)
 	cp $(TOP_SYNTH_DIR)/ammonite_mcc.v $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(TOP_SDC))" > $(TOP_ORFS_RESULTS)/1_2_yosys.sdc
-	$(STOCK_FLOW) $(TOP_ORFS_ARGS) do-1_synth do-floorplan
+	$(STOCK_FLOW) $(TOP_ORFS_ARGS) do-1_synth
+	$(STOCK_FLOW) $(TOP_ORFS_ARGS) do-floorplan
 	cp $(TOP_ORFS_RESULTS)/2_floorplan.odb $(TOP_FLOORPLAN_DIR)/ammonite_mcc.odb
 	cp $(TOP_ORFS_RESULTS)/2_floorplan.sdc $(TOP_FLOORPLAN_DIR)/ammonite_mcc.sdc
 	EXPORT_DB=$(TOP_FLOORPLAN_DIR)/ammonite_mcc.odb EXPORT_DEF=$(TOP_FLOORPLAN_DIR)/ammonite_mcc.def.new \
@@ -267,7 +268,8 @@ $(TOP_FINAL_DIR)/ammonite_mcc.def: $(TOP_FINAL_DIR)/inputs.sha
 	rm -f $(TOP_BACKEND_RESULTS)/6_* $(TOP_BACKEND_LOGS)/6_*
 	cp $(TOP_ECO_DIR)/ammonite_mcc.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP_ECO_DIR)/ammonite_mcc.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
-	$(STOCK_FLOW) $(TOP_BACKEND_ARGS) do-finish do-gds
+	$(STOCK_FLOW) $(TOP_BACKEND_ARGS) do-finish
+	$(STOCK_FLOW) $(TOP_BACKEND_ARGS) do-gds
 	for kind in odb v gds sdc; do cp $(TOP_BACKEND_RESULTS)/6_final.$$kind $(TOP_FINAL_DIR)/ammonite_mcc.$$kind; done
 	cp $(TOP_BACKEND_RESULTS)/6_final.def $(TOP_FINAL_DIR)/ammonite_mcc.def.new
 	EXTRACT_DB=$(TOP_FINAL_DIR)/ammonite_mcc.odb \

@@ -70,7 +70,8 @@ $(FLOORPLAN_DIR)/mcc_part.def: $(FLOORPLAN_DIR)/inputs.sha
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_DIR)/mcc_part.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(PART_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(STOCK_FLOW) $(ORFS_ARGS) do-1_synth do-floorplan
+	$(STOCK_FLOW) $(ORFS_ARGS) do-1_synth
+	$(STOCK_FLOW) $(ORFS_ARGS) do-floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(FLOORPLAN_DIR)/mcc_part.odb
 	cp $(ORFS_RESULTS)/2_floorplan.sdc $(FLOORPLAN_DIR)/mcc_part.sdc
 	EXPORT_DB=$(FLOORPLAN_DIR)/mcc_part.odb EXPORT_DEF=$(FLOORPLAN_DIR)/mcc_part.def.new \
@@ -196,7 +197,8 @@ $(FINAL_DIR)/mcc_part.def: $(FINAL_DIR)/inputs.sha
 	rm -f $(BACKEND_RESULTS)/6_* $(BACKEND_LOGS)/6_*
 	cp $(ROUTE_DIR)/mcc_part.odb $(BACKEND_RESULTS)/5_route.odb
 	cp $(ROUTE_DIR)/mcc_part.sdc $(BACKEND_RESULTS)/5_route.sdc
-	$(STOCK_FLOW) $(BACKEND_ARGS) do-finish do-gds
+	$(STOCK_FLOW) $(BACKEND_ARGS) do-finish
+	$(STOCK_FLOW) $(BACKEND_ARGS) do-gds
 	for kind in odb v gds sdc; do cp $(BACKEND_RESULTS)/6_final.$$kind $(FINAL_DIR)/mcc_part.$$kind; done
 	cp $(BACKEND_RESULTS)/6_final.def $(FINAL_DIR)/mcc_part.def.new
 	EXTRACT_DB=$(FINAL_DIR)/mcc_part.odb \
