@@ -13,17 +13,21 @@ SIGNOFF_FLAGS ?=
 signoff: signoff_part signoff_top own_checks
 
 # Partition: every check with the burst workload, then the shift workload's
-# power and drop
+# power and drop, the second run whatever the first's verdict
 signoff_part: part_views part_final_equivalence
-	signoff run signoff/mcc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mcc_part
+	status=0; \
+	signoff run signoff/mcc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mcc_part || status=1; \
 	signoff run signoff/mcc_part.toml -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
-	    --out $(SIGNOFF_OUT)/mcc_part_shift
+	    --out $(SIGNOFF_OUT)/mcc_part_shift || status=1; \
+	exit $$status
 
 # Top: the same, with the partitions' views and GDS
 signoff_top: top_final
-	signoff run signoff/ammonite_mcc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ammonite_mcc
+	status=0; \
+	signoff run signoff/ammonite_mcc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ammonite_mcc || status=1; \
 	signoff run signoff/ammonite_mcc.toml -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
-	    --out $(SIGNOFF_OUT)/ammonite_mcc_shift
+	    --out $(SIGNOFF_OUT)/ammonite_mcc_shift || status=1; \
+	exit $$status
 
 # The project's own checks on the final layouts
 own_checks: part_views top_final
