@@ -21,12 +21,12 @@ The plan was reviewed before design work by working concrete cases through it: a
      - A delay-line step sized at FF is about twice as long at SS, so groups 0 and 2 coincide and group 3's last shift pulse is cut by the ``scan_en`` change.
      - high
      - Group 2 takes the inverted tap, half a period at every corner. Groups 1 and 3 add one step of a quarter period at TT, held between an eighth and three eighths of the period at FF and SS. Three quiet periods surround each ``scan_en`` change.
-     - The column clock simulation (``scripts/column_clock_sim.py``) through shift, capture and shift, with the delay lines timed at FF, TT and SS from their cells' figures. The offsets from the routed top's shift timing and a simulation with its SDF are not run yet.
+     - The column clock simulation (``scripts/column_clock_sim.py``) through shift, capture and shift, with the delay lines timed at FF, TT and SS from their cells' figures; the groups' offsets from the routed top's flat shift timing at SS, TT and FF (``make own_stagger``); and a simulation of the final top's clock structure with its SDF at SS and FF through shift, capture and shift, which checks each group's edges, their order and offsets (``make own_sdf_sim``).
    * - R3
      - At fewer lanes, or with a host readback near the end of a burst, the FIFO still holds beats when the last beat enters, and the solvers would start with updates unwritten.
      - high
      - Each partition reports ``sts_idle`` and the sequencer waits for all eight after its 8-cycle count.
-     - Bench runs ``readback_stall`` and ``mbist``, whose test starts mid-measurement and holds every bank, so the queues and FIFOs fill and ``in_ready`` holds the front end; the partition bench's ``stalls`` run, which fills one bank's queue and the FIFO with held readbacks.
+     - Bench runs ``readback_stall`` and ``mbist``, whose test starts mid-measurement and holds every bank, so that ``in_ready`` holds the front end for the length of March C-; the partition bench's ``stalls`` run, which fills one bank's queue and the FIFO with held readbacks. From the top's ports the queues and FIFO never fill, since ``in_ready`` falls at once.
    * - R4
      - With synchronous resets, ``trst_n`` low and ``tck`` stopped leave the instruction register at its power-up value, and one that decodes as SCAN turns test mode on in mission mode.
      - high

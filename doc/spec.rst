@@ -427,4 +427,31 @@ A delay step is 34 ``HB4xp67`` cells. Timed alone, without wires, the chain take
      - 5.00 ns
      - 8.58 ns
 
-Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. These figures leave out the wires and the muxes, and the routed top's own report replaces them.
+Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. These figures leave out the wires and the muxes. On the routed top of run r18, flat timing of the shift clocks at the column muxes gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Group 0
+     - Group 1
+     - Group 2
+     - Group 3
+   * - FF
+     - 0
+     - 1.362 ns
+     - 5.009 ns
+     - 6.377 ns
+   * - TT
+     - 0
+     - 1.871 ns
+     - 5.012 ns
+     - 6.887 ns
+   * - SS
+     - 0
+     - 2.803 ns
+     - 5.017 ns
+     - 7.820 ns
+
+The timed simulation of the same layout with its SDF puts the partitions' clock pins at 0, 1.336, 5.026 and 6.347 ns at FF (minimum delays) and at 0, 2.937, 5.054 and 7.958 ns at SS (maximum delays). The step at FF stands less than 0.1 ns above the eighth of a period.

@@ -61,6 +61,132 @@ Each row is one run of a level's flow. Slack is at the slow corner (SS, 0.63 V, 
      - 0
      - 0
      - 48,569 cells, 6,731 um2
+   * - r06
+     - ``mcc_part``
+     - GDS, sign-off power and IR
+     - +22.9
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 41,112 cells, 6,373 um2, 54.2%
+   * - r07
+     - ``ammonite_mcc``
+     - GDS, sign-off timing and layout
+     - -2.9
+     - -2.9
+     - +10.8
+     - 0
+     - 0
+     - 46,478 cells, 6,522 um2
+   * - r08
+     - ``ammonite_mcc``
+     - GDS
+     - -11.4
+     - not read
+     - +11.8
+     - 0
+     - 0
+     - 47,454 cells
+   * - r09
+     - ``ammonite_mcc``
+     - detailed routing, stopped
+     - not run
+     - not run
+     - not run
+     - 0
+     - about 20
+     - 
+   * - r10
+     - ``ammonite_mcc``
+     - detailed routing, stopped
+     - not run
+     - not run
+     - not run
+     - 0
+     - 20 to 40
+     - 
+   * - r11
+     - ``ammonite_mcc``
+     - detailed routing, stopped
+     - not run
+     - not run
+     - not run
+     - 0
+     - 70 to 300
+     - 
+   * - r12
+     - ``ammonite_mcc``
+     - detailed routing, stopped
+     - not run
+     - not run
+     - not run
+     - 17,036 (reserve)
+     - 20 to 40
+     - 
+   * - r13
+     - ``ammonite_mcc``
+     - GDS, sign-off timing, layout and logic
+     - 0 (met)
+     - 0
+     - -2.6
+     - 0
+     - 0
+     - 50,577 cells
+   * - r14
+     - ``ammonite_mcc``
+     - GDS
+     - 0 (met)
+     - 0
+     - -2.7
+     - 0
+     - 0
+     - 48,488 cells
+   * - r15
+     - ``ammonite_mcc``
+     - GDS
+     - -110.2
+     - -8,131
+     - +8.2
+     - 0
+     - 0
+     - 
+   * - r16
+     - ``ammonite_mcc``
+     - GDS, sign-off timing and layout
+     - 0 (met)
+     - 0
+     - 0 (met)
+     - 0
+     - 0
+     - 47,504 cells
+   * - r17
+     - ``ammonite_mcc``
+     - GDS
+     - 0 (met)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 
+   * - r18
+     - ``mcc_part``
+     - clean checkout to GDS, whole sign-off
+     - +22.9
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 41,112 cells, 6,373 um2, 54.2%
+   * - r18
+     - ``ammonite_mcc``
+     - clean checkout to GDS, whole sign-off
+     - 0 (met)
+     - 0
+     - 0 (met)
+     - 0
+     - 0
+     - 45,547 cells
 
 Records
 -------

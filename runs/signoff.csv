@@ -1,0 +1,16 @@
+name,figure,value
+mcc_part,bench_burst_end_ns,12215
+mcc_part,bench_burst_start_ns,4491
+mcc_part,bench_symbol_cycles,128
+mcc_part,cell_area_um2,6372.82
+mcc_part,core_area_um2,17336.3
+mcc_part,die_area_um2,17910
+mcc_part,excepted_endpoints,0
+mcc_part,exceptions,6
+mcc_part,hold_slack_ns,0.012902
+mcc_part,period_ns,0.943
+mcc_part,power_mw,69.2377
+mcc_part,setup_slack_ns,0.022857
+mcc_part,synth_cells,32701
+mcc_part,timed_endpoints,53036
+mcc_part,wire_length_um,228670
