@@ -7,7 +7,7 @@ include flow/targets.mk
 include flow/signoff.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all model vectors vectors_check bench ci
+.PHONY: all model vectors vectors_check bench ci images
 
 all: part_all top_place
 
@@ -34,3 +34,7 @@ bench:
 ci:
 	bash scripts/ci.sh
 
+# Layout pictures for the documents, scaled down from the final layouts'
+images:
+	convert build/ammonite_mcc/final/ammonite_mcc.png -resize 960x doc/images/layout.png
+	convert build/mcc_part/final/mcc_part.png -resize 600x doc/images/mcc_part.png
