@@ -24,9 +24,11 @@ Top, whole run (burst workload), as far as it had gone when this record was writ
    OPEN  electrical  4 slew pins at SS on the scan enable's tree, worst 0.428 ns against 0.32 ns
    OPEN  ir          3.61% on VDD, 3.38% on VSS against 2%, worst at the partitions' middles
    FAIL  gatesim     final netlist, test=shift: an assertion of the partition's solver fails
-   (mutants and drc were still running: DRC had finished 149 of its 379 windows)
+   PASS  mutants     27 of 30, 17 of 20 in control
+   (DRC was still running: it had finished 299 of its 379 windows)
+   shift    the workload does not run on the final netlist, for the reason below
 
-The failing simulation runs the top's final netlist with each partition as its RTL. In shift, the top's own registers shift random values into the partitions' control inputs, and the solver's assertion that a start never comes while it is busy does not hold there; the partitions' own registers, which would shift as well in the chip, do not shift in their RTL. The same run passes on the synthesised netlist, and all eleven other runs pass on both.
+The failing simulation runs the top's final netlist with each partition as its RTL. In shift, the top's own registers, the partitions' reset register among them, shift random values into the partitions' inputs, and the solver's assertion that a start never comes while it is busy does not hold there; the partitions' own registers, which would shift as well in the chip, do not shift in their RTL. The same run passes on the synthesised netlist, and all eleven other runs pass on both. Holding ``rst_n`` low through the scan test was tried on a copy of the bench and did not help, since the partitions' reset comes from a scanned register; the top's shift workload fails the same way, so its power and drop in shift are not judged.
 
 The project's checks on the same layouts:
 
