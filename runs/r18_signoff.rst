@@ -14,7 +14,7 @@ Partition, whole run (burst workload):
    figures  setup +22.9 ps, hold +12.9 ps, latency 198.5 ps, skew 23.2 ps, 54.2%, 69.24 mW, drop 0.372%
    shift    7.17 mW, PASS ir
 
-Top, whole run (burst workload), as far as it had gone when this record was written:
+Top, whole run (burst workload), 85 minutes, most of it DRC:
 
 .. code-block:: text
 
@@ -25,7 +25,10 @@ Top, whole run (burst workload), as far as it had gone when this record was writ
    OPEN  ir          3.61% on VDD, 3.38% on VSS against 2%, worst at the partitions' middles
    FAIL  gatesim     final netlist, test=shift: an assertion of the partition's solver fails
    PASS  mutants     27 of 30, 17 of 20 in control
-   (DRC was still running: it had finished 299 of its 379 windows)
+   PASS  drc         379 windows of 1,891; goals: 128 cycles a symbol
+   OPEN  levels      the partition's recorded run says FAIL (its stale record row)
+   FAIL  record      the pending row for the record covered nothing once the run wrote runs/signoff.csv
+   figures  setup 0 ps (met), hold +0.3 ps, 573.7 mW, 45,547 cells, 6,459.5 um2 of cells
    shift    the workload does not run on the final netlist, for the reason below
 
 The failing simulation runs the top's final netlist with each partition as its RTL. In shift, the top's own registers, the partitions' reset register among them, shift random values into the partitions' inputs, and the solver's assertion that a start never comes while it is busy does not hold there; the partitions' own registers, which would shift as well in the chip, do not shift in their RTL. The same run passes on the synthesised netlist, and all eleven other runs pass on both. Holding ``rst_n`` low through the scan test was tried on a copy of the bench and did not help, since the partitions' reset comes from a scanned register; the top's shift workload fails the same way, so its power and drop in shift are not judged.
