@@ -98,3 +98,9 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 128
+
+# outline fixed at RTL freeze: about 600.3 x 301.5 um, from the partitions'
+# outline, 12 um channels, a 20 um spine and the strips
+[[goal]]
+figure = "die_area_um2"
+max = 181100

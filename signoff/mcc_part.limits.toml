@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline fixed at RTL freeze: 137.052 x 130.68 um, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17920
