@@ -2,6 +2,8 @@
 module als_solver (
   input  logic              clk,
   input  logic              rst_n,
+  // Low where left open, since the solver's unit bench has no test mode
+  input  logic              test_mode = 1'b0,
   input  logic              start,
   input  logic [3:0]        iterations,
   input  logic [4:0]        shift,
@@ -585,6 +587,8 @@ module als_solver (
   // Hold the checks off until a reset has acted, since a random start state
   // can break them before. The flag rises an edge after the reset, because
   // disable iff sees the values that follow the edge which applies it.
+  // Hold them off in test mode too, and until the next reset after it, since
+  // scan data at the inputs breaks the protocol and leaves its state behind.
   logic reset_applied;
   logic reset_seen;
 
@@ -594,17 +598,21 @@ module als_solver (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_applied <= 1'b0;
+    end else if (!rst_n) begin
       reset_applied <= 1'b1;
     end
     reset_seen <= reset_applied;
   end
 
   // The ratio of the current job is due in the slot of its last product
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    (phase == PHASE_SOLVE && slot == 5'(SLOT_FINAL) && current_valid) |-> ratio_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
+    (phase == PHASE_SOLVE && slot == 5'(SLOT_FINAL) && current_valid) |-> ratio_valid)
+    else $error("als_solver: no ratio in the slot of the last product");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) start |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) start |-> !busy)
+    else $error("als_solver: start while busy");
 `endif
 
 endmodule

@@ -2,6 +2,7 @@
 module bank_pipeline (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        update_valid,
   input  logic [6:0]  update_address,
@@ -93,6 +94,7 @@ module bank_pipeline (
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .push      (queue_push),
     .push_data ({update_stamp, update_value, update_address}),
@@ -287,6 +289,8 @@ module bank_pipeline (
   // Hold the checks off until a reset has acted, since a random start state
   // can break them before. The flag rises an edge after the reset, because
   // disable iff sees the values that follow the edge which applies it.
+  // Hold them off in test mode too, and until the next reset after it, since
+  // scan data at the inputs breaks the protocol and leaves its state behind.
   logic reset_applied;
   logic reset_seen;
 
@@ -296,14 +300,16 @@ module bank_pipeline (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_applied <= 1'b0;
+    end else if (!rst_n) begin
       reset_applied <= 1'b1;
     end
     reset_seen <= reset_applied;
   end
 
   // An update that met no conflict is written 7 edges after the port took its beat
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
                    write_valid && !write_waited |-> 4'(cycle_stamp - write_stamp) == 4'd7)
     else $error("bank_pipeline: update without conflict reached the write port late");
 `endif

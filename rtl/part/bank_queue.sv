@@ -5,6 +5,7 @@ module bank_queue #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   scan_en,
   input  logic                   push,
   input  logic [WIDTH-1:0]       push_data,
@@ -63,6 +64,8 @@ module bank_queue #(
   // Hold the checks off until a reset has acted, since a random start state
   // can break them before. The flag rises an edge after the reset, because
   // disable iff sees the values that follow the edge which applies it.
+  // Hold them off in test mode too, and until the next reset after it, since
+  // scan data at the inputs breaks the protocol and leaves its state behind.
   logic reset_applied;
   logic reset_seen;
 
@@ -72,15 +75,19 @@ module bank_queue #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_applied <= 1'b0;
+    end else if (!rst_n) begin
       reset_applied <= 1'b1;
     end
     reset_seen <= reset_applied;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push && !pop |-> count < ($clog2(DEPTH) + 1)'(DEPTH))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
+                   push && !pop |-> count < ($clog2(DEPTH) + 1)'(DEPTH))
     else $error("bank_queue: push to a full queue");
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pop |-> !empty)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
+                   pop |-> !empty)
     else $error("bank_queue: pop from an empty queue");
 `endif
 

@@ -192,6 +192,7 @@ module mcc_part (
   ) u_fifo (
     .clk         (clk_core),
     .rst_n       (front_rst_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .hold        (bist_hold),
     .push        (beat_valid),
@@ -223,6 +224,7 @@ module mcc_part (
   ) u_decoder (
     .clk             (clk_core),
     .rst_n           (front_rst_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .load            (pop),
     .chain           (head_chain),
@@ -278,6 +280,7 @@ module mcc_part (
     bank_pipeline u_pipeline (
       .clk               (clk_core),
       .rst_n             (bank_rst_n[bank]),
+      .test_mode         (test_mode),
       .scan_en           (scan_en),
       .update_valid      (update_valid[bank]),
       .update_address    (update_address[bank]),
@@ -428,6 +431,7 @@ module mcc_part (
   als_solver u_solver (
     .clk                 (clk_core),
     .rst_n               (solver_rst_n),
+    .test_mode           (test_mode),
     .start               (solve_start),
     .iterations          (iterations_pin),
     .shift               (shift_pin),

@@ -4,6 +4,7 @@ module pair_decoder #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  scan_en,
   input  logic                  load,
   input  logic [5:0]            chain,
@@ -119,6 +120,8 @@ module pair_decoder #(
   // Hold the checks off until a reset has acted, since a random start state
   // can break them before. The flag rises an edge after the reset, because
   // disable iff sees the values that follow the edge which applies it.
+  // Hold them off in test mode too, and until the next reset after it, since
+  // scan data at the inputs breaks the protocol and leaves its state behind.
   logic reset_applied;
   logic reset_seen;
 
@@ -128,13 +131,16 @@ module pair_decoder #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_applied <= 1'b0;
+    end else if (!rst_n) begin
       reset_applied <= 1'b1;
     end
     reset_seen <= reset_applied;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load |-> $countones(update_valid) <= LANES)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
+                   load |-> $countones(update_valid) <= LANES)
     else $error("pair_decoder: more updates than lanes");
 `endif
 

@@ -6,6 +6,7 @@ module sample_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             scan_en,
   input  logic             hold,
   input  logic             push,
@@ -118,6 +119,8 @@ module sample_fifo #(
   // Hold the checks off until a reset has acted, since a random start state
   // can break them before. The flag rises an edge after the reset, because
   // disable iff sees the values that follow the edge which applies it.
+  // Hold them off in test mode too, and until the next reset after it, since
+  // scan data at the inputs breaks the protocol and leaves its state behind.
   logic reset_applied;
   logic reset_seen;
 
@@ -127,13 +130,16 @@ module sample_fifo #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_applied <= 1'b0;
+    end else if (!rst_n) begin
       reset_applied <= 1'b1;
     end
     reset_seen <= reset_applied;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) store_write |-> count < (POINTER_BITS + 1)'(DEPTH))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
+                   store_write |-> count < (POINTER_BITS + 1)'(DEPTH))
     else $error("sample_fifo: write to a full FIFO");
 `endif
 
