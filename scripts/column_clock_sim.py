@@ -16,10 +16,10 @@ args = parser.parse_args()
 
 tally = gate_sim.Tally("column_clock_sim")
 
-# Delay of one step at each corner, from 34 cells. The untimed run takes
-# the kit's zero-delay model as it stands.
-STAGES = 34
-CORNERS = [("untimed", None), ("FF", 1.61), ("TT", 2.30), ("SS", 3.58)]
+# Delay of one step at each corner, from 44 cells at their routed rising
+# edge. The untimed run takes the kit's zero-delay model as it stands.
+STAGES = 44
+CORNERS = [("untimed", None), ("FF", 1.77), ("TT", 2.43), ("SS", 3.64)]
 
 BENCH = """`timescale 1ns/1ps
 module column_clock_tb;
