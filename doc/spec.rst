@@ -400,7 +400,7 @@ The limit is 3% per rail at 1.25 times each workload. Static drop scales with cu
 Shift stagger
 ~~~~~~~~~~~~~
 
-A delay step is 34 ``HB4xp67`` cells. Timed alone, without wires, the chain takes 1.61 ns at FF, 2.30 ns at TT and 3.58 ns at SS. The shift period is 10 ns, so the groups' offsets are:
+A delay step is 44 ``HB4xp67`` cells. The scan registers take the rising edge of the step, which is about a fifth faster than its falling edge, so the step is sized from the rising edge at the routed loads. On the routed top of run r18 a cell took 83.3 ps at SS, 55.7 ps at TT and 40.6 ps at FF, and the mux and tree of a delayed group added between -29 and +10 ps. The shift period is 10 ns, so the groups' offsets are expected to be:
 
 .. list-table::
    :header-rows: 1
@@ -413,45 +413,20 @@ A delay step is 34 ``HB4xp67`` cells. Timed alone, without wires, the chain take
      - Group 3
    * - FF
      - 0
-     - 1.61 ns
-     - 5.00 ns
-     - 6.61 ns
+     - 1.77 ns
+     - 5.01 ns
+     - 6.78 ns
    * - TT
      - 0
-     - 2.30 ns
-     - 5.00 ns
-     - 7.30 ns
+     - 2.43 ns
+     - 5.01 ns
+     - 7.44 ns
    * - SS
      - 0
-     - 3.58 ns
-     - 5.00 ns
-     - 8.58 ns
+     - 3.64 ns
+     - 5.02 ns
+     - 8.64 ns
 
-Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. These figures leave out the wires and the muxes. On the routed top of run r18, flat timing of the shift clocks at the column muxes gives:
+Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. The step at SS is 0.11 ns (3%) under three eighths, which covers the ten added cells even if each is routed like the slowest of the others, and the spread between the two routed steps. The step at TT is 0.07 ns short of the quarter period, as near as that margin allows with this cell. The rule is kept by the mean offset of each group; a single register of group 1 can stand up to about 0.1 ns later than its group's mean.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 21 21 21 21
-
-   * - Corner
-     - Group 0
-     - Group 1
-     - Group 2
-     - Group 3
-   * - FF
-     - 0
-     - 1.362 ns
-     - 5.009 ns
-     - 6.377 ns
-   * - TT
-     - 0
-     - 1.871 ns
-     - 5.012 ns
-     - 6.887 ns
-   * - SS
-     - 0
-     - 2.803 ns
-     - 5.017 ns
-     - 7.820 ns
-
-The timed simulation of the same layout with its SDF puts the partitions' clock pins at 0, 1.336, 5.026 and 6.347 ns at FF (minimum delays) and at 0, 2.937, 5.054 and 7.958 ns at SS (maximum delays). The step at FF stands less than 0.1 ns above the eighth of a period.
+The routed offsets of the current layout are given in the run records and checked by the stagger check at SS, TT and FF.
