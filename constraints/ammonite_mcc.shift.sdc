@@ -7,9 +7,11 @@ set_clock_uncertainty -setup [expr {0.03 * $test_period}] [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Group clocks
-# The gate that drives a column clock mux's output net
+# The gates that drive a column clock mux's output nets. The layout gives
+# each column mux a copy of its output gate for the lower partition's pin, on
+# the net clk_out_copy.
 proc mux_output {mux} {
-    get_pins -of_objects [get_nets $mux.clk_out] -filter "direction == output"
+    get_pins -of_objects [get_nets $mux.clk_out*] -filter "direction == output"
 }
 
 # Each column clock mux gives its group a shift clock at its output, an inner

@@ -1,9 +1,11 @@
 # Repair behind the clock tree
 
-# Time the ports against the tree from here on
+# Time the ports against the tree from here on, with the tree's wires priced
+# as M5, as cts_pre.tcl prices them
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Read a pin's rising clk_core arrival at the slow corner, midway between
@@ -20,7 +22,8 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Collect the register clock pins below a net, through buffers and inverters
+# Collect the register clock pins below a net, through buffers, inverters
+# and clock gates
 proc tree_sinks {net} {
     set sinks {}
     set queue [list $net]
@@ -32,13 +35,13 @@ proc tree_sinks {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
                     }
                 }
-            } elseif {[string match SDF* $master]} {
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
                 lappend sinks [get_pins [$inst getName]/CLK]
             }
         }
@@ -46,34 +49,68 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-# Delay each column's scan tree to the mean arrival of the top's other
-# registers, where the partitions' registers also stand, one buffer at a
-# time ahead of the tree's root. Without it the scan heads and tails were
-# clocked 200 ps early, past the port skew limit.
-set block [ord::get_db_block]
-set scan_sinks {}
-foreach column {0 1 2 3} {
-    set net [$block findNet clock_scan$column]
-    if {$net ne "NULL"} {
-        dict set scan_sinks $column [tree_sinks $net]
+# Read the partition view's clock tree delay at an edge rate, midway between
+# its shortest and longest path to the registers
+proc view_tree_delay {slew} {
+    set handle [open $::env(PART_LIB_SLOW)]
+    set text [read $handle]
+    close $handle
+    set pin [string first {pin("clk_core")} $text]
+    if {$pin < 0} {
+        error "cts_post.tcl: the partition view has no clk_core pin"
     }
-}
-set skipped [concat {*}[dict values $scan_sinks]]
-set others {}
-foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-    if {[lsearch -exact $skipped $pin] < 0} {
-        set time [core_arrival $pin]
-        if {$time ne ""} {
-            lappend others $time
+    set delays {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind" $text $pin]
+        if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+            error "cts_post.tcl: the partition view has no $kind table"
         }
+        set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
+        if {![regexp $pattern $text -> index]} {
+            error "cts_post.tcl: the partition view has no template $template"
+        }
+        set slews [split $index ,]
+        set times [split $values ,]
+        set upper 1
+        while {$upper < [llength $slews] - 1 && [lindex $slews $upper] < $slew} {
+            incr upper
+        }
+        set s0 [lindex $slews [expr {$upper - 1}]]
+        set s1 [lindex $slews $upper]
+        set t0 [lindex $times [expr {$upper - 1}]]
+        set t1 [lindex $times $upper]
+        lappend delays [expr {$t0 + ($t1 - $t0) * ($slew - $s0) / ($s1 - $s0)}]
     }
+    mean $delays
 }
-if {![llength $others]} {
-    error "cts_post.tcl: no register of the top's tree has a clk_core arrival"
+
+# The partitions' mean register arrival at the slow corner: their pins' time
+# and edge rate, and the tree inside from their view
+set block [ord::get_db_block]
+set part_times {}
+foreach column {0 1 2 3 4 5 6 7} {
+    set pin [get_pins u_part$column/clk_core]
+    set time [core_arrival $pin]
+    if {$time eq ""} {
+        error "cts_post.tcl: u_part$column/clk_core has no clk_core arrival"
+    }
+    lappend part_times [expr {$time + [view_tree_delay [get_property $pin slew_max_rise]]}]
 }
-set target [mean $others]
-puts [format "cts_post.tcl: mean arrival of %d top registers %.1f ps" [llength $others] $target]
-dict for {column sinks} $scan_sinks {
+set target [mean $part_times]
+puts [format "cts_post.tcl: partitions' mean register arrival %.1f ps" $target]
+
+# Delay a tree, one buffer at a time ahead of its driver, until its
+# registers' mean arrival lies within a step of the target. Buffers behind
+# the driver had to drive the whole first level and gave it a 120 ps edge.
+proc delay_tree {net_name target} {
+    set block [ord::get_db_block]
+    set sinks [tree_sinks [$block findNet $net_name]]
+    if {![llength $sinks]} {
+        puts "cts_post.tcl: $net_name clocks no flip-flop, left as built"
+        return
+    }
+    set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+    set input [get_pins [$driver getName]/A]
     set added 0
     while {1} {
         set times {}
@@ -89,10 +126,9 @@ dict for {column sinks} $scan_sinks {
             break
         }
         set master [expr {$gap > 40.0 ? "BUFx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_L"}]
-        set driver [[[$block findNet clock_scan$column] getFirstOutput] getInst]
         $driver setDoNotTouch 0
-        set buffer [insert_buffer -buffer_cell $master -net clock_scan$column \
-            -buffer_name clock_scan${column}_delay -net_name clock_scan${column}_delay]
+        set buffer [insert_buffer -buffer_cell $master -load_pins $input \
+            -buffer_name ${net_name}_delay -net_name ${net_name}_delay]
         $driver setDoNotTouch 1
         $buffer setDoNotTouch 1
         foreach iterm [$buffer getITerms] {
@@ -103,8 +139,26 @@ dict for {column sinks} $scan_sinks {
         incr added
         estimate_parasitics -placement
     }
-    puts [format "cts_post.tcl: column %s scan tree %.1f ps from the mean after %d delay buffers" \
-        $column $gap $added]
+    puts [format "cts_post.tcl: %s %d registers %.1f ps from the target after %d delay buffers" \
+        $net_name [llength $sinks] $gap $added]
+}
+
+# Delay each group of the top's registers, and each column's scan heads and
+# tails, to the partitions' mean register arrival. Without it the scan heads
+# and tails were clocked 200 ps early, past the port skew limit.
+set groups {}
+foreach net [$block getNets] {
+    if {[regexp {^clock_group_[a-z]+_[0-9_]+$} [$net getName]]} {
+        lappend groups [$net getName]
+    }
+}
+foreach name [lsort $groups] {
+    delay_tree $name $target
+}
+foreach column {0 1 2 3} {
+    if {[$block findNet clock_scan$column] ne "NULL"} {
+        delay_tree clock_scan$column $target
+    }
 }
 
 # The functional constraints hold scan_en low and the TAP's test mode flop
@@ -126,17 +180,10 @@ set_case_analysis 1 $test_mode_pin
 set_case_analysis 0 $apb_gate_pin
 set_case_analysis 0 $scan_en_port
 
-# Record the hold misses that repair is about to pad
-report_checks -path_delay min -scene fast -group_path_count 40 -endpoint_path_count 1 -digits 1 \
-    > $::env(REPORTS_DIR)/4_cts_hold_before_repair.rpt
-
-# Repair setup, then hold at both corners with the flow's margin, with the
-# delay cells allowed for hold alone
+# Repair setup. Hold is repaired next by test_hold.tcl in every mode at both
+# corners, with the port delays as numbers that this timer reads correctly.
 estimate_parasitics -placement
 repair_timing_helper -setup
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold
-set_dont_use $::env(HOLD_CELLS)
 
 # Legalise the new cells
 detailed_placement
@@ -144,4 +191,3 @@ check_placement -verbose
 estimate_parasitics -placement
 report_tns
 report_wns
-report_worst_slack -min

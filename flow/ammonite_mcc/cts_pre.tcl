@@ -14,11 +14,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Repeaters of the trunk and the H-tree. Inverters in pairs came out 40 ps
 # faster at the slow corner than buffers at any spacing, since a buffer's own
-# delay dominates each stage there. At 75 um apart on M5 the pins were reached
-# in about 440 ps against 330, so the trunk nets keep to M6 and M7 at twice
-# the width and spacing, and a repeater drives up to 230 um.
+# delay dominates each stage there. The router draws the trunk at the default
+# width (13 ohm/um extracted), and scripts/trunk_stage.py gives the fastest
+# spacing for it from the inverter's tables: 34 ps per 100 um from 80 to
+# 120 um apart, against 36 at 160 and 41 at 240.
 set trunk_master [$db findMaster INVx13_ASAP7_75t_L]
-set trunk_step 230.0
+set trunk_step 120.0
 set pin_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
 
@@ -133,6 +134,16 @@ proc mux_cells {mux} {
             lappend cells $inst
         }
     }
+    # Give the gates low threshold and twice the drive. The regular-threshold
+    # single-drive gates took 46 ps of the trunk's budget at the slow corner.
+    foreach cell $cells {
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            set kept [$cell isDoNotTouch]
+            $cell setDoNotTouch 0
+            $cell swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+            $cell setDoNotTouch $kept
+        }
+    }
     foreach name [list $mux.clk_out $mux.g_inverted_phase.inverted_tap $mux.g_inverted_phase.masked_inverted] {
         set net [$block findNet $name]
         if {$net ne "NULL"} {
@@ -202,14 +213,10 @@ foreach {half middle} [list west $west_middle east $east_middle] {
     }
 }
 
-# The top's own branch has as many stages as a tap's path, over the short way
-# from the root to the die's middle, where its mux feeds the top's tree
-set net $root_net
-for {set stage 1} {$stage <= $tap_stages} {incr stage} {
-    set x [expr {$root_x + ($channel_x - $root_x) * $stage / $tap_stages}]
-    set net [add_buffer $trunk_master clock_top_$stage $net $x $spine_y]
-}
-dict set tap_nets top $net
+# The top's mux hangs on the root itself. Its groups are delayed to the
+# partitions one by one, so a branch as deep as a tap's path only made the
+# far groups late.
+dict set tap_nets top $root_net
 
 # Move each mux to its tap and hang its inputs on the tap. The mux's output
 # OR drives its two partition pins itself: a leaf buffer there cost 40 ps of
@@ -235,6 +242,26 @@ dict for {mux iterms} $mux_inputs {
     }
     if {$column ne "top"} {
         set mux_net [$block findNet $mux.clk_out]
+
+        # Drive the lower partition's pin from a copy of the output OR. One OR
+        # on both pins took 62 ps at the slow corner and gave the pins a
+        # 94 ps edge.
+        set or_driver [net_driver $mux_net]
+        set copy [odb::dbInst_create $block [$or_driver getMaster] $mux.clk_out_copy_or]
+        set copy_net [odb::dbNet_create $block $mux.clk_out_copy]
+        $copy_net setSigType CLOCK
+        foreach pin {A B} {
+            [$copy findITerm $pin] connect [[$or_driver findITerm $pin] getNet]
+        }
+        [$copy findITerm Y] connect $copy_net
+        set lower [$block findInst u_part[expr {$column + 4}]]
+        set kept [$lower isDoNotTouch]
+        $lower setDoNotTouch 0
+        [$lower findITerm clk_core] connect $copy_net
+        $lower setDoNotTouch $kept
+        put $or_driver $x [expr {$spine_y + 2.0}]
+        put $copy $x [expr {$spine_y - 2.0}]
+        $copy setDoNotTouch 1
         set scan_pins {}
         set lockup_pins {}
         foreach iterm [$mux_net getITerms] {
@@ -267,6 +294,238 @@ dict for {mux iterms} $mux_inputs {
         }
     }
     puts "cts_pre.tcl: $mux at [format %.2f $x] um on [[dict get $tap_nets $column] getName]"
+}
+
+# Split the top's registers into local groups, each behind a buffer of its
+# own at its middle: by 50 um along the strips, and by 75 um along the spine
+# and up each channel. On one tree from the die's middle the top's registers were
+# clocked 630 to 770 ps after the pin at the slow corner, 13 buffers deep, and
+# 90 to 160 ps after the partitions' registers. cts_post.tcl delays each
+# group to the partitions' mean register arrival.
+set ::group_bounds [dict create \
+    row0_bottom $spine_top row1_top $spine_bottom \
+    col0_left [expr {double([[[$block findInst u_part0] getBBox] xMin]) / $dbu}] \
+    col3_right [expr {double([[[$block findInst u_part3] getBBox] xMax]) / $dbu}] \
+    row0_top [expr {double([[[$block findInst u_part0] getBBox] yMax]) / $dbu}] \
+    row1_bottom [expr {double([[[$block findInst u_part4] getBBox] yMin]) / $dbu}] \
+    span 75.0 edge_span 50.0]
+proc group_of {x y} {
+    dict with ::group_bounds {}
+    if {$y < $row1_bottom} {
+        return south_[expr {int($x / $edge_span)}]
+    } elseif {$y > $row0_top} {
+        return north_[expr {int($x / $edge_span)}]
+    } elseif {$x > $col3_right} {
+        return east_[expr {int($y / $edge_span)}]
+    } elseif {$x < $col0_left} {
+        return west_[expr {int($y / $edge_span)}]
+    } elseif {$y >= $row1_top && $y <= $row0_bottom} {
+        return spine_[expr {int($x / $span)}]
+    }
+    return channel_[expr {int($x / ($col3_right / 4.0))}]_[expr {int($y / $span)}]
+}
+set top_net [$block findNet u_clock_top.clk_out]
+
+# Copy each of the top's clock gates whose registers lie in more than one
+# group, so that each group's tree stays local. The ingress column gates each
+# clocked 128 registers from the spine to the north edge, and their trees were
+# 250 ps deep. Every gate but those of the clock muxes gets low threshold
+# and twice the drive.
+set gate_master [$db findMaster ICGx2_ASAP7_75t_L]
+set copies 0
+foreach iterm [$top_net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]
+        || [string match *clock_mux* [$gate getName]]} {
+        continue
+    }
+    $gate setDoNotTouch 0
+    $gate swapMaster $gate_master
+    $gate setDoNotTouch 1
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [dict create]
+    foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+            set x [expr {double([[[$load getInst] getBBox] xCenter]) / $dbu}]
+            set y [expr {double([[[$load getInst] getBBox] yCenter]) / $dbu}]
+            dict lappend sinks [group_of $x $y] [list $load $x $y]
+        }
+    }
+    if {![dict size $sinks]} {
+        continue
+    }
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {group loads} $sinks { list $group [llength $loads] }]]] 0]
+    # Stand the gate itself among the registers that it keeps. Left where
+    # it stood, a gate in the spine with its registers at the north edge
+    # made its spine group's tree 13 buffers deep.
+    set kept_loads [dict get $sinks $largest]
+    put $gate [expr {[tcl::mathop::+ {*}[lmap load $kept_loads { lindex $load 1 }]] / [llength $kept_loads]}] \
+        [expr {[tcl::mathop::+ {*}[lmap load $kept_loads { lindex $load 2 }]] / [llength $kept_loads]}]
+    dict for {group loads} $sinks {
+        if {$group eq $largest} {
+            continue
+        }
+        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy_$group"]
+        set copy_net [odb::dbNet_create $block "[$gated getName]_copy_$group"]
+        $copy_net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            set net [[$gate findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                [$copy findITerm $pin] connect $net
+            }
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        $copy setDoNotTouch 1
+        foreach load $loads {
+            [lindex $load 0] connect $copy_net
+        }
+        put $copy [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}] \
+            [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+        incr copies
+    }
+}
+puts "cts_pre.tcl: $copies copies of the top's clock gates"
+
+set group_loads [dict create]
+foreach iterm [$top_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set x [expr {double([[[$iterm getInst] getBBox] xCenter]) / $dbu}]
+    set y [expr {double([[[$iterm getInst] getBBox] yCenter]) / $dbu}]
+
+    # The APB clock mux's core-side gate gets a group of its own. Behind it
+    # lies the APB tree, 350 ps deep, and in a group with other registers it
+    # delayed them all to that depth.
+    if {[string match *clock_mux* [[$iterm getInst] getName]]} {
+        dict lappend group_loads apb_mux [list $iterm $x $y]
+    } else {
+        dict lappend group_loads [group_of $x $y] [list $iterm $x $y]
+    }
+}
+# Roads from the top's mux to the groups: repeaters on the spine, up and
+# down each channel and along the strips, like the trunk. The tree builder's
+# own way there took 300 ps to the north corners, ten buffers deep.
+dict with ::group_bounds {}
+set die_right [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set north_y [expr {($row0_top + $die_top) / 2}]
+set east_x [expr {($col3_right + $die_right) / 2}]
+set west_x [expr {$col0_left / 2}]
+set channel0_x [expr {double([[[$block findInst u_part0] getBBox] xMax] + [[[$block findInst u_part1] getBBox] xMin]) / 2 / $dbu}]
+set channel2_x [expr {double([[[$block findInst u_part2] getBBox] xMax] + [[[$block findInst u_part3] getBBox] xMin]) / 2 / $dbu}]
+set mux_x $channel_x
+set roads [list \
+    spine_west {} [list [list $mux_x $spine_y] [list $west_x $spine_y]] \
+    spine_east {} [list [list $mux_x $spine_y] [list $east_x $spine_y]] \
+    middle_up {} [list [list $mux_x $spine_y] [list $mux_x $north_y]] \
+    middle_down {} [list [list $mux_x $spine_y] [list $mux_x $south_y]] \
+    west_up spine_west [list [list $channel0_x $spine_y] [list $channel0_x $north_y]] \
+    west_down spine_west [list [list $channel0_x $spine_y] [list $channel0_x $south_y]] \
+    east_up spine_east [list [list $channel2_x $spine_y] [list $channel2_x $north_y]] \
+    east_down spine_east [list [list $channel2_x $spine_y] [list $channel2_x $south_y]] \
+    edge_up spine_east [list [list $east_x $spine_y] [list $east_x $north_y]] \
+    edge_down spine_east [list [list $east_x $spine_y] [list $east_x $south_y]] \
+    north_0 west_up [list [list $channel0_x $north_y] [list $west_x $north_y]] \
+    north_1 west_up [list [list $channel0_x $north_y] [list [expr {($channel0_x + $mux_x) / 2}] $north_y]] \
+    north_2 middle_up [list [list $mux_x $north_y] [list [expr {($channel0_x + $mux_x) / 2}] $north_y]] \
+    north_3 middle_up [list [list $mux_x $north_y] [list [expr {($channel2_x + $mux_x) / 2}] $north_y]] \
+    north_4 east_up [list [list $channel2_x $north_y] [list [expr {($channel2_x + $mux_x) / 2}] $north_y]] \
+    north_5 east_up [list [list $channel2_x $north_y] [list $east_x $north_y]] \
+    south_0 west_down [list [list $channel0_x $south_y] [list $west_x $south_y]] \
+    south_1 west_down [list [list $channel0_x $south_y] [list [expr {($channel0_x + $mux_x) / 2}] $south_y]] \
+    south_2 middle_down [list [list $mux_x $south_y] [list [expr {($channel0_x + $mux_x) / 2}] $south_y]] \
+    south_3 middle_down [list [list $mux_x $south_y] [list [expr {($channel2_x + $mux_x) / 2}] $south_y]] \
+    south_4 east_down [list [list $channel2_x $south_y] [list [expr {($channel2_x + $mux_x) / 2}] $south_y]] \
+    south_5 east_down [list [list $channel2_x $south_y] [list $east_x $south_y]]]
+
+# Lay each road's repeaters from its start, one every road_step, each
+# driving the stretch up to the next. Each stretch keeps its net, its place
+# along the road and the number of inverters from the mux.
+set road_step 100.0
+set ::road_stretches [dict create]
+proc road_point {points distance} {
+    lassign $points from to
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set share [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
+    list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]
+}
+proc road_length {points} {
+    lassign $points from to
+    expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
+}
+proc stretch_at {road x y} {
+    set best {}
+    foreach stretch [dict get $::road_stretches $road] {
+        lassign $stretch net start stop parity
+        lassign $start x0 y0
+        lassign $stop x1 y1
+        set gap [expr {max(min($x0, $x1) - $x, 0, $x - max($x0, $x1)) + max(min($y0, $y1) - $y, 0, $y - max($y0, $y1))}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $net $parity]
+        }
+    }
+    lrange $best 1 2
+}
+set road_master [$db findMaster INVx13_ASAP7_75t_L]
+set road_count 0
+foreach {road parent points} $roads {
+    if {$parent eq ""} {
+        set net $top_net
+        set parity 0
+    } else {
+        lassign [stretch_at $parent {*}[lindex $points 0]] net parity
+    }
+    set length [road_length $points]
+    set stretches {}
+    for {set distance 0.0} {$distance < $length - 1.0} {set distance [expr {$distance + $road_step}]} {
+        set start [road_point $points $distance]
+        set stop [road_point $points [expr {$distance + $road_step}]]
+        set net [add_buffer $road_master clock_road_${road}_[llength $stretches] $net {*}$start]
+        set parity [expr {1 - $parity}]
+        lappend stretches [list $net $start $stop $parity]
+        incr road_count
+    }
+    dict set ::road_stretches $road $stretches
+}
+puts "cts_pre.tcl: $road_count road repeaters"
+
+# Hang each group's driver on the road stretch nearest its middle: a buffer
+# where the stretch has the clock's phase, an inverter where it is inverted
+set group_masters [list [$db findMaster BUFx12f_ASAP7_75t_L] [$db findMaster INVx8_ASAP7_75t_L]]
+set ::group_nets {}
+dict for {group loads} $group_loads {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+    set nearest {}
+    foreach road [dict keys $::road_stretches] {
+        lassign [stretch_at $road $x $y] net parity
+        foreach stretch [dict get $::road_stretches $road] {
+            if {[lindex $stretch 0] eq $net} {
+                lassign $stretch - start stop
+            }
+        }
+        set gap [expr {max(min([lindex $start 0], [lindex $stop 0]) - $x, 0, $x - max([lindex $start 0], [lindex $stop 0]))
+            + max(min([lindex $start 1], [lindex $stop 1]) - $y, 0, $y - max([lindex $start 1], [lindex $stop 1]))}]
+        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+            set nearest [list $gap $net $parity $road]
+        }
+    }
+    lassign $nearest gap road_net parity road
+    set net [add_buffer [lindex $group_masters $parity] clock_group_$group $road_net $x $y]
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect $net
+        $inst setDoNotTouch $kept
+    }
+    lappend ::group_nets $net
+    puts [format "cts_pre.tcl: group %s of %d loads at %.1f %.1f um on road %s" $group [llength $loads] $x $y $road]
 }
 
 # Return the partition pin that a net reaches through buffers and
@@ -343,22 +602,20 @@ foreach iterm [$lockup_net getITerms] {
 global_connect
 puts "cts_pre.tcl: $::clock_buffers trunk, H-tree and leaf buffers"
 
-# Route the trunk and H-tree wide on M6 and M7. The top's short branch in
-# the crowded middle of the spine keeps the usual rule: routed wide there, its
-# wires left the detailed router 20 to 40 violations that it did not clear.
-create_ndr -name clock_trunk_rule -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Keep the trunk and H-tree on M6 and M7. A rule of twice the width gained
+# nothing: the router drew every segment at the default width (TAPER in the
+# DEF), and the extracted trunk had 13 ohm/um.
 set trunk_routed {}
 foreach name $::trunk_nets {
-    if {[regexp {^clock_(scan|lockup|top)} $name]} {
+    if {[regexp {^clock_(scan|lockup|top|group)} $name]} {
         continue
     }
-    assign_ndr -ndr clock_trunk_rule -net $name
     lappend trunk_routed [$block findNet $name]
 }
 set_net_routing -layers M6-M7 $trunk_routed
-puts "cts_pre.tcl: [llength $trunk_routed] trunk nets on M6 and M7 at twice the width"
+puts "cts_pre.tcl: [llength $trunk_routed] trunk nets on M6 and M7"
 
-# Build trees only below the top's mux and on the APB and TAP clocks: on
+# Build trees only below the top's groups and on the APB and TAP clocks: on
 # every net there that clocks a register or a clock gate, walking through
 # gates and buffers, with each net's depth in clock gates
 proc tree_nets {roots} {
@@ -389,17 +646,19 @@ proc tree_nets {roots} {
         }
 
         # The stock step copies clock inverters to their loads after this
-        # script and renames the nets behind them, which keep their inverters
+        # script and renames the nets behind them, which keep their
+        # inverters. It leaves the kept inverters of the roads alone.
         set driver [$net getFirstOutput]
-        set inverted [expr {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]}]
+        set inverted [expr {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]
+            && ![[$driver getInst] isDoNotTouch]}]
         if {$sinks && !$inverted} {
             dict set found [$net getName] $depth
         }
     }
     return $found
 }
-set roots [list [$block findNet u_clock_top.clk_out] [[$block findBTerm pclk] getNet] [[$block findBTerm tck] getNet]]
-set roots [concat $roots $::scan_clock_nets]
+set roots [list [[$block findBTerm pclk] getNet] [[$block findBTerm tck] getNet]]
+set roots [concat $roots $::group_nets $::scan_clock_nets]
 
 # Free test mode while the trees are built. The functional constraints hold
 # the test clock mux's core-side gate off, which hid the APB tree behind it:
@@ -408,6 +667,10 @@ set roots [concat $roots $::scan_clock_nets]
 unset_case_analysis [get_pins {u_tap.test_mode$*/QN}]
 unset_case_analysis [get_pins {u_test_control.u_apb_clock_mux.u_gate1.u_icg/GCLK}]
 set depths [tree_nets $roots]
+
+# Spend no skew on timing in any tree. With skew on purpose the tree builder
+# delayed whole groups by up to 240 ps for the paths from the partitions.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -useful_skew 0 -may_skew 0]
 
 # Build the trees behind clock gates first, the deepest first, so that each
 # tree above waits for the time behind its gates. Built all at once, the
@@ -429,5 +692,14 @@ if {[llength $lockup_nets]} {
 }
 set nets [dict keys [dict filter $depths value 0]]
 set nets [lmap net $nets { expr {$net in $lockup_nets ? [continue] : $net} }]
-puts "cts_pre.tcl: trees on [llength $nets] nets ahead of the clock gates: $nets"
-set ::env(CTS_ARGS) [concat [list -clk_nets $nets] $::env(CTS_ARGS)]
+puts "cts_pre.tcl: trees on [llength $nets] nets ahead of the clock gates, one at a time: $nets"
+
+# Build each of these trees alone. Built together, each was delayed to the
+# latest of them, the column muxes' scan trees, by a string of 7 buffers.
+foreach net $nets {
+    clock_tree_synthesis -clk_nets [list $net] -no_tree_balance {*}$::env(CTS_ARGS)
+}
+
+# The stock step then builds nothing new: it keeps the trees and makes the
+# clocks propagated. cts_post.tcl delays each group to the partitions.
+set ::env(CTS_ARGS) [concat -keep_tree $::env(CTS_ARGS)]
