@@ -165,10 +165,21 @@ top_report = REPORT_DB=$(1) REPORT_SDC=constraints/ammonite_mcc.$(3).sdc REPORT_
     $(if $(4),REPORT_SPEF_SLOW=$(4) REPORT_SPEF_FAST=$(4)) $(LAYOUT) flow/ammonite_mcc/stage_report.tcl \
     2>&1 | tee $(2:.txt=.log)
 
+# Mean register arrival of each clock in each mode and corner, for the port
+# budgets of the repair sessions: $(1) database, $(2) folder, $(3) parasitics if any
+top_arrivals = mkdir -p $(2) && for mode in $(TOP_MODES); do \
+	    ARRIVALS_DB=$(1) ARRIVALS_MODE=$$mode ARRIVALS_CORNER=slow ARRIVALS_LIBS="$(TOP_SLOW_LIBS)" \
+	    ARRIVALS_SPEF="$(3)" ARRIVALS_FILE=$(2)/$${mode}_slow.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT) flow/ammonite_mcc/port_arrivals.tcl > $(2)/$${mode}_slow.log 2>&1 || exit 1; \
+	    ARRIVALS_DB=$(1) ARRIVALS_MODE=$$mode ARRIVALS_CORNER=fast ARRIVALS_LIBS="$(TOP_FAST_LIBS)" \
+	    ARRIVALS_SPEF="$(3)" ARRIVALS_FILE=$(2)/$${mode}_fast.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT) flow/ammonite_mcc/port_arrivals.tcl > $(2)/$${mode}_fast.log 2>&1 || exit 1; \
+	done; cat $(2)/*.txt
+
 # Clock trunk, H-tree and trees, and repair behind them
 TOP_CTS_DIR = $(TOP)/cts
 TOP_CTS_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk cts_pre.tcl cts_post.tcl test_hold.tcl export.tcl \
-    stage_report.tcl)
+    stage_report.tcl port_arrivals.tcl port_numbers.tcl)
 TOP_TEST_HOLD_MARGIN = 10
 top_cts: $(TOP_CTS_DIR)/ammonite_mcc.def
 
@@ -185,7 +196,9 @@ $(TOP_CTS_DIR)/ammonite_mcc.def: $(TOP_CTS_DIR)/inputs.sha
 	$(STOCK_FLOW) $(TOP_BACKEND_ARGS) do-cts
 	cp $(TOP_BACKEND_RESULTS)/4_cts.odb $(TOP_CTS_DIR)/ammonite_mcc.odb
 	cp $(TOP_BACKEND_RESULTS)/4_cts.sdc $(TOP_CTS_DIR)/ammonite_mcc.sdc
+	$(call top_arrivals,$(TOP_CTS_DIR)/ammonite_mcc.odb,$(TOP_CTS_DIR)/arrivals)
 	HOLD_DB=$(TOP_CTS_DIR)/ammonite_mcc.odb HOLD_MODES="$(TOP_MODES)" HOLD_MARGIN=$(TOP_TEST_HOLD_MARGIN) \
+	    HOLD_ARRIVALS="$(TOP_MODES:%=$(TOP_CTS_DIR)/arrivals/%_slow.txt) $(TOP_MODES:%=$(TOP_CTS_DIR)/arrivals/%_fast.txt)" \
 	    HOLD_SLOW_LIBS="$(TOP_SLOW_LIBS)" HOLD_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	    HOLD_DONT_USE="$(TOP_DONT_USE)" HOLD_CELLS="$(TOP_HOLD_CELLS)" FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT) flow/ammonite_mcc/test_hold.tcl 2>&1 | tee $(TOP_CTS_DIR)/test_hold.log
@@ -228,7 +241,8 @@ $(TOP_ROUTE_DIR)/ammonite_mcc.def: $(TOP_ROUTE_DIR)/inputs.sha
 
 # Repair of the last misses on the routed layout in every mode, and fill
 TOP_ECO_DIR = $(TOP)/eco
-TOP_ECO_SCRIPTS = $(addprefix flow/ammonite_mcc/,eco.tcl grt_pre.tcl export.tcl extract.tcl stage_report.tcl)
+TOP_ECO_SCRIPTS = $(addprefix flow/ammonite_mcc/,eco.tcl grt_pre.tcl export.tcl extract.tcl stage_report.tcl \
+    port_arrivals.tcl port_numbers.tcl)
 TOP_ECO_HOLD_MARGIN = 8
 TOP_FILL_CELLS = $(foreach vt,$(TOP_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
     $(cell)_ASAP7_75t_$(vt)))
@@ -242,7 +256,9 @@ $(TOP_ECO_DIR)/ammonite_mcc.def: $(TOP_ECO_DIR)/inputs.sha
 	@echo "eco: ammonite_mcc"
 	cp $(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_ECO_DIR)/ammonite_mcc.odb
 	cp $(TOP_ROUTE_DIR)/ammonite_mcc.sdc $(TOP_ECO_DIR)/ammonite_mcc.sdc
+	$(call top_arrivals,$(TOP_ECO_DIR)/ammonite_mcc.odb,$(TOP_ECO_DIR)/arrivals,$(TOP_ROUTE_DIR)/ammonite_mcc.spef)
 	ECO_DB=$(TOP_ECO_DIR)/ammonite_mcc.odb ECO_MODES="$(TOP_MODES)" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_ARRIVALS="$(TOP_MODES:%=$(TOP_ECO_DIR)/arrivals/%_slow.txt) $(TOP_MODES:%=$(TOP_ECO_DIR)/arrivals/%_fast.txt)" \
 	    ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	    ECO_DONT_USE="$(TOP_DONT_USE)" ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT) flow/ammonite_mcc/eco.tcl 2>&1 | tee $(TOP_ECO_DIR)/eco.log

@@ -10,24 +10,38 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 source flow/ammonite_mcc/grt_pre.tcl
 set_dont_use $env(ECO_DONT_USE)
 
-# Read every mode's constraints against the built tree, each at both corners
-set ::clock_tree_built 1
+# Read every mode's constraints against the built tree, each at both
+# corners, with the port delays as numbers
+source flow/ammonite_mcc/port_numbers.tcl
+::port_numbers::load $env(ECO_ARRIVALS)
+::port_numbers::read_modes $env(ECO_MODES) $env(ECO_SLOW_LIBS) $env(ECO_FAST_LIBS)
 foreach mode $env(ECO_MODES) {
-    read_sdc -mode $mode constraints/ammonite_mcc.$mode.sdc
-}
-foreach mode $env(ECO_MODES) {
-    define_scene ${mode}_slow -mode $mode -liberty $env(ECO_SLOW_LIBS)
-    define_scene ${mode}_fast -mode $mode -liberty $env(ECO_FAST_LIBS)
-}
-foreach mode $env(ECO_MODES) {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+        set_mode ${mode}_$corner
 
-    # Leave the scan inputs of the test modes to sign-off, as behind the tree
-    if {$mode ne "func"} {
-        set_false_path -hold -from [get_ports {scan_in[*]}]
+        # Leave the scan inputs of the test modes to sign-off, as behind the tree
+        if {$mode ne "func"} {
+            set_false_path -hold -from [get_ports {scan_in[*]}]
+        }
     }
 }
+# Add a scene at the slow corner in which the enables move: the functional
+# constraints with scan_en, the TAP's test mode flop and the APB clock mux's
+# core-side gate freed, and no clock, so that it adds only the slew and load
+# limits of their trees. Every mode holds these nets constant, and four pins
+# of the scan enable's tree reached 0.43 ns against 0.32 ns after routing.
+set_mode enables
+define_scene enables -mode enables -liberty $env(ECO_SLOW_LIBS)
+set ::port_numbers::scene func_slow
+set ::clock_tree_built 0
+read_sdc -mode enables constraints/ammonite_mcc.func.sdc
+set ::clock_tree_built 1
+set_mode enables
+unset_case_analysis [get_pins {u_tap.test_mode$*/QN}]
+unset_case_analysis [get_pins {u_test_control.u_apb_clock_mux.u_gate1.u_icg/GCLK}]
+unset_case_analysis [get_ports scan_en]
+delete_clock -all
+
 set rules $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 

@@ -15,25 +15,22 @@ unset_dont_use $env(HOLD_CELLS)
 # both corners. With the functional mode loaded too, the delay cells that the
 # test modes ask for cannot take its setup slack, as they did, by 760 ps, when
 # each test mode was repaired alone.
-set ::clock_tree_built 1
+estimate_parasitics -placement
+source flow/ammonite_mcc/port_numbers.tcl
+::port_numbers::load $env(HOLD_ARRIVALS)
+::port_numbers::read_modes $env(HOLD_MODES) $env(HOLD_SLOW_LIBS) $env(HOLD_FAST_LIBS)
 foreach mode $env(HOLD_MODES) {
-    read_sdc -mode $mode constraints/ammonite_mcc.$mode.sdc
-}
-foreach mode $env(HOLD_MODES) {
-    define_scene ${mode}_slow -mode $mode -liberty $env(HOLD_SLOW_LIBS)
-    define_scene ${mode}_fast -mode $mode -liberty $env(HOLD_FAST_LIBS)
-}
-foreach mode $env(HOLD_MODES) {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+        set_mode ${mode}_$corner
 
-    # Leave the scan inputs of the test modes out. Their delays count from a
-    # reference register of the group, and this timer credits no common clock
-    # path from such a pin, so the derates on the 1.2 ns delay step of groups
-    # 1 and 3 asked for 230 ps of padding. Sign-off's timer credits the
-    # common path and judges them.
-    if {$mode ne "func"} {
-        set_false_path -hold -from [get_ports {scan_in[*]}]
+        # Leave the scan inputs of the test modes out. Their delays count
+        # from a register of the group behind the 2.7 ns delay step of groups
+        # 1 and 3, whose derates this timer would still charge to hold with
+        # the delay as a number. Sign-off's timer credits the common path
+        # and judges them.
+        if {$mode ne "func"} {
+            set_false_path -hold -from [get_ports {scan_in[*]}]
+        }
     }
 }
 estimate_parasitics -placement
