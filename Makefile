@@ -5,6 +5,7 @@ include flow/ammonite_mcc.mk
 include flow/checks.mk
 include flow/targets.mk
 include flow/signoff.mk
+include flow/ir.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all model vectors vectors_check bench ci images
