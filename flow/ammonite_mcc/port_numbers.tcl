@@ -5,8 +5,9 @@
 # credits no common clock path to such a port, so it saw the derates on the
 # whole common trunk as hold misses at the ingress inputs, up to 50 ps, and
 # padded them. Here each mode is read once for each corner, and each port
-# delay counts from the clock's edge plus that corner's mean register arrival,
-# measured by port_arrivals.tcl on the same layout.
+# delay counts from the clock's edge plus that corner's mean register
+# arrival, early or late as sign-off's reference register counts, measured
+# by port_arrivals.tcl on the same layout.
 namespace eval ::port_numbers {
     variable means [dict create]
     variable scene ""
@@ -17,9 +18,9 @@ proc ::port_numbers::load {files} {
     foreach file $files {
         set handle [open $file]
         foreach line [split [read $handle] \n] {
-            if {[llength $line] == 4} {
-                lassign $line mode corner clock mean
-                dict set means ${mode}_$corner $clock $mean
+            if {[llength $line] == 5} {
+                lassign $line mode corner clock early late
+                dict set means ${mode}_$corner $clock [list $early $late]
             } elseif {[string trim $line] ne ""} {
                 error "port_numbers.tcl: cannot read '$line' in $file"
             }
@@ -49,7 +50,18 @@ proc ::port_numbers::apply {command sign arguments} {
     while {[string match -* [lindex $arguments $index]] && ![string is double -strict [lindex $arguments $index]]} {
         incr index [expr {[lindex $arguments $index] eq "-clock" ? 2 : 1}]
     }
-    lset arguments $index [expr {[lindex $arguments $index] + $sign * [dict get $means $scene $clock]}]
+    # An input launches at the reference register, early for hold and late
+    # for setup; an output is captured there, late for hold and early for
+    # setup
+    lassign [dict get $means $scene $clock] early late
+    if {"-min" in $arguments} {
+        set arrival [expr {$sign > 0 ? $early : $late}]
+    } elseif {"-max" in $arguments} {
+        set arrival [expr {$sign > 0 ? $late : $early}]
+    } else {
+        error "port_numbers.tcl: $command with neither -min nor -max: $arguments"
+    }
+    lset arguments $index [expr {[lindex $arguments $index] + $sign * $arrival}]
     uplevel 2 [list ::port_numbers::$command {*}$arguments]
 }
 
