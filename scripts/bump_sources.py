@@ -18,6 +18,7 @@ args = parser.parse_args()
 # Read the straps of each supply net
 print("bump_sources: reading " + args.def_file, flush=True)
 units = None
+die = None
 straps = {net: {"M8": [], "M9": []} for net in args.nets}
 net = None
 in_special = False
@@ -26,6 +27,8 @@ with open(args.def_file) as handle:
     for line in handle:
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
+        elif line.startswith("DIEAREA"):
+            die = [int(v) for v in re.findall(r"-?\d+", line)[:4]]
         elif line.startswith("SPECIALNETS"):
             in_special = True
         elif line.startswith("END SPECIALNETS"):
@@ -46,17 +49,47 @@ if units is None:
     sys.exit("bump_sources: no UNITS line in " + args.def_file)
 
 # Keep the straps that stand on a rail's bump pitch, counted from the first
-# rail's first strap, each further rail half a pitch on
+# rail's first strap, each further rail half a pitch on. A strap pitch that
+# divides the bump pitch only to the nanometre drifts by a few nanometres
+# over the die, which the tolerance takes up.
+TOLERANCE_UM = 0.05
+
+
 def on_pitch(straps, axis, origin):
     step = int(round(args.pitch * units))
-    return [s for s in straps if (s[axis] - origin) % step == 0]
+    tolerance = TOLERANCE_UM * units
+    return [s for s in straps if abs((s[axis] - origin + step // 2) % step - step // 2) <= tolerance]
+
+# Centre the bump array on the die along an axis: of the first rail's straps
+# within one pitch of its first, take the one from which the bumps of both
+# rails, half a pitch apart, leave the most even margins at the two edges,
+# each bump's 16 um pad inside the die
+PAD_HALF_UM = 8.0
+
+
+def centred_origin(positions, low, high):
+    step = int(round(args.pitch * units))
+    half = step // 2
+    pad = int(PAD_HALF_UM * units)
+    best = None
+    for candidate in sorted(p for p in positions if p < min(positions) + step):
+        first = candidate - ((candidate - low - pad) // half) * half
+        last = first + ((high - pad - first) // half) * half
+        margin = max(first - low, high - last)
+        if best is None or margin < best[0]:
+            best = (margin, candidate)
+    return best[1]
+
 
 # Put a bump at each crossing of a rail's M8 and M9 straps on its pitch
 lines = ["# Bump feed points of the top's grid, written by scripts/bump_sources.py",
          "# from the final layout; do not edit", "[power]"]
+if die is None:
+    sys.exit("bump_sources: no DIEAREA line in " + args.def_file)
 first = args.nets[0]
-origin_y = min(s[1] for s in straps[first]["M8"])
-origin_x = min(s[0] for s in straps[first]["M9"])
+origin_y = centred_origin([s[1] for s in straps[first]["M8"] if s[1] == s[3]], die[1], die[3])
+origin_x = centred_origin([s[0] for s in straps[first]["M9"] if s[0] == s[2]], die[0], die[2])
+print("bump_sources: first rail's bumps from x %.3f y %.3f um" % (origin_x / units, origin_y / units), flush=True)
 for index, net in enumerate(args.nets):
     shift = int(round(index * args.pitch / 2 * units))
     rows = on_pitch([s for s in straps[net]["M8"] if s[1] == s[3]], 1, origin_y + shift)

@@ -35,11 +35,13 @@ puts "M7 straps every $strap_pitch um from $strap_offset um"
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset
 
 # Mesh fed from the bumps. Each rail's bumps stand 50 um apart, on every
-# fifth of its straps. With one strap a rail every 50 um the drop reached 8.8%
-# at the partitions' power, since M8 and M9 are thin and the deck allows them
-# no wider than 2 um, so each rail has a strap every 10 um.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 6.0
+# seventh of its straps, and the other rail's half a pitch on, three straps
+# and a half. M8 and M9 are thin and the deck allows them no wider than 2 um,
+# with 1 um between wide straps, so each rail has a 2 um strap every
+# 7.143 um. With 1.6 um straps every 10 um, most of the 3.4% drop at the
+# partitions' burst power lay in M8 and M9.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.571 -pitch 7.143 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.571 -pitch 7.143 -offset 6.0
 
 # Vias. The M6 to M7 and M8 to M9 cuts are spread wider than the default
 # arrays, which break the via spacing rules.
