@@ -26,11 +26,12 @@ own_libs = $(foreach vt,$(2),$(addprefix $(OWN_ASAP7)/lib/NLDM/asap7sc7p5t_, \
 own_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 # One timing session for each mode and corner, run one after another on four
-# threads. The layout tool reads the flat design, since it joins the top's and
-# the partitions' parasitics of a boundary net at the partition pin. Each run
-# keeps its exit status, so that every mode and corner is reported before the
-# target fails.
+# threads. The open timer reads the flat design, as sign-off does, because
+# the layout tool credits no common clock path to an input that is timed from
+# a reference register. Each run keeps its exit status, so that every mode
+# and corner is reported before the target fails.
 OWN_THREADS = 4
+STA ?= sta -no_splash -threads $(THREADS) -exit
 OWN_FLAT_NAMES = $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode)_$(corner)))
 own_flat_timing: $(addprefix $(OWN)/flat/,$(addsuffix .status,$(OWN_FLAT_NAMES)))
 	@failed=0; for run in $(OWN_FLAT_NAMES); do \
@@ -48,7 +49,7 @@ $(OWN)/flat/%.status: scripts/flat_timing.tcl scripts/flat_design.tcl FORCE
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call own_libs,$(call own_upper,$(lastword $(subst _, ,$*))),R L)" \
 	    FLAT_PART_NETLIST=$(OWN_PART_NETLIST) FLAT_PART_SPEF=$(call OWN_PART_SPEF,$$corner) \
 	    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_REPORT=$(OWN)/flat/$* \
-	    $(LAYOUT) scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat/$*.log || status=$$?; \
+	    $(STA) scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat/$*.log || status=$$?; \
 	echo $$status > $@
 
 # Shift clocks of the four groups at each corner
@@ -68,7 +69,7 @@ $(OWN)/stagger/shift_%.status: scripts/stagger_offsets.tcl scripts/flat_design.t
 	FLAT_MODE=shift FLAT_CORNER=$$corner FLAT_LIBS="$(call own_libs,$(call own_upper,$*),R L)" \
 	    FLAT_PART_NETLIST=$(OWN_PART_NETLIST) FLAT_PART_SPEF=$(call OWN_PART_SPEF,$$corner) \
 	    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_REPORT=$(OWN)/stagger/shift_$* \
-	    $(LAYOUT) scripts/stagger_offsets.tcl 2>&1 | tee $(OWN)/stagger/shift_$*.log || status=$$?; \
+	    $(STA) scripts/stagger_offsets.tcl 2>&1 | tee $(OWN)/stagger/shift_$*.log || status=$$?; \
 	echo $$status > $@
 
 # Threshold-voltage and hold-buffer shares, utilization and channels

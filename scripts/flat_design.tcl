@@ -74,6 +74,14 @@ proc register_clock_pins {} {
     return $pins
 }
 
+# Turn a SPEF name into the timer's, which keeps an escape only before the
+# divider, a bus bracket or another escape
+proc spef_to_timer {name} {
+    set name [string map {\\\\ \x01} $name]
+    regsub -all {\\([^][/])} $name {\1} name
+    string map {\x01 \\\\} $name
+}
+
 # Read a SPEF's names: its nets the design lacks under the prefix, the
 # partition pins its connections name and the ports it names
 proc spef_names {path prefix} {
@@ -93,7 +101,7 @@ proc spef_names {path prefix} {
             if {[dict exists $map $name]} {
                 set name [dict get $map $name]
             }
-            if {[get_nets -quiet $prefix$name] eq ""} {
+            if {[get_nets -quiet $prefix[spef_to_timer $name]] eq ""} {
                 lappend absent $prefix$name
             }
         } elseif {$key eq "*I"} {
@@ -168,8 +176,17 @@ check [expr {[llength $partitions] == 8}] "[llength $partitions] partition copie
 figure top_netlist $top_netlist
 figure partition_netlist $part_netlist
 
-# Annotate each partition copy by its path
+# Annotate the top first, then each partition copy by its path. The timer
+# adds a boundary net's inner piece to the top's network of that net, but a
+# SPEF read at the top replaces every network it names, so a top read last
+# would drop the inner pieces. Before the top is routed it has no SPEF, and
+# the run then counts as failed, since the top's wires carry no load.
 set part_spef [setting FLAT_PART_SPEF]
+set top_spef [setting FLAT_TOP_SPEF]
+if {$top_spef ne "" && [file exists $top_spef]} {
+    puts "$script: reading $top_spef"
+    read_spef $top_spef
+}
 if {[file exists $part_spef]} {
     foreach partition $partitions {
         puts "$script: reading $part_spef into $partition"
@@ -179,16 +196,10 @@ if {[file exists $part_spef]} {
 } else {
     check 0 "partition parasitics $part_spef missing"
 }
-
-# Annotate the top. Before the top is routed it has no SPEF, and the run
-# then counts as failed, since the top's wires carry no load.
-set top_spef [setting FLAT_TOP_SPEF]
 if {$top_spef eq ""} {
     check 0 "top parasitics: none given, the top's wires are timed without load"
     figure top_parasitics none
 } elseif {[file exists $top_spef]} {
-    puts "$script: reading $top_spef"
-    read_spef $top_spef
     figure top_parasitics $top_spef
 } else {
     check 0 "top parasitics $top_spef missing"
@@ -228,8 +239,9 @@ if {[file exists $part_spef] && $top_spef ne "" && [file exists $top_spef]} {
 # nets with no load and are left out. A net across the partition boundary is
 # one net here but two pieces of parasitics, the top's up to the partition's
 # pin and the partition's from its port, and the timer must join them at that
-# pin. A timer that keeps the pieces apart reports each such driver as
-# partially annotated, about 1,900 of them, and drops the inner piece's load.
+# pin. Where the pieces stay apart, as they do when the top's SPEF is read
+# last, about 3,800 drivers are reported as partially annotated and the inner
+# pieces' load is dropped.
 with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
 if {![regexp {Found (\d+) unannotated drivers} $text]} {
     error "no unannotated driver count in the annotation report"
