@@ -11,7 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--design", default="designs/ammonite_mcc.json")
 parser.add_argument("--build", default="build/bench/verilator")
 parser.add_argument("--jobs", type=int, default=4)
-parser.add_argument("--only", default="", help="comma-separated run names")
+parser.add_argument("--only", default="", help="comma-separated run or test names")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -53,7 +53,8 @@ failed = 0
 total_seconds = 0.0
 for plusargs in bench["plusargs"]:
     name = plusargs.replace("+", "").replace(" ", ",")
-    if wanted and not any(name == item or ("test=" + item) == name for item in wanted):
+    test = name.split(",")[0]
+    if wanted and not any(item in (name, test, test.replace("test=", "")) for item in wanted):
         continue
     run = [os.path.join(args.build, "bench"), "+verilator+seed+1"] + plusargs.split() + ["+period_ns=%g" % period_ns]
     started = time.time()

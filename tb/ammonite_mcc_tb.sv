@@ -820,6 +820,27 @@ module ammonite_mcc_tb;
     $display("FIGURE burst_start_ns %0d", int'(burst_start_ns));
     $display("FIGURE burst_end_ns %0d", int'(burst_end_ns));
     expect_idle(1, "after the run");
+    check_edge_words();
+  endtask
+
+  // A chain at the edge of the array has no neighbour on one side, so the
+  // bank of that direction never updates its word and it reads zero. Read
+  // one such word in bank p+2 (modulo 8) of each partition p, so that a read
+  // port that answers with the last word it fetched is seen.
+  task automatic check_edge_words();
+    int bank;
+    int chain;
+    for (int part = 0; part < 8; part++) begin
+      bank = (part + 2) % 8;
+      case (bank % 4)
+        0:       chain = 5;
+        1:       chain = 23;
+        2:       chain = 60;
+        default: chain = 32;
+      endcase
+      readback_expect({1'b0, 3'(part), 1'b0, 3'(bank), 2'b01, 6'(chain), 64'd0}, "edge word");
+    end
+    note("edge words of every partition read zero");
   endtask
 
   task automatic test_single();
@@ -1240,6 +1261,7 @@ module ammonite_mcc_tb;
     bit slverr;
     bit abandoned;
     bit done;
+    realtime start_ns;
     logic [3:0] unused_codes [0:4];
     unused_codes = '{4'b0000, 4'b0100, 4'b0111, 4'b1000, 4'b1110};
 
@@ -1313,6 +1335,14 @@ module ammonite_mcc_tb;
     apb_expect(ADDR_PRB_COUNT, 32'd273, "with clk_core stopped after the TAP checks");
     core_free = 1;
     note("IDCODE, BYPASS and unused instructions checked");
+
+    // Run MBIST on idle memories and check its fail bits against the planted faults
+    note("MBIST through the TAP");
+    tap_load(IR_MBIST);
+    tap_shift_dr(17, 64'd1, out);
+    start_ns = $realtime;
+    wait_mbist(start_ns);
+    clear_mbist_start();
   endtask
 
   // March C- makes ten accesses to each of the result memory's 256 words, so
@@ -1320,6 +1350,33 @@ module ammonite_mcc_tb;
   // after it add about a dozen
   localparam int MARCH_CYCLES = 2560;
   localparam int MARCH_MARGIN = 64;
+
+  // Find the partitions whose memories the models' +mem_faultN plusargs
+  // spoil. Each fault must name its partition (u_part0 to u_part7), so that
+  // the fail bits can be checked exactly.
+  logic [7:0] planted_fail = 8'h00;
+
+  task automatic read_planted_faults();
+    string setting;
+    int part;
+    for (int index = 0; index < 8; index++) begin
+      if (!$value$plusargs($sformatf("mem_fault%0d=%%s", index), setting)) begin
+        continue;
+      end
+      part = -1;
+      for (int i = 0; i + 6 < setting.len(); i++) begin
+        if (setting.substr(i, i + 5) == "u_part" && setting[i + 6] >= "0" && setting[i + 6] <= "7"
+            && (i + 7 == setting.len() || setting[i + 7] == "." || setting[i + 7] == ":")) begin
+          part = setting[i + 6] - "0";
+        end
+      end
+      if (part < 0) begin
+        fail($sformatf("mem_fault%0d names no partition: %s", index, setting));
+      end
+      planted_fail[part] = 1'b1;
+      note($sformatf("fault planted in partition %0d: %s", part, setting));
+    end
+  endtask
 
   // Poll the MBIST register until every partition is done. No done bit may
   // show before the march can have ended; the first poll captures after about
@@ -1346,10 +1403,14 @@ module ammonite_mcc_tb;
       end
       tap_idle(4);
     end
-    if (out[16:9] !== 8'h00) begin
-      fail($sformatf("MBIST fail bits %02h", out[16:9]));
+    if (out[16:9] !== planted_fail) begin
+      fail($sformatf("MBIST fail bits %02h, expected %02h from the planted faults", out[16:9], planted_fail));
     end
-    note($sformatf("MBIST done in every partition after %0d polls, no fail bit", polls));
+    if (planted_fail == 8'h00) begin
+      note($sformatf("MBIST done in every partition after %0d polls, no fail bit", polls));
+    end else begin
+      note($sformatf("MBIST done in every partition after %0d polls, fail bits %02h as planted", polls, planted_fail));
+    end
   endtask
 
   task automatic clear_mbist_start();
@@ -1824,6 +1885,7 @@ module ammonite_mcc_tb;
     endcase
     note($sformatf("clk_core period %0.3f ns, watchdog %0.0f us", core_period_ns, watchdog_us));
 
+    read_planted_faults();
     frontend.load_samples(ok);
     if (!ok) begin
       fail("missing or short sample sets in tests/cases/pilots_*");
