@@ -116,6 +116,7 @@ module mcc_part_tb;
   int          ready_low_cycles = 0;
   bit [3:0]    beat_history = '0;
   bit [3:0]    reset_history = '0;
+  bit          fault_planted = 1'b0;
 
   // Count errors and stop early when they pile up
   task automatic report_error(input string message);
@@ -757,7 +758,7 @@ module mcc_part_tb;
     if (first_run && cycle - start_cycle < MARCH_CYCLES) begin
       report_error("BIST finished before a whole March C- pass");
     end
-    expect_bit("bist_fail", bist_fail, 1'b0);
+    expect_bit("bist_fail", bist_fail, fault_planted);
   endtask
 
   // BIST with beats waiting, and traffic across its end
@@ -875,6 +876,86 @@ module mcc_part_tb;
     expect_bit("sts_overflow after saturation", sts_overflow, 1'b1);
   endtask
 
+  // BIST on idle memories, with or without a fault that a +mem_faultN
+  // plusarg plants in one macro model
+  task automatic test_bist_fault();
+    int start_cycle;
+    if (fault_planted) begin
+      $display("[%0d] BIST with a planted fault", cycle);
+    end else begin
+      $display("[%0d] BIST with no planted fault", cycle);
+    end
+    quiet_control = 1'b0;
+    @(negedge clk_core);
+    bist_start  = 1'b1;
+    start_cycle = cycle;
+    wait_bist(start_cycle, 1'b1);
+    @(negedge clk_core);
+    bist_start = 1'b0;
+    wait_cycles(12);
+    expect_bit("bist_done after bist_start fell", bist_done, 1'b0);
+    expect_bit("bist_fail after bist_start fell", bist_fail, fault_planted);
+  endtask
+
+  // The top's sustained burst as partition 0 receives it: the 64 symbols of
+  // the Hadamard sample set back to back, lanes 0 and 8 of each ingress beat,
+  // with the contexts of the reset group table
+  localparam int BURST_BEATS = 64 * 128;
+
+  logic [511:0] pilot_samples [0:BURST_BEATS-1];
+  bit           burst_open = 1'b0;
+  int           burst_first_cycle = -1;
+  int           burst_last_cycle;
+  realtime      burst_start_ns;
+  realtime      burst_end_ns;
+
+  always @(posedge clk_core) begin
+    if (burst_open && smp_valid) begin
+      if (burst_first_cycle < 0) begin
+        burst_first_cycle = cycle;
+        burst_start_ns    = $realtime;
+      end
+      burst_last_cycle = cycle;
+      burst_end_ns     = $realtime;
+    end
+  end
+
+  task automatic test_sustained();
+    bit [63:0] tx;
+    bit [63:0] sign;
+    logic [511:0] beat;
+    int burst_cycles;
+    pilot_samples[BURST_BEATS-1] = '1;
+    $readmemh("tests/cases/pilots_hadamard/samples.hex", pilot_samples);
+    if (pilot_samples[BURST_BEATS-1] === '1) begin
+      report_error("missing or short tests/cases/pilots_hadamard/samples.hex");
+      finish_run();
+    end
+    $display("[%0d] sustained burst of 64 Hadamard symbols", cycle);
+    wait_idle();
+    burst_open = 1'b1;
+    for (int symbol = 0; symbol < 64; symbol++) begin
+      hadamard_context(symbol / 8, symbol % 8, tx, sign);
+      for (int index = 0; index < 128; index++) begin
+        beat = pilot_samples[128 * symbol + index];
+        send_beat(index == 0, index / 2, index[0], {beat[32*8 +: 32], beat[31:0]}, tx, sign);
+      end
+    end
+    wait_idle();
+    burst_open = 1'b0;
+
+    // Check the port took one beat in every cycle
+    burst_cycles = burst_last_cycle - burst_first_cycle + 1;
+    $display("FIGURE burst_start_ns %0d", int'(burst_start_ns));
+    $display("FIGURE burst_end_ns %0d", int'(burst_end_ns));
+    $display("FIGURE symbol_cycles %0d", burst_cycles / 64);
+    if (burst_cycles != BURST_BEATS) begin
+      report_error($sformatf("the burst took %0d cycles at the port for %0d beats", burst_cycles, BURST_BEATS));
+    end
+    expect_bit("sts_overflow after the burst", sts_overflow, 1'b0);
+    check_all_spectra();
+  endtask
+
   // Run the test that the plusargs name
   initial begin
     int seed;
@@ -886,6 +967,12 @@ module mcc_part_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    for (int index = 0; index < 8; index++) begin
+      string setting;
+      if ($value$plusargs($sformatf("mem_fault%0d=%%s", index), setting)) begin
+        fault_planted = 1'b1;
+      end
     end
     void'($urandom(seed));
     $display("test %s, clk_core period %0.3f ns, seed %0d", test_name, period_ns, seed);
@@ -914,6 +1001,12 @@ module mcc_part_tb;
         solve_initial();
         test_stalls();
         test_reset_during_stall();
+      end
+      "sustained": begin
+        test_sustained();
+      end
+      "bist_fault": begin
+        test_bist_fault();
       end
       "control": begin
         test_symbols();
