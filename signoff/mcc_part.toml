@@ -80,4 +80,6 @@ workload = "burst"
 [[extra_bench]]
 top = "mcc_part_tb"
 files = ["tests/bench/mcc_part_tb.sv"]
-plusargs = ["+test=traffic", "+test=stalls", "+test=control"]
+plusargs = ["+test=traffic", "+test=stalls", "+test=control", "+test=sustained",
+            "+test=bist_fault +mem_fault0=stuck1:g_bank[4]:45:17",
+            "+test=bist_fault +mem_fault0=flip:u_result:31:0:230:50"]
