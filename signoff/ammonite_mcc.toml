@@ -126,30 +126,6 @@ to = ["u_test_control.u_tck_reset.stage*"]
 modes = ["func"]
 reason = "trst_n is released through a reset_sync on tck for the result synchronizers"
 
-# Reset bypass muxes
-# Synthesis maps each bypass mux to a complex gate with a consensus term, so
-# the pin keeps a timing arc to the output although test mode 0 blocks it.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_crossing.crossing_rst_n", "u_engine.engine_rst_n", "u_engine.u_convert.convert_rst_n", "u_engine.u_stream.stream_rst_n", "u_ingress.north_rst_n", "u_ingress.g_column[*].column_rst_n", "u_sequencer.sequencer_rst_n", "u_sequencer.pilot_strobe", "u_test_control.control_rst_n", "u_test_control.partition_rst_n"]
-modes = ["func"]
-reason = "test mode is 0 here and the bypass mux passes the synchronizer's output. The pin reaches past the mux only through its consensus term, which cannot change the output while test mode is 0"
-
-[[crossing]]
-scheme = "other"
-from = ["presetn"]
-to = ["u_regfile.*", "u_crossing.request", "u_crossing.u_acknowledge_sync.stage*"]
-modes = ["func"]
-reason = "test mode is 0 here and the bypass mux passes the synchronizer's output. The pin reaches past the mux only through its consensus term, which cannot change the output while test mode is 0"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-to = ["u_test_control.g_result_sync[*].u_done_sync.stage*", "u_test_control.g_result_sync[*].u_fail_sync.stage*"]
-modes = ["func"]
-reason = "test mode is 0 here and the bypass mux passes the synchronizer's output. The pin reaches past the mux only through its consensus term, which cannot change the output while test mode is 0"
-
 # TAP
 [[crossing]]
 scheme = "other"
