@@ -185,7 +185,7 @@ top_cts: $(TOP_CTS_DIR)/ammonite_mcc.def
 
 $(TOP_CTS_DIR)/inputs.sha: $(TOP_PLACE_DIR)/ammonite_mcc.def FORCE
 	$(call top_stamp,$(TOP_PLACE_DIR)/ammonite_mcc.odb $(TOP_PLACE_DIR)/ammonite_mcc.sdc $(TOP_SDC_FILES) \
-	    $(PART_LIB_FAST) $(TOP_CTS_SCRIPTS) tools/tools.mk,$(TOP_VT))
+	    $(PART_LIB_FAST) $(TOP_CTS_SCRIPTS) tools/tools.mk,$(TOP_VT) $(TOP_TEST_HOLD_MARGIN))
 
 $(TOP_CTS_DIR)/ammonite_mcc.def: $(TOP_CTS_DIR)/inputs.sha
 	@echo "cts: ammonite_mcc"
@@ -243,14 +243,22 @@ $(TOP_ROUTE_DIR)/ammonite_mcc.def: $(TOP_ROUTE_DIR)/inputs.sha
 TOP_ECO_DIR = $(TOP)/eco
 TOP_ECO_SCRIPTS = $(addprefix flow/ammonite_mcc/,eco.tcl grt_pre.tcl export.tcl extract.tcl stage_report.tcl \
     port_arrivals.tcl port_numbers.tcl)
+# The routed repair keeps 8 ps of hold in hand, and the ingress inputs'
+# early arrival 10 ps more; given behind the tree as well, that allowance
+# left one track of global routing overflow, and given to every input it
+# left coef_ready's half-period paths caught between setup and hold. Sign-off's reference register shares a different part
+# of the tree with each port register, and with no allowance it found 17
+# ingress inputs at the north-west corner missing hold at FF by up to 5.4 ps.
+# A margin of 14 ps on every end left those and broke setup at others.
 TOP_ECO_HOLD_MARGIN = 8
+TOP_INPUT_HOLD_ALLOWANCE = 10
 TOP_FILL_CELLS = $(foreach vt,$(TOP_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
     $(cell)_ASAP7_75t_$(vt)))
 top_eco: $(TOP_ECO_DIR)/ammonite_mcc.def
 
 $(TOP_ECO_DIR)/inputs.sha: $(TOP_ROUTE_DIR)/ammonite_mcc.def FORCE
 	$(call top_stamp,$(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_SDC_FILES) $(TOP_ECO_SCRIPTS) tools/tools.mk,$(TOP_VT) \
-	    $(TOP_MODES) $(TOP_ECO_HOLD_MARGIN) $(TOP_DONT_USE))
+	    $(TOP_MODES) $(TOP_ECO_HOLD_MARGIN) $(TOP_INPUT_HOLD_ALLOWANCE) $(TOP_DONT_USE))
 
 $(TOP_ECO_DIR)/ammonite_mcc.def: $(TOP_ECO_DIR)/inputs.sha
 	@echo "eco: ammonite_mcc"
@@ -259,6 +267,7 @@ $(TOP_ECO_DIR)/ammonite_mcc.def: $(TOP_ECO_DIR)/inputs.sha
 	$(call top_arrivals,$(TOP_ECO_DIR)/ammonite_mcc.odb,$(TOP_ECO_DIR)/arrivals,$(TOP_ROUTE_DIR)/ammonite_mcc.spef)
 	ECO_DB=$(TOP_ECO_DIR)/ammonite_mcc.odb ECO_MODES="$(TOP_MODES)" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_ARRIVALS="$(TOP_MODES:%=$(TOP_ECO_DIR)/arrivals/%_slow.txt) $(TOP_MODES:%=$(TOP_ECO_DIR)/arrivals/%_fast.txt)" \
+	    PORT_HOLD_ALLOWANCE=$(TOP_INPUT_HOLD_ALLOWANCE) \
 	    ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	    ECO_DONT_USE="$(TOP_DONT_USE)" ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT) flow/ammonite_mcc/eco.tcl 2>&1 | tee $(TOP_ECO_DIR)/eco.log

@@ -11,6 +11,7 @@
 namespace eval ::port_numbers {
     variable means [dict create]
     variable scene ""
+    variable allowance [expr {[info exists ::env(PORT_HOLD_ALLOWANCE)] ? $::env(PORT_HOLD_ALLOWANCE) : 0.0}]
 }
 
 proc ::port_numbers::load {files} {
@@ -54,8 +55,17 @@ proc ::port_numbers::apply {command sign arguments} {
     # for setup; an output is captured there, late for hold and early for
     # setup
     lassign [dict get $means $scene $clock] early late
+    # The ingress inputs get the hold allowance: their registers stand at
+    # the die's edges, where sign-off's reference register shares the least
+    # of the tree with them
+    variable allowance
+    set extra 0.0
+    set names [lmap port [lindex $arguments end] { get_full_name $port }]
+    if {$sign > 0 && [llength $names] && [lsearch -not -glob $names in_*] < 0} {
+        set extra $allowance
+    }
     if {"-min" in $arguments} {
-        set arrival [expr {$sign > 0 ? $early : $late}]
+        set arrival [expr {$sign > 0 ? $early - $extra : $late}]
     } elseif {"-max" in $arguments} {
         set arrival [expr {$sign > 0 ? $late : $early}]
     } else {
