@@ -87,3 +87,57 @@ The plan was reviewed before design work by working concrete cases through it: a
      - medium
      - Readback waits while the solver runs (``rd_ready`` low), and a readback already taken completes before the solver's first read.
      - Bench run ``solve_readback``.
+
+Review of the first full pass
+-----------------------------
+
+A review of what the first full pass landed (the README, run records, open items, specification, constraints and layout pictures) found the following. Nothing was run for the review itself; each row names the run or test that covers the finding now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Finding
+     - Status
+     - Covered by
+   * - F1
+     - The top's registers hung on one tree spread over the die from one branch at its middle, so they were clocked 630 to 770 ps after the pin at SS, 90 to 160 ps after the partitions' registers, and insertion and skew over both levels missed their limits.
+     - Fixed in structure: the top's registers fall into local groups behind drivers on roads of kept inverters from the top's mux, each group delayed to the partitions' mean register arrival; clock gates are copied per group; the column muxes are faster (low-threshold gates, one output gate a partition pin). The trunk's spacing is derived in ``scripts/trunk_stage.py``; the double-width rule was dropped because the router drew it at the default width. The measured insertion and skew are in run r19 and the README.
+     - Flat timing's insertion and skew report at SS, TT and FF (``make own_flat_timing``); sign-off's clocks check; run r19.
+   * - F2
+     - Flat timing ran in the layout tool, which credits no common clock path to ports timed from a reference register, and the flow padded hold for the same reason.
+     - Fixed: flat timing and the shift offsets run in OpenSTA, and the repair sessions give each port budget as a number from the clock's mean early or late register arrival at each corner. Flat timing in OpenSTA still reports ingress hold misses in function: OpenSTA credits no common path to a primary clock's port either, and in a flat session ``at_mean_arrival`` averages over both levels' registers. Sign-off, which times the top alone, is the judge of those paths.
+     - ``make own_flat_timing``; sign-off's slack check of run r19.
+   * - F3
+     - Hold buffers were 12.3% of the top's cell area against 8%.
+     - Still open and listed: the port registers now stand at their pins and the repair sessions no longer pad for the timer's pessimism, but the ingress inputs, counted from the early arrival of the registers' mean under 5% derates, still take most of the padding.
+     - ``make own_shares``; run r19.
+   * - F4
+     - The top's drop was 3.61% on VDD and 3.38% on VSS against 2.0%, worst at the partitions' middles.
+     - Sign-off's own files show each partition's current entering at the middle of each of its 24 M6 pin stripes, tied together, not at one node. The project's own check spreads it by instance power and also found the grid short (3.35% and 2.70%). M8 and M9 are now 2 um straps every 7.143 um a rail and the bump array is centred on the die; the figures of both checks are in run r19.
+     - ``make own_ir``; sign-off's ir check at both workloads.
+   * - F5
+     - The top's gate-level shift run failed on a partition assertion, since the partitions' inputs carry scan data in shift.
+     - Fixed: the partitions' protocol assertions are held off in test mode and until the next reset; each still fires in function on a bad input.
+     - ``tests/unit/assertions`` (35 cases); sign-off's gatesim of the top.
+   * - F6
+     - Four slew pins on the scan enable's tree stayed after routing, since every mode holds the enables constant.
+     - Fixed: the routed ECO adds a scene at SS with the enables freed and no clock.
+     - Sign-off's electrical check of run r19.
+   * - F7
+     - The stagger step was 1.84 ns at TT against the quarter period, and 90 ps above the eighth at FF.
+     - Fixed: 44 delay cells, sized from the routed rising edge.
+     - ``make own_stagger`` and sign-off's shift timing in run r19.
+   * - F8
+     - At a release, sign-off does not count the partition's extra bench.
+     - The partition keeps the top bench as its own, whose workload sets its power; the release bars of both levels were run and are listed in the run record.
+     - ``signoff run --release`` on both levels, recorded in run r19.
+   * - F9
+     - Mutants on a second draw caught 22 of 30; the March C- compare survives because no run has a defective macro.
+     - The memory models take a planted stuck bit or coupling fault by plusarg, and a bench run has MBIST find faults in two banks and two result memories. Survivors are answered or listed in the run record.
+     - Bench run ``tap`` with planted faults; mutants with ``--seed 7``.
+   * - F10
+     - Synthesis mapped each reset bypass to a gate with a consensus term, so the crossing check saw raw resets reach about 790 registers.
+     - Fixed: the bypass is an inverter and an AND-OR kit cell, kept through synthesis and repair; the three taken crossing entries are gone.
+     - Sign-off's crossings check.
