@@ -4,11 +4,12 @@ module delay_line (
   output logic clk_out
 );
 
-  // Forty-four cells give a step of 2.43 ns at TT, 1.77 ns at FF and 3.64 ns
-  // at SS, 3% under the 3.75 ns ceiling. These scale the routed top's rising
-  // edge, which clocks the registers. The falling edge is a fifth slower, so
-  // the chain timed alone by its worse edge reads long.
-  localparam int STAGES = 44;
+  // Forty-two cells give a step of about 2.34 ns at TT, 1.70 ns at FF and
+  // 3.50 ns at SS, from the routed top's rising edge, which clocks the
+  // registers. At 44 the timed simulation with the slow corner's maximum
+  // delays put the step at 3.76 ns, past the 3.75 ns ceiling, and group 1's
+  // last shift edge into the quiet period.
+  localparam int STAGES = 42;
 
   logic [STAGES:0] chain;
 
