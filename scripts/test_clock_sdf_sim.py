@@ -22,7 +22,9 @@ NARROWEST_TEST_PULSE_PS = 2000
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG)")
 GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-MUX_OUTPUT = re.compile(r"^u_clock_(col(\d)|top)\.clk_out$")
+# Each column mux drives its lower partition's pin through a copy of its
+# output gate, on the net clk_out_copy
+MUX_OUTPUT = re.compile(r"^u_clock_(col(\d)|top)\.clk_out(_copy)?$")
 
 PHASES = ["functional", "capture mode", "quiet, scan_en rising", "shift", "quiet, scan_en falling",
           "capture", "quiet, scan_en rising", "shift", "quiet, scan_en falling"]
