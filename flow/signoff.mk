@@ -31,4 +31,4 @@ signoff_top: top_final
 
 # The project's own checks on the final layouts
 own_checks: part_views top_final
-	$(MAKE) --no-print-directory -k own_sims own_timing
+	$(MAKE) --no-print-directory -k own_sims own_timing own_ir
