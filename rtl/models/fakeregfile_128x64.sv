@@ -40,13 +40,36 @@ module fakeregfile_128x64 (
     return plain;
   endfunction
 
+  // A component of the path matches a component of the fault's path alone
+  // or with a u_ in front, which a gate-level netlist's flattening may add
+  // to a generate block's name
   function automatic bit path_holds(input string path, input string part);
-    string whole;
-    string wanted;
-    whole  = {".", path, "."};
-    wanted = {".", part, "."};
-    for (int i = 0; i + wanted.len() <= whole.len(); i++) begin
-      if (whole.substr(i, i + wanted.len() - 1) == wanted) begin
+    string have [$];
+    string want [$];
+    int    start;
+    start = 0;
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i == path.len() || path[i] == ".") begin
+        have.push_back(path.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    start = 0;
+    for (int i = 0; i <= part.len(); i++) begin
+      if (i == part.len() || part[i] == ".") begin
+        want.push_back(part.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    for (int first = 0; first + want.size() <= have.size(); first++) begin
+      bit found;
+      found = 1'b1;
+      for (int k = 0; k < want.size(); k++) begin
+        if (have[first + k] != want[k] && have[first + k] != {"u_", want[k]}) begin
+          found = 1'b0;
+        end
+      end
+      if (found) begin
         return 1'b1;
       end
     end
