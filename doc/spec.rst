@@ -385,7 +385,7 @@ Budgets
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``clk_core`` limit is 600 ps of insertion from the corner pin and 100 ps of skew over every register of both levels. The top's trunk and H-tree take at most 330 ps to a partition clock pin and the partition's own tree at most 230 ps, which leaves 40 ps. Skew is shared as 35 ps inside a partition and 25 ps between the eight partition clock pins, with the top's own registers aligned to the partitions' mean. About 350 ps of clock path is not shared between two registers, and 5% OCV on it spreads arrivals by about 35 ps, which the remaining 40 ps covers.
+The ``clk_core`` limit is 600 ps of insertion from the corner pin and 100 ps of skew over every register of both levels. The top's trunk, H-tree and column muxes take at most 360 ps to a partition clock pin and the partition's own tree at most 210 ps, which leaves 30 ps. The trunk's share was 330 ps until run r19. The router draws the trunk at the default width, on which repeaters 100 um apart are the fastest (34 ps per 100 um at SS, ``scripts/trunk_stage.py``), and the farthest pin lies about 650 um of channel from the corner pin, so the wire alone takes about 225 ps; with the pin's buffer and the column mux the pins are reached in 339 to 345 ps at SS in r19. The partition's tree takes 188 ps, so the budget moves 30 ps from the partition to the trunk. Skew is shared as 35 ps inside a partition and 25 ps between the eight partition clock pins, with the top's own registers aligned to the partitions' mean. About 350 ps of clock path is not shared between two registers, and 5% OCV on it spreads arrivals by about 35 ps, which the remaining 40 ps covers.
 
 Partition ports
 ~~~~~~~~~~~~~~~

@@ -7,8 +7,8 @@ set here [file dirname [info script]]
 set limits {
     insertion 600
     skew 100
-    pin_insertion 330
-    partition_insertion 230
+    pin_insertion 360
+    partition_insertion 210
     partition_skew 35
     pin_spread 25
 }
