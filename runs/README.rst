@@ -187,6 +187,24 @@ Each row is one run of a level's flow. Slack is at the slow corner (SS, 0.63 V, 
      - 0
      - 0
      - 45,547 cells
+   * - r19
+     - ``mcc_part``
+     - whole sign-off, SIGNOFF PASS
+     - +22.9
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 41,112 cells, 54.2%
+   * - r19
+     - ``ammonite_mcc``
+     - GDS, whole sign-off
+     - -1.4
+     - -2.8
+     - -1.2
+     - 0
+     - 0
+     - 41,198 cells, hold buffers 7.0%
 
 Records
 -------
