@@ -96,12 +96,14 @@ Top, whole run (burst workload), about 55 minutes:
 
    PASS  lock design bench coverage mutants gatesim size equiv rtl structure crossings
    PASS  placement macros grid routing power drc lvs corners parasitics electrical levels
-   PASS  sdc constrained exceptions goals record
+   PASS  sdc constrained exceptions goals
    FAIL  clocks  port_skew/func/FF/clk_core: 47.3 ps (at most 47.15), scan_head_9/CLK at 402.5, mean 355.2
    OPEN  slack   setup/func/SS: -1.4 ps, scan_in[25] to scan_head_25/SI, 3 endpoints
                  hold/capture/FF: -1.2 ps, apb_pwdata[17] to u_regfile.port_data[17], 4 endpoints
    OPEN  ir      drop/VDD 2.48% at u_part7, drop/VSS 2.27% at u_part0
+   SIGNOFF FAIL ammonite_mcc: 26 passed; failed: clocks; open: ir, slack
    figures  coverage 98.1% lines, 94.8% branches; mutants 90%, control 85%; 574.6 mW
+   shift    PASS power (59.6 mW), PASS ir (0.257%); the partition's shift run PASS (7.17 mW, 0.035%)
 
 Partition, ``signoff run --release`` (release bars):
 
@@ -122,9 +124,10 @@ The project's own checks
                            shift SS/TT/FF: hold +21.7 / +16.8 / +8.3 ps
                            capture: setup and hold met; insertion 699.9 ps and skew 208.4 ps at SS (FAIL)
    own drop check          burst: 1.96% VDD, 1.94% VSS, top cells 1.48% and 1.40% (PASS)
+                           shift: 0.20% VDD, 0.20% VSS (PASS)
    stagger                 SS 3752 ps (FAIL, ceiling 3750), TT 2495 ps, FF 1808 ps
    timed test clock sim    127 passed, 4 failed: SS step 3876 ps and group 1's last shift edge in the quiet period
    cell shares             21 passed: hold buffers 6.7% partition, 7.0% top, SLVT 0%
    scan shift, reset check, MBIST of 72 macros, column clock simulation, chip scan check: all pass
 
-The same 42 delay cells routed at 89 to 92 ps each on this layout and at 85.5 ps in the trial with 44, so the step needs fewer cells or a placement of its own; that is left for the next run, and ``signoff/pending`` lists it. The own drop check at the shift workload waits for the top's shift power run.
+The same 42 delay cells routed at 89 to 92 ps each on this layout and at 85.5 ps in the trial with 44, so the step needs fewer cells or a placement of its own; that is left for the next run, and ``signoff/pending`` lists it.
