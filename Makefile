@@ -6,6 +6,7 @@ include flow/checks.mk
 include flow/targets.mk
 include flow/signoff.mk
 include flow/ir.mk
+include flow/views.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all model vectors vectors_check bench ci images

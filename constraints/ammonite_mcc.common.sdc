@@ -8,8 +8,11 @@ create_clock -name tck -period $tap_period [get_ports tck]
 set_clock_uncertainty -setup [expr {0.03 * $tap_period}] [get_clocks tck]
 set_clock_uncertainty -hold 10 [get_clocks tck]
 
-# Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Port drivers and loads. The timing views are written without the drivers,
+# because a timing model can count the clock's driver into every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation
