@@ -1,0 +1,726 @@
+Integration notes
+=================
+
+AMMONITE-MCC reaches the chip as one hard block, ``ammonite_mcc``, in ASAP7 at 1.06 GHz (943 ps). It contains eight copies of the hardened partition ``mcc_part`` with 72 SRAM macros, and the top's own ingress pipeline, pilot sequencer, coefficient interpolation, APB register file, TAP and test control. Its function, ports and registers are described in the specification and in the interface description, and this page adds what you need to place, connect, time, power and test the block.
+
+Every layout figure below belongs to run r19. Each table names its run and its source, and its figures are replaced from each new run.
+
+Status of run r19
+-----------------
+
+The partition is signed off. The top is not, so treat its timing and drop figures as the best so far rather than as met.
+
+.. list-table:: Sign-off of run r19
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Level
+     - Verdict
+     - Open items
+   * - ``mcc_part``
+     - SIGNOFF PASS, every check of all three modes at SS, TT and FF
+     - none
+   * - ``ammonite_mcc``
+     - SIGNOFF FAIL on the port skew at FF (47.3 ps at two scan head registers against 47.15 ps)
+     - setup in function at SS misses by 1.4 ps at three scan inputs, hold in capture at FF by 1.2 ps at four APB write-data inputs, and the drop reads 2.48% on VDD and 2.27% on VSS against 2.0%
+
+``signoff/pending`` lists each open item with its figure and cause.
+
+Outline and layers
+------------------
+
+The block is a rectangle with its origin at the lower-left corner. The partitions stand in two rows of four around a horizontal spine, the upper row facing down and the lower row mirrored to face up, so that every partition's pins face the spine.
+
+.. list-table:: Outline of run r19 (final DEF of the top, LEF of the partition)
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - ``ammonite_mcc``
+     - ``mcc_part``
+   * - Outline
+     - 600.21 x 301.59 um (181,017 um2)
+     - 137.052 x 130.68 um (17,910 um2)
+   * - Core
+     - 598.05 x 299.43 um, rows from (1.08, 1.08)
+     - 134.892 x 128.52 um
+   * - Signal wiring
+     - M2 to M7
+     - M2 to M6
+   * - Supply grid
+     - rails on M1 and M2, straps on M5 to M9
+     - rails on M1 and M2, straps on M5 and M6
+   * - Signal pins
+     - M4 on the east edge, M5 on the north and south edges
+     - M5 on the south edge
+   * - Supply pins
+     - M9 straps
+     - M6 straps
+   * - Layers taken over the outline
+     - M1 to M9, by the grid and the wiring
+     - M1 to M6 and the threshold-voltage layers, as LEF obstructions
+
+The top has no blockage of its own in its DEF, but no layer is free over it: signals are routed on M2 to M7 everywhere, and the M8 and M9 straps cover the whole die. Keep the chip's wiring outside the outline. Only the bumps land on the block, on its M9 straps.
+
+.. list-table:: Partition placement of run r19 (final DEF of the top)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Instances
+     - Origins (um)
+     - Orientation
+   * - ``u_part0`` to ``u_part3``
+     - x = 8.208, 157.248, 306.288 and 455.328, y = 162.81
+     - R0
+   * - ``u_part4`` to ``u_part7``
+     - x as above, y = 11.88
+     - MX
+
+Pins
+----
+
+Signal pins stand on the die edge, on the 0.048 um track grid of their layer. Each is 0.024 um wide and reaches 0.084 um into the die. Positions are pin centres along the edge, measured from the lower-left corner (x on the north and south edges, y on the east edge). Within a bus the bits run from bit 0 eastward or northward.
+
+.. list-table:: Top pins of run r19 (final DEF)
+   :header-rows: 1
+   :widths: 20 28 8 7 7 16 14
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+     - Pitch (um)
+   * - Ingress data, column 0
+     - ``in_data`` lanes 0, 4, 8 and 12
+     - north
+     - M5
+     - 128
+     - 10.188 to 143.244
+     - 1.008 to 1.056
+   * - Ingress data, column 1
+     - ``in_data`` lanes 1, 5, 9 and 13
+     - north
+     - M5
+     - 128
+     - 159.228 to 292.284
+     - 1.008 to 1.056
+   * - Ingress data, column 2
+     - ``in_data`` lanes 2, 6, 10 and 14
+     - north
+     - M5
+     - 128
+     - 308.268 to 441.324
+     - 1.008 to 1.056
+   * - Ingress data, column 3
+     - ``in_data`` lanes 3, 7, 11 and 15
+     - north
+     - M5
+     - 128
+     - 457.308 to 590.364
+     - 1.008 to 1.056
+   * - Ingress handshake
+     - ``in_valid``, ``in_first``, ``in_ready``
+     - north
+     - M5
+     - 3
+     - 299.100 to 301.116
+     - 1.008
+   * - Coefficients
+     - ``coef_valid``, ``coef_ready``, ``coef_last``, ``coef_data``
+     - east
+     - M4
+     - 131
+     - 88.812 to 212.796
+     - 0.912 to 0.960
+   * - Pilot schedule
+     - ``pilot_strobe``, ``pilot_hadamard``, ``pilot_index``
+     - east
+     - M4
+     - 8
+     - 216.780 to 222.780
+     - 0.816 to 0.864
+   * - Core clock
+     - ``clk_core``
+     - south
+     - M5
+     - 1
+     - 3.996
+     -
+   * - TAP
+     - ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``
+     - south
+     - M5
+     - 5
+     - 18.204 to 28.188
+     - 2.496
+   * - Scan group 0
+     - ``scan_in[7:0]``, then ``scan_out[7:0]``
+     - south
+     - M5
+     - 16
+     - 68.748 to 84.732
+     - 1.056 to 1.104
+   * - APB inputs
+     - ``presetn``, ``pclk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - south
+     - M5
+     - 49
+     - 161.244 to 205.260
+     - 0.912 to 0.960
+   * - Scan group 1
+     - ``scan_in[15:8]``, then ``scan_out[15:8]``
+     - south
+     - M5
+     - 16
+     - 217.788 to 233.772
+     - 1.056 to 1.104
+   * - Core reset
+     - ``rst_n``
+     - south
+     - M5
+     - 1
+     - 298.092
+     -
+   * - Scan enable
+     - ``scan_en``
+     - south
+     - M5
+     - 1
+     - 300.108
+     -
+   * - APB outputs
+     - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - south
+     - M5
+     - 34
+     - 310.284 to 342.300
+     - 0.960 to 1.008
+   * - Scan group 2
+     - ``scan_in[23:16]``, then ``scan_out[23:16]``
+     - south
+     - M5
+     - 16
+     - 366.828 to 382.812
+     - 1.056 to 1.104
+   * - Scan group 3
+     - ``scan_in[31:24]``, then ``scan_out[31:24]``
+     - south
+     - M5
+     - 16
+     - 515.868 to 531.852
+     - 1.056 to 1.104
+
+That is 515 pins on the north edge, 139 on the east edge and 155 on the south edge, 809 signal pins in all, and the west edge has none. The ports' functions are listed in the interface description.
+
+The partition's 317 signal pins lie on its south edge on M5, 0.024 x 0.6 um each, 0.384 or 0.432 um apart from x = 1.980 to 135.036 um. From west to east they hold BIST, readback, control and status, ``clk_core`` at 44.508 um, ``rst_n``, ``test_mode`` and ``scan_en``, the sample beat and the two context masks. The eight ``scan_in`` and ``scan_out`` pairs are spread among them, one pair about every 16.8 um from x = 9.564 um.
+
+Clocks
+------
+
+``clk_core`` enters at the southwest corner. A buffer at the pin starts the trunk, which runs along the south strip, up the middle channel and along the spine to four column clock muxes, and a fifth, balanced branch feeds the top's own registers (see Clock structure in the layout in the specification). ``pclk`` and ``tck`` enter on the south edge. The three clocks are mutually asynchronous.
+
+.. list-table:: Clock periods
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Clock
+     - Function
+     - Shift and capture
+   * - ``clk_core``
+     - 943 ps
+     - 10 ns
+   * - ``pclk``
+     - 10 ns
+     - replaced by ``clk_core`` inside the block
+   * - ``tck``
+     - 40 ns
+     - 40 ns
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The requirement holds ``clk_core`` to 600 ps of insertion from the corner pin and 100 ps of skew over every register of both levels, so that the front end and the precoder can be balanced against it. The flat figures come from the project's own flat timing of both levels (``make own_flat_timing``), which takes each register's arrival midway between early and late. The last row is sign-off's mean arrival at the top's port registers, from which the port budgets count.
+
+.. list-table:: ``clk_core`` arrival in function, run r19 (ps from the clk_core pin)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Partition clock pins
+     - 339.0 to 344.6
+     - 278.7 to 283.2
+     - 246.6 to 250.3
+   * - Partition tree, pin to latest register
+     - 187.8
+     - 138.5
+     - 110.9
+   * - Earliest register, both levels
+     - 491.5
+     - 391.2
+     - 326.7
+   * - Mean register, both levels
+     - 516.3
+     - 408.0
+     - 348.5
+   * - Latest register, both levels
+     - 555.5
+     - 448.0
+     - 392.1
+   * - Latest register with the late derate
+     - 608.8
+     - 496.2
+     - 437.7
+   * - Skew over both levels
+     - 64.0
+     - 56.8
+     - 65.5
+   * - Mean arrival at the top's port registers (sign-off)
+     - 531.6
+     - 417.9
+     - 355.2
+
+In capture, the APB registers take ``clk_core`` through the test clock mux and the ``pclk`` tree behind it, about 700 ps after the pin at SS. This is listed as open in ``signoff/pending``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each mode's constraints count the port delays from a reference register, chosen by ``at_mean_arrival`` as the register nearest the clock's mean arrival at every corner. Clock the chip's registers that face these ports at that arrival (the last row above), and any difference is taken from or added to the budgets below. Every port register lies within 5% of the period (47.15 ps) of the mean at every corner, apart from the two scan head registers that miss by 0.15 ps at FF in run r19.
+
+An input's maximum is the time after the reference edge by which the chip presents the input at the pin, and its minimum is how soon after that edge the input may change. An output's maximum is the time the chip needs between the pin and its next capturing edge, and its minimum is the hold it needs after the edge.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 18 26 12 16 14 14
+
+   * - Interface
+     - Ports
+     - Modes
+     - Counted from
+     - Input max, min
+     - Output max, min
+   * - Ingress
+     - ``in_valid``, ``in_first``, ``in_data``
+     - func
+     - ``clk_core``
+     - 425 ps, 0
+     -
+   * - Ingress
+     - ``in_ready``
+     - func
+     - ``clk_core``
+     -
+     - 425 ps, 0
+   * - Coefficients
+     - ``coef_valid``, ``coef_data``, ``coef_last``
+     - func
+     - ``clk_core``
+     -
+     - 380 ps, 0
+   * - Coefficients
+     - ``coef_ready``
+     - func
+     - ``clk_core``
+     - 471.5 ps, 0
+     -
+   * - Pilot schedule
+     - ``pilot_strobe``, ``pilot_hadamard``, ``pilot_index``
+     - func
+     - ``clk_core``
+     -
+     - 470 ps, 0
+   * - APB
+     - ``apb_*``
+     - func
+     - ``pclk``
+     - 4 ns, 0
+     - 4 ns, 0
+   * - APB
+     - ``apb_*``
+     - shift, capture
+     - ``clk_core`` (group 0 in shift)
+     - 4 ns, 0
+     - 4 ns, 0
+   * - TAP
+     - ``tms``, ``tdi``
+     - all
+     - ``tck``
+     - 20 ns, 0
+     -
+   * - TAP
+     - ``tdo``
+     - all
+     - falling edge of ``tck``
+     -
+     - 20 ns, 0
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - func
+     - ``clk_core``
+     - 471.5 ps, 0
+     - 471.5 ps, 0
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - shift
+     - the group's shift clock
+     - 5 ns, 0
+     - 5 ns, 0
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - capture
+     - ``clk_core``
+     - 5 ns, 0
+     - 5 ns, 0
+   * - Functional ports and resets
+     - ingress, coefficients, pilot schedule, ``rst_n``, ``presetn``
+     - shift, capture
+     - ``clk_core`` (group 0 in shift)
+     - 5 ns, 0
+     - 5 ns, 0
+
+The asynchronous inputs are bounded rather than budgeted. In function, ``rst_n`` reaches every synchronizer within two core periods (1,886 ps) and ``presetn`` within one ``pclk`` period, and ``trst_n`` reaches the TAP within 20 ns in every mode. None of the three has a removal check in function. ``scan_en`` is held constant in each mode's constraints, so it has no budget, and the test procedure changes it only in the middle of a quiet period.
+
+Sign-off times every input driven by a ``BUFx4_ASAP7_75t_R`` and every output into 4 fF. The committed constraints take the reference register from a helper that sign-off installs (``at_mean_arrival``). The SDC views name the resolved register instead, so your timer can read them without the helper.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply domain, ``VDD`` and ``VSS``, and no pads. The supply pins are the top's M9 straps, where the bumps land.
+
+.. list-table:: Supply pins and bumps of run r19 (final DEF, bump feed points)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Value
+   * - M9 straps (supply pins)
+     - 2 um wide, one every 7.143 um a rail, 83 a rail, running from y = 1.071 to 300.519 um
+   * - M8 straps
+     - 2 um wide, one every 7.143 um a rail, across the die
+   * - Bump pitch
+     - 50 um a rail, the other rail half a pitch on in x and y, 16 um pads
+   * - VDD bumps
+     - 72, at x = 39.223 + 50i (i = 0 to 11) and y = 39.223 + 50j (j = 0 to 5) um
+   * - VSS bumps
+     - 72, at x = 14.223 + 50i and y = 14.223 + 50j um
+   * - Partition supply pins
+     - 24 M6 straps a rail, 0.288 um wide, 5.4 um apart
+
+The bump positions are written from the final layout into ``signoff/ammonite_mcc.bumps.toml``, where sign-off feeds each bump at three points 6 um apart along its M9 strap. Place the chip's bumps at these positions, because the drop figures assume them.
+
+The requirement limits static drop to 3% per rail at 1.25 times each workload, measured from the bumps. At the workload's own power that is 2.4%, shared by the specification as 0.4% inside a partition and 2.0% at the top. The two shares add up to the whole limit, so none of it is left to the chip. Any drop in the bumps, the package and the board comes on top of the figures below, and its budget is set outside the block.
+
+.. list-table:: Static drop at 1x, run r19 (percent of 0.7 V)
+   :header-rows: 1
+   :widths: 44 12 24 20
+
+   * - Level and model
+     - Share
+     - Burst workload
+     - Shift workload
+   * - ``mcc_part`` (sign-off)
+     - 0.4%
+     - 0.372%
+     - 0.035%
+   * - ``ammonite_mcc``, sign-off, each partition's current at the middle of its pin straps
+     - 2.0%
+     - 2.48% VDD, 2.27% VSS
+     - 0.257%
+   * - ``ammonite_mcc``, own check, each partition's current spread over its pins
+     - 2.0%
+     - 1.96% VDD, 1.94% VSS
+     - 0.20%
+   * - Sum of the worst figures of both levels
+     - 2.4%
+     - 2.86% by sign-off, 2.33% by the own check
+     - 0.29%
+
+.. list-table:: Power at TT, run r19 (sign-off)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Workload
+     - ``ammonite_mcc``
+     - Each ``mcc_part``
+   * - Burst, a sustained pilot burst at full ingest
+     - 574.6 mW
+     - 69.24 mW
+   * - Shift, random fill at 100 MHz
+     - 59.6 mW
+     - 7.17 mW
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level under ``build/views/<level>/`` from that level's final layout, with a manifest of their sizes and checksums.
+
+.. list-table:: Views of each level
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - View
+     - Corners or modes
+     - Notes
+   * - GDS
+     -
+     - The final layout
+   * - LEF
+     -
+     - Abstract with the pins and the obstructions listed above
+   * - Liberty
+     - SS, TT, FF
+     - Written one corner a session from the functional constraints without the port drivers, with the clock's source latency at zero
+   * - Netlist
+     -
+     - The final netlist, with the scan chains stitched
+   * - SPEF
+     - SS, TT, FF
+     - Extracted from the final layout
+   * - SDC
+     - func, shift, capture
+     - The constraints of each mode as read on the final layout, with every reference register resolved
+
+The partition's Liberty is written with ``test_mode`` and ``scan_en`` freed and timed like its other inputs, because the top also times its scan paths through that view. The kit has one set of RC rules, so the three SPEF files of a level hold the same extraction and the corners differ in their cells only.
+
+The repository commits no GDS, netlist, SPEF or layout database. A release carries the sources and the constraints of each mode (``constraints/``), and you rebuild the other views with ``make views`` from its commit.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, shifted least significant bit first, which captures 0001. ``tdo`` changes on the falling edge of ``tck``.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+   :widths: 14 10 16 10 50
+
+   * - Instruction
+     - Code
+     - Data register
+     - Bits
+     - Use
+   * - IDCODE
+     - 0001
+     - identification
+     - 32
+     - Selected after reset, captures the top's parameter ``IDCODE``
+   * - SCAN
+     - 0010
+     - bypass
+     - 1
+     - Test mode is high while SCAN is the current instruction
+   * - MBIST
+     - 0011
+     - MBIST
+     - 17
+     - [0] start, taken at Update-DR. [8:1] done and [16:9] fail of partitions 0 to 7, captured at Capture-DR
+   * - BYPASS
+     - 1111
+     - bypass
+     - 1
+     - Every unused code also selects it. Captures 0
+
+The delivered layout answers 0x10000001, the parameter's default. It carries no manufacturer identity (bits 11:1 are zero), and another value needs the top synthesized and laid out again.
+
+``trst_n`` must be low at power-up, and ``tms`` must be held high while it rises. A low ``trst_n`` clears the controller, the instruction and test mode at once, without ``tck``.
+
+Scan test
+---------
+
+Shift and capture run with test mode set through the TAP. In test mode the APB registers run on ``clk_core`` through the test clock mux, the reset synchronizers are bypassed so that ``rst_n`` and ``presetn`` act as data inputs driven by the tester, and every memory enable is held low. Test mode stays high only while SCAN is the current instruction, so keep ``trst_n`` high and leave the TAP in Run-Test/Idle (or stop ``tck``) for the whole test.
+
+Procedure
+~~~~~~~~~
+
+The steps follow Test procedure in the specification. The shift clock is ``clk_core`` at a 10 ns period and a 50% duty cycle.
+
+.. list-table:: Shift and capture
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Step
+     - ``clk_core``
+     - ``scan_en`` and TAP
+   * - 1
+     - not given by the specification
+     - Load SCAN, which sets test mode at Update-IR
+   * - 2
+     - held low for three periods (30 ns)
+     - rises 1.5 periods into the quiet time
+   * - 3
+     - shift, 10 ns period, 50% duty
+     - high
+   * - 4
+     - held low for three periods, then one capture pulse
+     - falls 1.5 periods into the quiet time
+   * - 5
+     - held low for three periods before the next shift
+     - rises 1.5 periods into the quiet time
+
+The specification does not give the width of the capture pulse, and the capture constraints time the pulse as one 10 ns period.
+
+Shift stagger
+~~~~~~~~~~~~~
+
+The four groups shift at staggered times to limit the current step. Groups 0 and 1 take the rising edge of the shift clock and groups 2 and 3 its falling edge, and groups 1 and 3 come one delay step later (see Column clock muxes and Shift stagger in the specification). A step must lie between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, and group 3 must stay inside the period.
+
+.. list-table:: Group offsets from group 0 in run r19, 42-cell delay step (ns, flat timing of the final layouts)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Group 1
+     - Group 2
+     - Group 3
+   * - SS
+     - 3.752
+     - 5.052
+     - 8.783
+   * - TT
+     - 2.495
+     - 5.038
+     - 7.522
+   * - FF
+     - 1.808
+     - 5.029
+     - 6.830
+
+In run r19 the step at SS is 1.5 ps past three eighths of the period. The timed simulation of the test clock path with the slow corner's maximum delays reads it as 3.876 ns and finds group 1's last shift edge inside the quiet period. The step is being shortened for the next run, and these figures will change with it.
+
+In shift each scan port is timed against its own group's shift clock, so drive ``scan_in[8g+c]`` and strobe ``scan_out[8g+c]`` against group ``g``'s edge, with the offsets above.
+
+Chains
+~~~~~~
+
+Chip chain ``8g+c`` runs from a head flip-flop through the top's segment ``c`` (group 0 only), partition ``g`` chain ``c`` and partition ``g+4`` chain ``c`` to a tail flip-flop. Heads and tails sit in the spine on their group's clock. A lockup latch stands wherever a chain changes clock inside the top, and each partition chain ends in one of its own.
+
+.. list-table:: Chip chains of run r19 (stitching log and the chip scan check)
+   :header-rows: 1
+   :widths: 10 14 52 24
+
+   * - Group
+     - Chains
+     - Path
+     - Flip-flops
+   * - 0
+     - 0 to 6
+     - head, top segment, ``u_part0``, ``u_part4``, tail
+     - 3,025
+   * - 0
+     - 7
+     - head, top segment, ``u_part0``, ``u_part4``, tail
+     - 3,024
+   * - 1
+     - 8, 9
+     - head, ``u_part1``, ``u_part5``, tail
+     - 2,102
+   * - 1
+     - 10 to 15
+     - head, one padding flip-flop, ``u_part1``, ``u_part5``, tail
+     - 2,101
+   * - 2
+     - 16, 17
+     - head, ``u_part2``, ``u_part6``, tail
+     - 2,102
+   * - 2
+     - 18 to 23
+     - head, one padding flip-flop, ``u_part2``, ``u_part6``, tail
+     - 2,101
+   * - 3
+     - 24, 25
+     - head, ``u_part3``, ``u_part7``, tail
+     - 2,102
+   * - 3
+     - 26 to 31
+     - head, one padding flip-flop, ``u_part3``, ``u_part7``, tail
+     - 2,101
+
+A partition's chains 0 and 1 hold 1,050 flip-flops and chains 2 to 7 hold 1,049. The top holds 7,477 scan flip-flops (heads, tails and padding included) and 45 lockup latches. A full load takes 3,025 shift cycles, 30.25 us at 10 ns.
+
+The flip-flops on ``tck`` (the TAP and the synchronizers of the MBIST results) and the asynchronous-reset flip-flops are on no chain, so the TAP is not scanned.
+
+Memory BIST
+-----------
+
+Each partition runs March C- over its nine macros, and all 72 macros are tested at once (see Memory BIST in the specification). BIST runs on ``clk_core`` in function, because test mode holds every memory enable low, so run it with the MBIST instruction and not with SCAN.
+
+#. Release ``rst_n`` and keep ``clk_core`` running, at up to 1.06 GHz.
+#. Load MBIST (0011) into the instruction register.
+#. Shift 17 bits into the data register with the first bit 1. Update-DR raises the start bit, which crosses to ``clk_core`` through a synchronizer.
+#. Poll by shifting 17 bits with the first bit 1 again, so that the start bit stays high. The test has ended in every partition when bits [8:1] are all 1.
+#. Read the fail bits [16:9]. A 1 marks a partition in which a read mismatched.
+#. Shift a 0 into the start bit. The done bits fall with it, and the next start needs a new rising edge.
+
+.. list-table:: MBIST run time
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - ``clk_core`` cycles
+     - At 943 ps
+   * - March C- in the macros
+     - 2,560
+     - 2.41 us
+   * - From ``bist_start`` at a partition's pin to ``bist_done`` (MBIST netlist simulation)
+     - 2,575
+     - 2.43 us
+
+The start bit crosses two synchronizer stages and a register into the core, and the done and fail bits cross a register and two stages back to ``tck``. If a solve is running, the test waits for it to finish.
+
+While BIST runs it holds every memory port, so ``in_ready`` and ``rd_ready`` are low. It leaves every word zero and every accumulator empty, so the spectra and results of an interrupted run are lost, and that run still completes.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. The registers behind ``rst_n`` and ``presetn`` use synchronous reset from those synchronizers, so their clocks must run during the reset. The TAP clears on ``trst_n`` directly.
+
+.. list-table:: Minimum reset lengths (specification, Resets)
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum
+     - Clock during reset
+   * - ``rst_n``
+     - 16 ``clk_core`` cycles
+     - ``clk_core`` running
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - ``pclk`` running
+   * - ``trst_n``
+     - 40 ns
+     - none needed
+
+The specification sets no order between the three. Each may be asserted alone, and its table in Resets gives what the other domains see. Note that while ``rst_n`` is low, APB writes and status reads wait with ``apb_pready`` low, so an access issued before the core leaves reset completes only after it. ``in_ready`` and ``coef_valid`` fall within two core periods of ``rst_n`` falling, through a gate behind their registers. After a core reset the first pilot strobe waits for the hold-off (``HOLDOFF``, 1,024 cycles at its reset value).
+
+One order that meets these rules is to hold all three low while the clocks start, release ``trst_n`` with ``tms`` high, and then release ``rst_n`` and ``presetn``.
+
+Limits
+------
+
+Function
+~~~~~~~~
+
+* The coefficient stream sends one beat every eight cycles at most.
+* The solver starts each chain at t = r = 1, and at the reset value of 2 iterations it converges slowly when the phases of r/t spread widely (about 28% off at a 0.3 rad spread, about 2% after 15 iterations).
+* MBIST reports one done and one fail bit per partition. It names no failing macro or address.
+
+Test
+~~~~
+
+* The block comes with its scan chains and the test procedure, but with no ATPG patterns and no fault coverage figure.
+* Capture is timed only with a 10 ns ``clk_core``, so there is no at-speed capture.
+* The memories are idle in shift and capture and are tested by MBIST alone.
+* The TAP has no boundary-scan register and no SAMPLE, PRELOAD or EXTEST instruction. ``tdo`` is driven low outside Shift-IR and Shift-DR rather than released.
+
+Sign-off models
+~~~~~~~~~~~~~~~
+
+* The memory macros have a typical Liberty view only. Timing through them is an estimate with a 10% derate, and their power is the fixed figure of the workload (1.2 mW for an active register file, 1.5 mW for a result memory, 0.05 mW when idle), so power and drop are estimates.
+* Activity comes from a simulation without cell delays, so glitch power is left out.
+* The top's sign-off times the partitions through their Liberty views, so its slack leaves out the paths inside them. The project's flat timing covers both levels, but it counts the port budgets from a register chosen over both levels, so its port figures are not sign-off's.
+* The drop is static, from ideal supplies at the bump feed points. Sign-off puts each partition's current at the middle of each of its M6 pin straps, and the project's own check spreads it over the pins by instance power, which is why the two differ.
+* One set of RC rules serves every corner.
