@@ -16,10 +16,10 @@ args = parser.parse_args()
 
 tally = gate_sim.Tally("column_clock_sim")
 
-# Delay of one step at each corner, from 42 cells at their routed rising
+# Delay of one step at each corner, from 40 cells at their routed rising
 # edge. The untimed run takes the kit's zero-delay model as it stands.
-STAGES = 42
-CORNERS = [("untimed", None), ("FF", 1.70), ("TT", 2.34), ("SS", 3.50)]
+STAGES = 40
+CORNERS = [("untimed", None), ("FF", 1.72), ("TT", 2.38), ("SS", 3.57)]
 
 BENCH = """`timescale 1ns/1ps
 module column_clock_tb;

@@ -4,12 +4,12 @@ module delay_line (
   output logic clk_out
 );
 
-  // Forty-two cells give a step of about 2.34 ns at TT, 1.70 ns at FF and
-  // 3.50 ns at SS, from the routed top's rising edge, which clocks the
-  // registers. At 44 the timed simulation with the slow corner's maximum
-  // delays put the step at 3.76 ns, past the 3.75 ns ceiling, and group 1's
-  // last shift edge into the quiet period.
-  localparam int STAGES = 42;
+  // Forty cells give a step of about 2.38 ns at TT, 1.72 ns at FF and
+  // 3.57 ns at SS, scaled from the routed top's rising edge at 42 cells,
+  // which read 3.75 ns at SS by flat timing and 3.88 ns in the timed
+  // simulation with the slow corner's maximum delays, past the 3.75 ns
+  // ceiling.
+  localparam int STAGES = 40;
 
   logic [STAGES:0] chain;
 
