@@ -243,8 +243,8 @@ $(TOP_ROUTE_DIR)/ammonite_mcc.def: $(TOP_ROUTE_DIR)/inputs.sha
 TOP_ECO_DIR = $(TOP)/eco
 TOP_ECO_SCRIPTS = $(addprefix flow/ammonite_mcc/,eco.tcl grt_pre.tcl export.tcl extract.tcl stage_report.tcl \
     port_arrivals.tcl port_numbers.tcl)
-# The routed repair keeps 8 ps of hold in hand, and the ingress inputs'
-# early arrival 10 ps more; given behind the tree as well, that allowance
+# The routed repair keeps 8 ps of hold in hand, and the ingress and APB
+# inputs' early arrival 10 ps more; given behind the tree as well, that allowance
 # left one track of global routing overflow, and given to every input it
 # left coef_ready's half-period paths caught between setup and hold. Sign-off's reference register shares a different part
 # of the tree with each port register, and with no allowance it found 17

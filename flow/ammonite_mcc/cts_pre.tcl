@@ -326,6 +326,21 @@ proc group_of {x y} {
 }
 set top_net [$block findNet u_clock_top.clk_out]
 
+# Stand the APB registers' test clock mux beside the top's mux, with its
+# core-side gate straight on the top's clock. On a group of its own at its
+# place by a road, the gate took clk_core 437 ps after the pin at SS in run
+# r19, and the APB registers behind it 750 ps in capture.
+set apb_mux u_test_control.u_apb_clock_mux
+set apb_cells [mux_cells $apb_mux]
+if {[$block findNet $apb_mux.clk_out] eq "NULL" || [llength $apb_cells] < 3} {
+    error "cts_pre.tcl: $apb_mux has no output OR and two gates"
+}
+set offset 6.0
+foreach cell $apb_cells {
+    put $cell [expr {$channel_x + $offset}] [expr {$spine_y - 4.0}]
+    set offset [expr {$offset + 2.0}]
+}
+
 # Copy each of the top's clock gates whose registers lie in more than one
 # group, so that each group's tree stays local. The ingress column gates each
 # clocked 128 registers from the spine to the north edge, and their trees were
@@ -395,14 +410,13 @@ foreach iterm [$top_net getITerms] {
     set x [expr {double([[[$iterm getInst] getBBox] xCenter]) / $dbu}]
     set y [expr {double([[[$iterm getInst] getBBox] yCenter]) / $dbu}]
 
-    # The APB clock mux's core-side gate gets a group of its own. Behind it
-    # lies the APB tree, 350 ps deep, and in a group with other registers it
-    # delayed them all to that depth.
-    if {[string match *clock_mux* [[$iterm getInst] getName]]} {
-        dict lappend group_loads apb_mux [list $iterm $x $y]
-    } else {
-        dict lappend group_loads [group_of $x $y] [list $iterm $x $y]
+    # Leave the APB clock mux's core-side gate on the top's clock. Behind it
+    # lies the APB tree, and in a group with other registers it delayed them
+    # all to that depth.
+    if {[string match $apb_mux.* [[$iterm getInst] getName]]} {
+        continue
     }
+    dict lappend group_loads [group_of $x $y] [list $iterm $x $y]
 }
 # Roads from the top's mux to the groups: repeaters on the spine, up and
 # down each channel and along the strips, like the trunk. The tree builder's
@@ -676,10 +690,20 @@ set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -useful_skew 0 -may_skew 0]
 # tree above waits for the time behind its gates. Built all at once, the
 # branches behind the gates came up to 280 ps later than the rest.
 set deepest [tcl::mathfunc::max {*}[dict values $depths]]
+# The APB mux's tree is built alone: built with the top's gated trees, it was
+# balanced against the latest of them and took 280 ps, six buffers deep.
 for {set depth $deepest} {$depth > 0} {incr depth -1} {
     set nets [dict keys [dict filter $depths value $depth]]
-    puts "cts_pre.tcl: trees on [llength $nets] nets behind $depth clock gates"
-    clock_tree_synthesis -clk_nets $nets {*}$::env(CTS_ARGS)
+    set apb_nets [lsearch -all -inline -glob $nets $apb_mux.*]
+    set nets [lsearch -all -inline -not -glob $nets $apb_mux.*]
+    foreach net $apb_nets {
+        puts "cts_pre.tcl: tree on $net alone, behind $depth clock gates"
+        clock_tree_synthesis -clk_nets [list $net] {*}$::env(CTS_ARGS)
+    }
+    if {[llength $nets]} {
+        puts "cts_pre.tcl: trees on [llength $nets] nets behind $depth clock gates"
+        clock_tree_synthesis -clk_nets $nets {*}$::env(CTS_ARGS)
+    }
 }
 
 # Build the lockups' trees on their own and early. Left to wait for the
