@@ -5,8 +5,10 @@ set -uo pipefail
 # Read the words, then the sources
 declare -A setting=([threads]=3 [seed]=1 [gates]=0 [timed]=0 [timeout_s]=1800)
 sources=()
+plusargs=()
 for word in "$@"; do
     case $word in
+        +*) plusargs+=("$word") ;;
         *=*) setting[${word%%=*}]=${word#*=} ;;
         *) sources+=("$word") ;;
     esac
@@ -35,8 +37,14 @@ if [[ ${setting[timed]} == 1 ]]; then
     options+=(--timescale-override 1ns/1ps)
 fi
 
-# Compile and run at once, with the simulator's report in the log
+# Hand the plusargs over in an argument file
 mkdir -p "$(dirname "${setting[log]}")"
+if [[ ${#plusargs[@]} -gt 0 ]]; then
+    printf '%s\n' "${plusargs[@]}" >"${setting[log]%.*}_plusargs.f"
+    options+=(-f "${setting[log]%.*}_plusargs.f")
+fi
+
+# Compile and run at once, with the simulator's report in the log
 timeout "${setting[timeout_s]}" poppy sim "${options[@]}" "${sources[@]}" >"${setting[log]}" 2>&1
 status=$?
 if [[ $status -eq 124 ]]; then
