@@ -2,14 +2,16 @@
 
 include tools/tools.mk
 
-.PHONY: own_sims scan_shift_sim scan_shift_sim_top reset_xcheck mbist_netlist_sim column_clock_sim own_sdf_sim
+.PHONY: own_sims scan_shift_sim scan_shift_sim_top reset_xcheck mbist_netlist_sim column_clock_sim own_sdf_sim \
+        scan_sequence_sim
 
 PART_SIM_NETLIST ?= build/mcc_part/final/mcc_part.v
 TOP_SIM_NETLIST ?= build/ammonite_mcc/final/ammonite_mcc.v
 OWN_SIMS = build/own_sims
 SIM_ENV = SIMULATE="$(SIMULATE)" SIM_THREADS=$(SIM_THREADS)
 
-own_sims: scan_shift_sim scan_shift_sim_top reset_xcheck mbist_netlist_sim column_clock_sim own_sdf_sim top_scan_check
+own_sims: scan_shift_sim scan_shift_sim_top reset_xcheck mbist_netlist_sim column_clock_sim own_sdf_sim top_scan_check \
+          scan_sequence_sim
 
 # Scan chains of the partition and of the chip
 scan_shift_sim:
@@ -39,7 +41,8 @@ column_clock_sim:
 SDF_SIM = $(OWN_SIMS)/test_clock_sdf
 SDF_CORNERS = ss ff
 SDF_TOP_DB ?= build/ammonite_mcc/final/ammonite_mcc.odb
-SDF_TOP_SPEF = build/ammonite_mcc/final/ammonite_mcc_$(1).spef
+SDF_TOP_SPEF_DIR ?= build/ammonite_mcc/final
+SDF_TOP_SPEF = $(SDF_TOP_SPEF_DIR)/ammonite_mcc_$(1).spef
 own_sdf_sim: $(foreach corner,$(SDF_CORNERS),$(SDF_SIM)/$(corner).sdf)
 	$(SIM_ENV) python3 scripts/test_clock_sdf_sim.py --netlist $(TOP_SIM_NETLIST) --part-netlist $(PART_SIM_NETLIST) \
 	    --sdf $(foreach corner,$(SDF_CORNERS),$(corner)=$(SDF_SIM)/$(corner).sdf) --build $(SDF_SIM)
@@ -50,6 +53,25 @@ $(SDF_SIM)/%.sdf: scripts/test_clock_sdf.tcl FORCE
 	rm -f $@
 	SDF_LIBS="$(call own_libs,$(call own_upper,$*),R L) $(PART_VIEWS)/mcc_part_$*.lib" SDF_DB=$(SDF_TOP_DB) \
 	    SDF_SPEF=$(call SDF_TOP_SPEF,$*) SDF_FILE=$@ $(LAYOUT) scripts/test_clock_sdf.tcl 2>&1 | tee $(SDF_SIM)/$*_sdf.log
+
+# Load, capture and unload of every chip chain on the top and partition
+# netlists, timed by their own SDF at the slow and fast corners, against the
+# untimed run of the same netlists
+SEQUENCE_SIM = $(OWN_SIMS)/scan_sequence
+PART_SDF_DB ?= build/mcc_part/final/mcc_part.odb
+PART_SDF_SPEF_DIR ?= build/mcc_part/final
+PART_SDF_SPEF = $(PART_SDF_SPEF_DIR)/mcc_part_$(1).spef
+scan_sequence_sim: $(foreach corner,$(SDF_CORNERS),$(SDF_SIM)/$(corner).sdf $(SEQUENCE_SIM)/mcc_part_$(corner).sdf)
+	$(SIM_ENV) python3 scripts/scan_sequence_sim.py --netlist $(TOP_SIM_NETLIST) --part-netlist $(PART_SIM_NETLIST) \
+	    --sdf $(foreach corner,$(SDF_CORNERS),$(corner)=$(SDF_SIM)/$(corner).sdf) \
+	    --part-sdf $(foreach corner,$(SDF_CORNERS),$(corner)=$(SEQUENCE_SIM)/mcc_part_$(corner).sdf) --build $(SEQUENCE_SIM)
+
+$(SEQUENCE_SIM)/mcc_part_%.sdf: THREADS = 4
+$(SEQUENCE_SIM)/mcc_part_%.sdf: scripts/test_clock_sdf.tcl FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	SDF_LIBS="$(call own_libs,$(call own_upper,$*),R L)" SDF_DB=$(PART_SDF_DB) \
+	    SDF_SPEF=$(call PART_SDF_SPEF,$*) SDF_FILE=$@ $(LAYOUT) scripts/test_clock_sdf.tcl 2>&1 | tee $(SEQUENCE_SIM)/mcc_part_$*_sdf.log
 
 # Chip scan chains of the placed top
 .PHONY: top_scan_check

@@ -22,6 +22,22 @@ tally = gate_sim.Tally("mbist_netlist_sim")
 WORDS = {"fakeregfile_128x64": 128, "fakeram_256x64": 256}
 PASSES = 5
 
+# Planted faults: a stuck bit and a coupling fault in a bank and in a result
+# memory. The top's set is the RTL bench's tap run, one fault in each of
+# partitions 0, 3, 5 and 6.
+PART_CASES = [
+    ("good", []),
+    ("bank_stuck", ["stuck1:dut.g_bank[4]:45:17"]),
+    ("bank_coupling", ["flip:dut.g_bank[6]:100:40:12:9"]),
+    ("result_stuck", ["stuck0:dut.u_result:200:63"]),
+    ("result_coupling", ["force1:dut.u_result:31:0:230:50"]),
+]
+TOP_CASES = [
+    ("good", []),
+    ("planted", ["stuck1:u_part0.g_bank[4]:45:17", "flip:u_part3.g_bank[6]:100:40:12:9",
+                 "stuck0:u_part5.u_result:200:63", "force1:u_part6.u_result:31:0:230:50"]),
+]
+
 
 def macros(path):
     text = open(path).read()
@@ -52,6 +68,35 @@ def access_counters(instances):
     return "\n".join(lines)
 
 
+# Count the reads of each macro that return a word neither all zeros nor
+# all ones. March C- writes only such words, so a damaged word names the
+# faulty macro, which the fail bits cannot do below the partition.
+def damage_monitors(instances, planted):
+    lines = ["  int damaged [%d];" % len(instances),
+             "  localparam bit PLANTED [%d] = '{%s};" % (len(instances), ", ".join(str(int(index in planted))
+                                                                              for index in range(len(instances))))]
+    for index, (cell, path) in enumerate(instances):
+        word = path + (" .rdata_out" if cell == "fakeregfile_128x64" else " .rd_out")
+        lines.append("  always @(%s) if (!$isunknown(%s) && %s !== '0 && %s !== '1) damaged[%d]++;"
+                     % (word, word, word, word, index))
+    lines.append("")
+    lines.append("  task automatic report_damage();")
+    lines.append("    int wrong;")
+    lines.append("    wrong = 0;")
+    for index, (cell, path) in enumerate(instances):
+        lines.append('    if (damaged[%d] > 0) $display("NOTE macro %d %s returned %%0d damaged words", damaged[%d]);'
+                     % (index, index, printable(path), index))
+        lines.append("    if ((damaged[%d] > 0) != PLANTED[%d]) begin" % (index, index))
+        lines.append('      $display("FAIL macro %d %s returned %%0d damaged words, %s", damaged[%d]);'
+                     % (index, printable(path), "a fault was planted" if index in planted else "no fault was planted", index))
+        lines.append("      wrong++;")
+        lines.append("    end")
+    lines.append('    if (wrong == 0) $display("PASS damaged words came from exactly the planted macros (%s)");'
+                 % (", ".join(str(index) for index in sorted(planted)) or "none"))
+    lines.append("  endtask")
+    return "\n".join(lines)
+
+
 def printable(path):
     return re.sub(r"\\(\S+) ", r"\1", path + " ").strip().replace("\\", "")
 
@@ -75,6 +120,7 @@ PART_BENCH = """`timescale 1ns/1ps
 module mbist_part_tb;
 
   localparam int LIMIT = 40000;
+  localparam logic EXPECTED_FAIL = 1'b%(expected)d;
 
   logic clk_core = 1'b0;
   logic rst_n = 1'b1;
@@ -91,6 +137,8 @@ module mbist_part_tb;
   always #0.4715 clk_core = ~clk_core;
 
 %(counters)s
+
+%(damage)s
 
   initial begin
     int cycles;
@@ -113,12 +161,13 @@ module mbist_part_tb;
     end else begin
       $display("FAIL no bist_done in %%0d cycles (%%b)", LIMIT, bist_done);
     end
-    if (bist_fail === 1'b0) begin
-      $display("PASS bist_fail low at done");
+    if (bist_fail === EXPECTED_FAIL) begin
+      $display("PASS bist_fail %%b at done as planted", bist_fail);
     end else begin
-      $display("FAIL bist_fail is %%b at done", bist_fail);
+      $display("FAIL bist_fail is %%b at done, expected %%b", bist_fail, EXPECTED_FAIL);
     end
     report_accesses();
+    report_damage();
 
     // Done falls with the start level
     @(negedge clk_core) bist_start = 1'b0;
@@ -140,6 +189,7 @@ module mbist_top_tb;
 
   localparam logic [31:0] IDCODE_VALUE = 32'h10000001;
   localparam logic [3:0] IR_MBIST = 4'b0011;
+  localparam logic [7:0] EXPECTED_FAIL = 8'h%(expected)02x;
 
   logic clk_core = 1'b0;
   logic pclk = 1'b0;
@@ -167,6 +217,8 @@ module mbist_top_tb;
   `include "tap_driver.svh"
 
 %(counters)s
+
+%(damage)s
 
   initial begin
     logic [63:0] out;
@@ -217,12 +269,13 @@ module mbist_top_tb;
     end else begin
       fail($sformatf("MBIST done bits %%02h after %%0d polls", out[8:1], polls));
     end
-    if (out[16:9] === 8'h00) begin
-      $display("PASS MBIST fail bits clear");
+    if (out[16:9] === EXPECTED_FAIL) begin
+      $display("PASS MBIST fail bits %%02h as planted", out[16:9]);
     end else begin
-      fail($sformatf("MBIST fail bits %%02h", out[16:9]));
+      fail($sformatf("MBIST fail bits %%02h, expected %%02h", out[16:9], EXPECTED_FAIL));
     end
     report_accesses();
+    report_damage();
 
     // Done falls with the start bit
     tap_shift_dr(17, 64'd0, out);
@@ -246,6 +299,46 @@ module mbist_top_tb;
 endmodule
 """
 
+
+# Index of the one macro whose path holds the fault's path
+def planted_macro(fault, instances):
+    path = fault.split(":")[1]
+    found = [index for index, (_, name) in enumerate(instances)
+             if (printable(name) + ".").find(path + ".") >= 0]
+    if len(found) != 1:
+        raise ValueError("fault %s names %d macros" % (fault, len(found)))
+    return found[0]
+
+
+# Simulate each case and check that every fault was planted where it names
+def run_cases(level, top, cases, instances, sources, template, fields):
+    for case, faults in cases:
+        folder = os.path.join(args.build, level, case)
+        os.makedirs(folder, exist_ok=True)
+        planted = {planted_macro(fault, instances) for fault in faults}
+        if level == "part":
+            expected = int(bool(faults))
+        else:
+            expected = 0
+            for index in planted:
+                expected |= 1 << (index // 9)
+        text = template % dict(fields, expected=expected, damage=damage_monitors(instances, planted))
+        bench = os.path.join(folder, top + ".sv")
+        open(bench, "w").write(text)
+        plusargs = ["+mem_fault%d=%s" % (number, fault) for number, fault in enumerate(faults)]
+        tally.note("%s %s: %s, expecting fail %02x and damage in macros %s"
+                   % (level, case, " ".join(plusargs) or "no fault", expected,
+                      ", ".join(str(index) for index in sorted(planted)) or "none"))
+        log = os.path.join(folder, "sim.log")
+        status, output, seconds = gate_sim.simulate(top, sources + [bench], log, gates=True, plusargs=plusargs)
+        tally.note("%s %s: simulation took %.0f s, log %s" % (level, case, seconds, log))
+        for number, fault in enumerate(faults):
+            lines = [line for line in output.splitlines() if line.startswith("mem_fault%d: " % number)]
+            tally.check(len(lines) == 1, "%s %s: mem_fault%d planted once (%s)"
+                        % (level, case, number, lines[0] if len(lines) == 1 else "%d times" % len(lines)))
+        gate_sim.read_bench(tally, status, output, "%s %s" % (level, case))
+
+
 os.makedirs(args.build, exist_ok=True)
 models = gate_sim.macro_models(args.models)
 tally.note("macro models " + " ".join(models))
@@ -259,16 +352,11 @@ if args.only in (None, "part"):
         netlist = gate_sim.copy_netlist(args.part_netlist, os.path.join(args.build, "part", "mcc_part.v"))
         instances = [(cell, "dut." + name) for cell, name in macros(netlist)]
         tally.check(len(instances) == 9, "partition netlist holds %d macros, expected 9" % len(instances))
-        text = PART_BENCH % {"connections": connections(ports(netlist, "mcc_part"), {"clk_core", "rst_n", "bist_start"}),
-                             "counters": access_counters(instances)}
-        bench = os.path.join(args.build, "part", "mbist_part_tb.sv")
-        open(bench, "w").write(text)
-        sources = gate_sim.cell_models() + models + [netlist, bench]
+        fields = {"connections": connections(ports(netlist, "mcc_part"), {"clk_core", "rst_n", "bist_start"}),
+                  "counters": access_counters(instances)}
+        sources = gate_sim.cell_models() + models + [netlist]
         tally.note("simulating March C- on the partition netlist")
-        status, output, seconds = gate_sim.simulate("mbist_part_tb", sources,
-                                                    os.path.join(args.build, "part", "sim.log"), gates=True)
-        tally.note("simulation took %.0f s, log %s" % (seconds, os.path.join(args.build, "part", "sim.log")))
-        gate_sim.read_bench(tally, status, output, "mcc_part")
+        run_cases("part", "mbist_part_tb", PART_CASES, instances, sources, PART_BENCH, fields)
 
 # Top netlist with the partition netlist in its eight places
 if args.only in (None, "top"):
@@ -282,15 +370,10 @@ if args.only in (None, "top"):
         instances = [(cell, "dut.u_part%d.%s" % (index, name)) for index in range(8) for cell, name in part_macros]
         tally.check(len(instances) == 72, "top holds %d macros, expected 72" % len(instances))
         driven = {"clk_core", "pclk", "tck", "rst_n", "presetn", "trst_n", "tms", "tdi"}
-        text = TOP_BENCH % {"connections": connections(ports(netlist, "ammonite_mcc"), driven),
-                            "counters": access_counters(instances)}
-        bench = os.path.join(args.build, "top", "mbist_top_tb.sv")
-        open(bench, "w").write(text)
-        sources = ["+incdir+tb"] + gate_sim.cell_models() + models + [part, netlist, bench]
+        fields = {"connections": connections(ports(netlist, "ammonite_mcc"), driven),
+                  "counters": access_counters(instances)}
+        sources = ["+incdir+tb"] + gate_sim.cell_models() + models + [part, netlist]
         tally.note("simulating MBIST through the TAP on the top netlist")
-        status, output, seconds = gate_sim.simulate("mbist_top_tb", sources,
-                                                    os.path.join(args.build, "top", "sim.log"), gates=True)
-        tally.note("simulation took %.0f s, log %s" % (seconds, os.path.join(args.build, "top", "sim.log")))
-        gate_sim.read_bench(tally, status, output, "ammonite_mcc")
+        run_cases("top", "mbist_top_tb", TOP_CASES, instances, sources, TOP_BENCH, fields)
 
 tally.finish()

@@ -3,7 +3,6 @@
 import argparse
 import os
 import random
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -20,156 +19,6 @@ args = parser.parse_args()
 
 tally = gate_sim.Tally("scan_shift_sim")
 CHAINS = {"mcc_part": 8, "ammonite_mcc": 32}[args.top]
-BUFFERS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^(INV|CKINVDC)")
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?|\d+'[bhdBHD][0-9a-fA-FxXzZ_]+|[{}(),.;=]|\S")
-
-
-# Split a module's text into ports, instances and assignments
-def parse_module(text, name):
-    start = re.search(r"\bmodule\s+" + re.escape(name) + r"\b", text)
-    if not start:
-        raise ValueError("module %s not found" % name)
-    end = text.index("endmodule", start.end())
-    body = text[start.end():end]
-    ports = {}
-    instances = []
-    assigns = []
-    for statement in split_statements(body):
-        tokens = [re.sub(r"\s+", "", token) if not token.startswith("\\") else token
-                  for token in TOKEN.findall(statement)]
-        if not tokens:
-            continue
-        if tokens[0] in ("input", "output", "inout"):
-            width = 1
-            low = 0
-            match = re.match(r"\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(.+)", statement, re.S)
-            if match.group(2):
-                width = int(match.group(2)) - int(match.group(3)) + 1
-                low = int(match.group(3))
-            for port in match.group(4).split(","):
-                ports[port.strip()] = (match.group(1), width, low)
-        elif tokens[0] == "assign":
-            assigns.append((tokens[1], tokens[3]))
-        elif tokens[0] in ("wire", "reg", "supply0", "supply1"):
-            continue
-        elif len(tokens) > 3 and tokens[2] == "(":
-            instances.append((tokens[0], tokens[1], parse_pins(tokens[3:])))
-    return ports, instances, assigns
-
-
-def split_statements(body):
-    statement = []
-    for token in re.findall(r"\\\S+\s|[^;\\]+|;|\\", body):
-        if token == ";":
-            yield "".join(statement)
-            statement = []
-        else:
-            statement.append(token)
-
-
-# Read .PIN(net) pairs, with each concatenation as its list of bits, most significant first
-def parse_pins(tokens):
-    pins = {}
-    index = 0
-    while index < len(tokens):
-        if tokens[index] == "." and index + 2 < len(tokens) and tokens[index + 2] == "(":
-            pin = tokens[index + 1]
-            index += 3
-            bits = []
-            depth = 0
-            while index < len(tokens):
-                token = tokens[index]
-                if token == "{":
-                    depth += 1
-                elif token == "}":
-                    depth -= 1
-                elif token == ")" and depth == 0:
-                    break
-                elif token != ",":
-                    bits.append(token.strip())
-                index += 1
-            pins[pin] = bits
-        index += 1
-    return pins
-
-
-# Follow each chain from its scan_in bit through buffers, inverters, flip-flops and lockup latches
-def trace_chains(ports, instances, assigns, part_chains, chains):
-    loads = {}
-    for cell, name, pins in instances:
-        for pin, bits in pins.items():
-            for position, net in enumerate(bits):
-                loads.setdefault(net, []).append((cell, name, pin, position, len(bits), pins))
-    for target, source in assigns:
-        loads.setdefault(source, []).append(("assign", target, "A", 0, 1, {"Y": [target]}))
-    flops = sum(1 for cell, _, _ in instances if cell.startswith("SDFH"))
-
-    results = []
-    for chain in range(chains):
-        net = "scan_in[%d]" % chain
-        length = 0
-        inverts = False
-        visited = set()
-        error = None
-        while True:
-            if net == "scan_out[%d]" % chain:
-                break
-            if net.startswith("scan_out["):
-                error = "reaches " + net
-                break
-            if net in visited:
-                error = "loop at net " + net
-                break
-            visited.add(net)
-            steps = scan_steps(net, loads, part_chains)
-            if not steps:
-                error = "ends at net %s after %d flip-flops" % (net, length)
-                break
-            if len(steps) > 1:
-                error = "forks at net %s into %s" % (net, ", ".join(step[3] for step in steps))
-                break
-            next_net, added, flips, _ = steps[0]
-            length += added
-            inverts ^= flips
-            net = next_net
-        results.append((chain, length, inverts, error))
-    return results, flops
-
-
-# Find the scan successors of one net, each with its next net, flip-flops passed and inversion
-def scan_steps(net, loads, part_chains):
-    steps = []
-    frontier = [(net, False)]
-    seen = set()
-    while frontier:
-        current, flips = frontier.pop()
-        if current in seen:
-            continue
-        seen.add(current)
-        for cell, name, pin, position, width, pins in loads.get(current, []):
-            if cell == "assign" or BUFFERS.match(cell) and pin == "A":
-                frontier.append((pins["Y"][0], flips))
-            elif INVERTERS.match(cell) and pin == "A":
-                frontier.append((pins["Y"][0], not flips))
-            elif cell.startswith("SDFH") and pin == "SI":
-                steps.append((pins["QN"][0], 1, not flips, name))
-            elif cell.startswith("DLL") and pin == "D":
-                steps.append((pins["Q"][0], 0, flips, name))
-            elif cell == "mcc_part" and pin == "scan_in":
-                bit = width - 1 - position
-                length, inverts = part_chains[bit]
-                out_bits = pins["scan_out"]
-                steps.append((out_bits[len(out_bits) - 1 - bit], length, flips ^ inverts, name))
-        if current.startswith("scan_out[") and current != net:
-            steps.append((current, 0, flips, current))
-    return steps
-
-
-def trace_netlist(path, top, chains, part_chains=None):
-    text = open(path).read()
-    ports, instances, assigns = parse_module(text, top)
-    return trace_chains(ports, instances, assigns, part_chains or {}, chains), ports
 
 
 # Trace the partition first when the top instantiates it
@@ -178,13 +27,13 @@ part_chains = {}
 try:
     if args.top == "ammonite_mcc":
         tally.note("tracing the partition's chains in " + args.part_netlist)
-        (part_results, _), _ = trace_netlist(args.part_netlist, "mcc_part", 8)
+        (part_results, _), _ = gate_sim.trace_netlist(args.part_netlist, "mcc_part", 8)
         for chain, length, inverts, error in part_results:
             if error:
                 raise ValueError("partition chain %d %s" % (chain, error))
             part_chains[chain] = (length, inverts)
     tally.note("tracing %d chains of %s in %s" % (CHAINS, args.top, args.netlist))
-    (results, flops), ports = trace_netlist(args.netlist, args.top, CHAINS, part_chains)
+    (results, flops), ports = gate_sim.trace_netlist(args.netlist, args.top, CHAINS, part_chains)
 except (OSError, ValueError) as error:
     tally.check(False, "netlist read: %s" % error)
     tally.finish()
@@ -263,7 +112,7 @@ module scan_shift_tb;
   task automatic fail(input string message);
     $display("FAIL %%s", message);
   endtask
-
+%(phase_monitors)s
   // Shift one bit into every chain. Data changes a quarter period into the
   // cycle and scan_out is sampled just before, so every group's edge of the
   // cycle, on either phase of the tap, has passed.
@@ -320,11 +169,13 @@ module scan_shift_tb;
     end
 
     // Shift the random stream and compare each chain's output with its input
+    counting = 1'b1;
     for (int cycle = 0; cycle < STREAM; cycle++) begin
       sent[cycle] = random_words[cycle][CHAINS-1:0];
       shift(sent[cycle], seen[cycle]);
     end
-    for (int chain = 0; chain < CHAINS; chain++) begin
+    counting = 1'b0;
+%(phase_checks)s    for (int chain = 0; chain < CHAINS; chain++) begin
       wrong[chain] = 0;
       start = LENGTH[chain] - 1;
       for (int cycle = start; cycle < STREAM; cycle++) begin
@@ -349,6 +200,8 @@ endmodule
 # A chip chain shifts only with SCAN loaded in the TAP
 tap = ""
 enter = "    #1;\n"
+phase_monitors = "  bit counting = 1'b0;\n"
+phase_checks = ""
 if args.top == "ammonite_mcc":
     tap = """
   localparam logic [31:0] IDCODE_VALUE = 32'h10000001;
@@ -363,12 +216,34 @@ if args.top == "ammonite_mcc":
     $display("NOTE SCAN loaded");
 """
 
+    # Partitions g and g+4 shift on group g's clock. Without delays the steps
+    # of groups 1 and 3 are zero, so this run can tell only the phase of the
+    # tap that each group shifts on: the rising edge for groups 0 and 1 and
+    # the falling edge for groups 2 and 3. The timed sequence run checks the
+    # steps.
+    phase_monitors += "  int tap_high [8];\n  int tap_low [8];\n"
+    for part in range(8):
+        phase_monitors += ("  always @(posedge dut.u_part%d.clk_core) if (counting) begin if (clk_core === 1'b1) "
+                           "tap_high[%d]++; else tap_low[%d]++; end\n" % (part, part, part))
+    for part in range(8):
+        group = part % 4
+        rising = group in (0, 1)
+        phase_checks += """    if (tap_%(edge)s[%(part)d] == STREAM && tap_%(other)s[%(part)d] == 0) begin
+      $display("PASS partition %(part)d, group %(group)d, shifted at each %(name)s edge of the tap (%%0d)", STREAM);
+    end else begin
+      fail($sformatf("partition %(part)d, group %(group)d: %%0d shift edges at a high tap and %%0d at a low tap, expected %%0d at the %(name)s edge",
+                     tap_high[%(part)d], tap_low[%(part)d], STREAM));
+    end
+""" % {"part": part, "group": group, "edge": "high" if rising else "low", "other": "low" if rising else "high",
+       "name": "rising" if rising else "falling"}
+
 text = bench % {
     "chains": CHAINS, "longest": longest, "stream": stream,
     "lengths": ", ".join(str(length) for length in lengths),
     "inverts": ", ".join(str(flag) for flag in inverts),
     "top": args.top, "connections": ",\n".join(connections),
     "random_file": os.path.abspath(random_file), "tap": tap, "enter": enter,
+    "phase_monitors": phase_monitors, "phase_checks": phase_checks,
 }
 bench_file = os.path.join(args.build, "scan_shift_tb.sv")
 open(bench_file, "w").write(text)

@@ -1,4 +1,4 @@
-# Delays of the final top for the timed test clock simulation
+# Delays of a final layout for the timed simulations
 
 set script test_clock_sdf
 
