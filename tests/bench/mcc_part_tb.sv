@@ -1,5 +1,5 @@
 // Partition bench
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module mcc_part_tb;
 
@@ -304,6 +304,137 @@ module mcc_part_tb;
         model_in_phase[4*sample+direction][word]   = saturate(model_in_phase[4*sample+direction][word] + in_phase);
         model_quadrature[4*sample+direction][word] = saturate(model_quadrature[4*sample+direction][word] + quadrature);
         dirty[4*sample+direction][word]            = 1'b1;
+      end
+    end
+  endfunction
+
+  // Model the solver
+  typedef struct {
+    longint re;
+    longint im;
+  } pair_t;
+
+  function automatic longint limit16(input longint value);
+    if (value > 32767) begin
+      return 32767;
+    end
+    if (value < -32768) begin
+      return -32768;
+    end
+    return value;
+  endfunction
+
+  function automatic pair_t spectrum(input int bank, input int word, input int shift);
+    pair_t value;
+    value.re = limit16(model_in_phase[bank][word] >>> shift);
+    value.im = limit16(model_quadrature[bank][word] >>> shift);
+    return value;
+  endfunction
+
+  function automatic pair_t multiply(input pair_t x, input pair_t y);
+    pair_t product;
+    product.re = limit16((x.re * y.re - x.im * y.im) >>> 14);
+    product.im = limit16((x.re * y.im + x.im * y.re) >>> 14);
+    return product;
+  endfunction
+
+  function automatic pair_t conjugate_multiply(input pair_t x, input pair_t y);
+    pair_t product;
+    product.re = (x.re * y.re + x.im * y.im) >>> 3;
+    product.im = (x.re * y.im - x.im * y.re) >>> 3;
+    return product;
+  endfunction
+
+  function automatic longint norm(input pair_t x);
+    return (x.re * x.re + x.im * x.im) >>> 3;
+  endfunction
+
+  // Multiply by the reciprocal of the denominator's top 16 bits, as the ratio unit does
+  function automatic pair_t divide(input pair_t numerator, input longint denominator);
+    longint reciprocal;
+    int     zeros;
+    pair_t  quotient;
+    zeros = 0;
+    while ((denominator << zeros) < 64'sd2147483648) begin
+      zeros++;
+    end
+    reciprocal  = 64'sd2147483648 / ((denominator << zeros) >>> 16);
+    quotient.re = limit16((numerator.re * reciprocal) >>> (33 - zeros));
+    quotient.im = limit16((numerator.im * reciprocal) >>> (33 - zeros));
+    return quotient;
+  endfunction
+
+  function automatic pair_t response(input int address, input bit receive);
+    logic [31:0] half_word;
+    pair_t       value;
+    half_word = receive ? model_result[address][63:32] : model_result[address][31:0];
+    value.re  = longint'($signed(half_word[15:0]));
+    value.im  = longint'($signed(half_word[31:16]));
+    return value;
+  endfunction
+
+  // Fit one chain's t (transmit step) or r from its neighbours' words
+  function automatic void solve_chain(input int subcarrier, input int chain, input int shift, input bit transmit);
+    int     sample;
+    int     half;
+    int     other;
+    pair_t  forward;
+    pair_t  backward;
+    pair_t  first;
+    pair_t  second;
+    pair_t  term;
+    pair_t  numerator;
+    pair_t  factor;
+    pair_t  fitted;
+    longint denominator;
+    sample      = subcarrier % 2;
+    half        = subcarrier / 2;
+    numerator   = '{0, 0};
+    denominator = 0;
+    for (int direction = 0; direction < 4; direction++) begin
+      other = neighbour(chain, direction);
+      if (other < 0) begin
+        continue;
+      end
+      forward  = spectrum(4 * sample + (direction + 2) % 4, 64 * half + other, shift);
+      backward = spectrum(4 * sample + direction, 64 * half + chain, shift);
+      first    = multiply(backward, response(64 * subcarrier + other, 1'b1));
+      second   = multiply(forward, response(64 * subcarrier + other, 1'b0));
+      if (transmit) begin
+        term        = conjugate_multiply(first, second);
+        denominator += norm(first);
+      end else begin
+        term        = conjugate_multiply(second, first);
+        denominator += norm(second);
+      end
+      numerator.re += term.re;
+      numerator.im += term.im;
+    end
+    if (denominator == 0) begin
+      return;
+    end
+    factor = divide(numerator, denominator);
+    fitted = multiply(factor, response(64 * subcarrier + chain, transmit));
+    if (transmit) begin
+      model_result[64 * subcarrier + chain][31:0] = {16'(fitted.im), 16'(fitted.re)};
+    end else begin
+      model_result[64 * subcarrier + chain][63:32] = {16'(fitted.im), 16'(fitted.re)};
+    end
+  endfunction
+
+  // Start every word at t = r = 1, then alternate transmit and receive steps
+  function automatic void model_solve(input int iterations, input int shift);
+    for (int subcarrier = 0; subcarrier < 4; subcarrier++) begin
+      for (int chain = 0; chain < 64; chain++) begin
+        model_result[64 * subcarrier + chain] = INITIAL_RESULT;
+      end
+      for (int iteration = 0; iteration < iterations; iteration++) begin
+        for (int chain = 0; chain < 64; chain++) begin
+          solve_chain(subcarrier, chain, shift, 1'b1);
+        end
+        for (int chain = 0; chain < 64; chain++) begin
+          solve_chain(subcarrier, chain, shift, 1'b0);
+        end
       end
     end
   endfunction
@@ -717,26 +848,31 @@ module mcc_part_tb;
     expect_bit("rd_ready after the solve", rd_ready, 1'b1);
   endtask
 
-  // Solve with iterations: only the handshake is checked, and the spectra stay
-  task automatic solve_iterations(input int iterations);
+  // Solve with iterations and compare every result word with the model. The
+  // pins change in the cycle after the request, which the solve must ignore.
+  task automatic solve_iterations(input int iterations, input int shift);
     int solve_cycle;
-    $display("[%0d] solve with %0d iterations", cycle, iterations);
+    $display("[%0d] solve with %0d iterations and shift %0d", cycle, iterations, shift);
     quiet_control = 1'b0;
     results_known = 1'b0;
     @(negedge clk_core);
     ctl_iterations = 4'(iterations);
-    ctl_shift      = 5'd4;
+    ctl_shift      = 5'(shift);
     ctl_solve      = 1'b1;
     solve_cycle    = cycle;
     @(negedge clk_core);
-    ctl_solve = 1'b0;
+    ctl_solve      = 1'b0;
+    ctl_iterations = 4'(iterations + 5);
+    ctl_shift      = 5'(shift + 9);
     @(negedge clk_core);
     expect_bit("sts_solving after ctl_solve", sts_solving, 1'b1);
+    model_solve(iterations, shift);
     wait_solver();
     $display("[%0d] solver finished after %0d cycles", cycle, cycle - solve_cycle);
     if (cycle - solve_cycle < 4 * 64 * (2 * iterations + 1)) begin
       report_error("the solve ended too soon for its iterations");
     end
+    results_known = 1'b1;
     check_all_results();
     check_all_spectra();
     quiet_control = 1'b1;
@@ -920,7 +1056,7 @@ module mcc_part_tb;
     end
   end
 
-  task automatic test_sustained();
+  task automatic test_sustained(input bit report_figures);
     bit [63:0] tx;
     bit [63:0] sign;
     logic [511:0] beat;
@@ -946,9 +1082,11 @@ module mcc_part_tb;
 
     // Check the port took one beat in every cycle
     burst_cycles = burst_last_cycle - burst_first_cycle + 1;
-    $display("FIGURE burst_start_ns %0d", int'(burst_start_ns));
-    $display("FIGURE burst_end_ns %0d", int'(burst_end_ns));
-    $display("FIGURE symbol_cycles %0d", burst_cycles / 64);
+    if (report_figures) begin
+      $display("FIGURE burst_start_ns %0d", int'(burst_start_ns));
+      $display("FIGURE burst_end_ns %0d", int'(burst_end_ns));
+      $display("FIGURE symbol_cycles %0d", burst_cycles / 64);
+    end
     if (burst_cycles != BURST_BEATS) begin
       report_error($sformatf("the burst took %0d cycles at the port for %0d beats", burst_cycles, BURST_BEATS));
     end
@@ -980,6 +1118,8 @@ module mcc_part_tb;
     for (int word = 0; word < 256; word++) begin
       model_result[word] = '0;
     end
+    // Half periods of 0.4715 ns need the 100 fs precision. At 1 ps they round
+    // up, and the clock and the workload's power come out 0.1% low.
     fork
       forever begin
         #(period_ns / 2.0);
@@ -1003,7 +1143,13 @@ module mcc_part_tb;
         test_reset_during_stall();
       end
       "sustained": begin
-        test_sustained();
+        test_sustained(1'b1);
+      end
+      "solve": begin
+        test_sustained(1'b0);
+        solve_iterations(1, 0);
+        solve_iterations(2, 2);
+        solve_iterations(3, 1);
       end
       "bist_fault": begin
         test_bist_fault();
@@ -1011,7 +1157,8 @@ module mcc_part_tb;
       "control": begin
         test_symbols();
         solve_initial();
-        solve_iterations(1);
+        solve_iterations(1, 4);
+        solve_iterations(2, 1);
         clear_partition();
         test_saturation_flag();
         test_bist_traffic();
