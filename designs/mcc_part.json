@@ -31,49 +31,28 @@
     "sync": true
   },
   "bench": {
-    "top": "ammonite_mcc_tb",
+    "top": "mcc_part_tb",
     "files": [
-      "rtl/lib/clock_mux.sv",
-      "rtl/lib/sync_bit.sv",
-      "rtl/lib/reset_sync.sv",
-      "rtl/top/apb_regfile.sv",
-      "rtl/top/coefficient_convert.sv",
-      "rtl/top/coefficient_engine.sv",
-      "rtl/top/coefficient_stream.sv",
-      "rtl/top/column_clock.sv",
-      "rtl/top/config_crossing.sv",
-      "rtl/top/config_register.sv",
-      "rtl/top/delay_line.sv",
-      "rtl/top/ingress.sv",
-      "rtl/top/pilot_sequencer.sv",
-      "rtl/top/tap_controller.sv",
-      "rtl/top/test_control.sv",
-      "rtl/top/ammonite_mcc.sv",
-      "tb/frontend_model.sv",
-      "tb/ammonite_mcc_tb.sv"
+      "tests/bench/mcc_part_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=sustained",
-      "+test=single",
-      "+test=readback_stall",
-      "+test=back_to_back",
-      "+test=resets",
-      "+test=reset_all",
-      "+test=tap +mem_fault0=stuck1:u_part0.g_bank[4]:45:17 +mem_fault1=flip:u_part3.g_bank[6]:100:40:12:9 +mem_fault2=stuck0:u_part5.u_result:200:63 +mem_fault3=force1:u_part6.u_result:31:0:230:50",
-      "+test=mbist",
-      "+test=shift",
-      "+test=stray_symbol",
-      "+test=illegal_config",
-      "+test=solve_readback"
-    ],
-    "instance": "dut.u_part0"
+      "+test=traffic",
+      "+test=stalls",
+      "+test=control",
+      "+test=solve",
+      "+test=bist_fault +mem_fault0=stuck1:g_bank[4]:45:17",
+      "+test=bist_fault +mem_fault0=stuck0:g_bank[1]:100:2",
+      "+test=bist_fault +mem_fault0=flip:g_bank[6]:100:40:12:9",
+      "+test=bist_fault +mem_fault0=force0:g_bank[3]:90:5:20:5",
+      "+test=bist_fault +mem_fault0=stuck0:u_result:200:63",
+      "+test=bist_fault +mem_fault0=flip:u_result:31:0:230:50"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mcc_model.py",

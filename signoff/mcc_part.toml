@@ -76,10 +76,3 @@ reason = "each scan chain ends in a lockup latch that opens on the falling edge,
 # The IR workload: burst by default, shift with -D workload=shift
 [vars]
 workload = "burst"
-
-[[extra_bench]]
-top = "mcc_part_tb"
-files = ["tests/bench/mcc_part_tb.sv"]
-plusargs = ["+test=traffic", "+test=stalls", "+test=control", "+test=sustained",
-            "+test=bist_fault +mem_fault0=stuck1:g_bank[4]:45:17",
-            "+test=bist_fault +mem_fault0=flip:u_result:31:0:230:50"]
