@@ -46,6 +46,7 @@
       "+test=stalls",
       "+test=control",
       "+test=solve",
+      "+test=shift",
       "+test=bist_fault +mem_fault0=stuck1:g_bank[4]:45:17",
       "+test=bist_fault +mem_fault0=stuck0:g_bank[1]:100:2",
       "+test=bist_fault +mem_fault0=flip:g_bank[6]:100:40:12:9",

@@ -52,13 +52,17 @@ module mcc_part_tb;
   logic        bist_done;
   logic        bist_fail;
   logic [7:0]  scan_out;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic        scan_fill = 1'b0;
 
   mcc_part dut (
     .clk_core       (clk_core),
     .rst_n          (rst_n),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
-    .scan_in        (8'd0),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
     .scan_out       (scan_out),
     .smp_valid      (smp_valid),
     .smp_first      (smp_first),
@@ -166,6 +170,19 @@ module mcc_part_tb;
       end
       column <= north;
       spine  <= column;
+    end
+
+    // Fill the port registers with random data in shift, as the top's
+    // chains do through its spine registers
+    if (scan_fill) begin
+      spine.valid <= 1'($urandom);
+      spine.first <= 1'($urandom);
+      spine.chain <= 6'($urandom);
+      spine.half  <= 1'($urandom);
+      spine.data  <= {$urandom, $urandom};
+      spine.tx    <= {$urandom, $urandom};
+      spine.sign  <= {$urandom, $urandom};
+      scan_in     <= 8'($urandom);
     end
   end
 
@@ -1094,6 +1111,30 @@ module mcc_part_tb;
     check_all_spectra();
   endtask
 
+  // Shift random data for 3,000 cycles, capture once, shift 500 more, then
+  // leave test mode and check that a reset and a clear bring the partition
+  // back. This is the shift workload's activity.
+  task automatic test_shift();
+    repeat (4) @(posedge clk_core);
+    test_mode = 1'b1;
+    repeat (2) @(posedge clk_core);
+    scan_en = 1'b1;
+    scan_fill = 1'b1;
+    repeat (3000) @(posedge clk_core);
+    scan_en = 1'b0;
+    @(posedge clk_core);
+    scan_en = 1'b1;
+    repeat (500) @(posedge clk_core);
+    scan_fill = 1'b0;
+    scan_en = 1'b0;
+    repeat (2) @(posedge clk_core);
+    test_mode = 1'b0;
+    $display("3500 shift cycles done, leaving test mode");
+    reset_partition(16);
+    clear_partition();
+    check_all_spectra();
+  endtask
+
   // Run the test that the plusargs name
   initial begin
     int seed;
@@ -1153,6 +1194,9 @@ module mcc_part_tb;
       end
       "bist_fault": begin
         test_bist_fault();
+      end
+      "shift": begin
+        test_shift();
       end
       "control": begin
         test_symbols();
