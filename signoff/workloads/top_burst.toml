@@ -7,4 +7,4 @@ to_ns = "burst_end_ns"
 
 # Each partition's power in the same workload, from its own sign-off run
 # (power_mw of mcc_part with signoff/workloads/burst.toml)
-macro_mw.mcc_part = 69.24
+macro_mw.mcc_part = 69.25

@@ -5,4 +5,4 @@ workload = "test=shift +period_ns=10"
 
 # Each partition's power in the same workload, from its own sign-off run
 # (power_mw of mcc_part with signoff/workloads/shift.toml)
-macro_mw.mcc_part = 7.15
+macro_mw.mcc_part = 8.76

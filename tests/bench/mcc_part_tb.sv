@@ -56,6 +56,7 @@ module mcc_part_tb;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = '0;
   logic        scan_fill = 1'b0;
+  logic        scan_dirty = 1'b0;
 
   mcc_part dut (
     .clk_core       (clk_core),
@@ -198,7 +199,7 @@ module mcc_part_tb;
   always @(posedge clk_core) begin
     if (mute_reads > 0) begin
       mute_reads = mute_reads - 1;
-    end else if (rst_n) begin
+    end else if (rst_n && !scan_dirty) begin
       if (rd_valid) begin
         if (pending.size() == 0) begin
           report_error("rd_valid without a request");
@@ -241,16 +242,16 @@ module mcc_part_tb;
     if (rst_n && !smp_ready) begin
       ready_low_cycles <= ready_low_cycles + 1;
     end
-    if (&reset_history && beat_history[1] && sts_idle) begin
+    if (&reset_history && beat_history[1] && sts_idle && !scan_dirty) begin
       report_error("sts_idle high two cycles after a beat reached the port");
     end
-    if (quiet_control && rst_n) begin
+    if (quiet_control && rst_n && !scan_dirty) begin
       if (!rd_ready || !smp_ready || sts_solving || bist_done || bist_fail) begin
         report_error($sformatf("idle partition shows rd_ready %b smp_ready %b sts_solving %b bist_done %b bist_fail %b",
                         rd_ready, smp_ready, sts_solving, bist_done, bist_fail));
       end
     end
-    if (overflow_free && rst_n && sts_overflow) begin
+    if (overflow_free && rst_n && sts_overflow && !scan_dirty) begin
       report_error("sts_overflow high without a saturation");
     end
   end
@@ -1113,9 +1114,12 @@ module mcc_part_tb;
 
   // Shift random data for 3,000 cycles, capture once, shift 500 more, then
   // leave test mode and check that a reset and a clear bring the partition
-  // back. This is the shift workload's activity.
+  // back. This is the shift workload's activity. On the netlist the chains
+  // shift the random data through every register, so the readback and
+  // status checks wait for the reset.
   task automatic test_shift();
     repeat (4) @(posedge clk_core);
+    scan_dirty = 1'b1;
     test_mode = 1'b1;
     repeat (2) @(posedge clk_core);
     scan_en = 1'b1;
@@ -1131,6 +1135,7 @@ module mcc_part_tb;
     test_mode = 1'b0;
     $display("3500 shift cycles done, leaving test mode");
     reset_partition(16);
+    scan_dirty = 1'b0;
     clear_partition();
     check_all_spectra();
   endtask
