@@ -283,6 +283,7 @@ module ammonite_mcc_tb;
   int           stream_index = 0;
   int           beat_index = 0;
   int           mismatches = 0;
+  longint       stream_first_cycle [0:1];
   longint       stream_last_cycle [0:1];
   bit           coef_held = 0;
   logic [127:0] held_data;
@@ -366,6 +367,7 @@ module ammonite_mcc_tb;
         if (frontend.last_beat_cycle[64*stream_index+63] < 0) begin
           fail("coefficient stream began before the last symbol of its measurement arrived");
         end
+        stream_first_cycle[stream_index] = core_cycle;
         note($sformatf("stream %0d began", stream_index));
       end
       expected = expected_coef[stream_index * MAX_STREAM + beat_index];
@@ -398,6 +400,16 @@ module ammonite_mcc_tb;
       runs_finished = 0;
     end
   endtask
+
+  // The ingress and coefficient gates close with the reset pin itself, before any clock edge
+  always @(negedge rst_n) begin
+    if (checks_armed) begin
+      #0.001;
+      if (in_ready !== 1'b0 || coef_valid !== 1'b0) begin
+        fail($sformatf("in_ready %b and coef_valid %b just after rst_n fell", in_ready, coef_valid));
+      end
+    end
+  end
 
   // Core-side monitors in a fixed order, with the reset pin recorded last
   always @(posedge clk_core) begin
@@ -791,8 +803,16 @@ module ammonite_mcc_tb;
   endtask
 
   // Tests
+
+  // Core cycles from the last beat of the sustained run to its first
+  // coefficient beat, with coef_ready always high. It pins the sequencer's
+  // end delay and settle time, which no word of the stream shows.
+  localparam longint SUSTAINED_LATENCY = 311;
+
   task automatic test_sustained();
     longint span;
+    longint latency;
+    longint burst_end_cycle;
     int figure;
     realtime burst_start_ns;
     realtime burst_end_ns;
@@ -809,6 +829,7 @@ module ammonite_mcc_tb;
       @(posedge clk_core);
     end
     burst_end_ns = $realtime;
+    burst_end_cycle = core_cycle;
     wait_group(0, 0, readback_count[0]);
     if (frontend.first_beat_cycle[0] < 0 || frontend.last_beat_cycle[63] < 0) begin
       fail("the front end did not send 64 symbols");
@@ -819,6 +840,11 @@ module ammonite_mcc_tb;
     $display("FIGURE symbol_cycles %0d", figure);
     $display("FIGURE burst_start_ns %0d", int'(burst_start_ns));
     $display("FIGURE burst_end_ns %0d", int'(burst_end_ns));
+    latency = stream_first_cycle[0] - burst_end_cycle;
+    note($sformatf("the stream began %0d cycles after the last beat", latency));
+    if (latency != SUSTAINED_LATENCY) begin
+      fail($sformatf("the stream began %0d cycles after the last beat, expected %0d", latency, SUSTAINED_LATENCY));
+    end
     expect_idle(1, "after the run");
     check_edge_words();
   endtask
@@ -1015,7 +1041,10 @@ module ammonite_mcc_tb;
       fail("presetn did not fall inside the transfer");
     end
     apb_expect(ADDR_SOLVER, 32'h00000002, "first access after presetn");
-    apb_expect(ADDR_PRB_COUNT, 32'd273, "after presetn");
+
+    // The case wrote SOLVER, PRB_COUNT, HOLDOFF and every PRB_POS, so each must read back reset
+    expect_reset_values("after presetn");
+    note("every register read its reset value after presetn");
     apb_write(ADDR_HOLDOFF, 32'd700);
     apb_expect(ADDR_HOLDOFF, 32'd700, "after presetn");
   endtask
@@ -1084,9 +1113,14 @@ module ammonite_mcc_tb;
     expect_idle(1, "after the run");
   endtask
 
+  // Never assigned, so it keeps the value that the simulator's start state gave it
+  logic [63:0] start_probe;
+
   // Assert every reset at its minimum length before the first clk_core edge, so that the state
-  // they meet is the simulator's random start
+  // they meet is the simulator's random start. The run's entry passes +verilator+rand+reset+2;
+  // without it Verilator starts from zeros, which the probe shows.
   task automatic random_start_reset();
+    realtime fork_ns;
     scan_en = 1'b0;
     scan_in = $urandom;
     tms = 1'($urandom);
@@ -1098,19 +1132,49 @@ module ammonite_mcc_tb;
     apb_pwdata = '0;
     set_core_period(core_period_ns);
     checks_armed = 0;
+    if (start_probe === 64'd0) begin
+      fail("the start state is all zeros, not random");
+    end
+    note($sformatf("start state probe %h", start_probe));
     #0.05;
     rst_n = 1'b0;
     presetn = 1'b0;
     trst_n = 1'b0;
+
+    // Offer an ID read during presetn, which would end within three pclk edges out of reset
+    apb_psel = 1'b1;
+    apb_penable = 1'b1;
+    apb_paddr = ADDR_ID;
     #0.05;
+    if (in_ready !== 1'b0 || coef_valid !== 1'b0 || tdo !== 1'b0) begin
+      fail($sformatf("in_ready %b, coef_valid %b, tdo %b as the resets fell from the start state",
+                     in_ready, coef_valid, tdo));
+    end
     core_free = 1;
+    fork_ns = $realtime;
     fork
       begin
-        #(core_period_ns * 16 - 0.05);
+        repeat (15) begin
+          @(posedge clk_core);
+          #0.01;
+          if (in_ready !== 1'b0 || coef_valid !== 1'b0) begin
+            fail("in_ready or coef_valid high during the reset from the start state");
+          end
+        end
+        #(fork_ns + core_period_ns * 16 - 0.05 - $realtime);
         rst_n = 1'b1;
       end
       begin
-        #39.95;
+        repeat (4) begin
+          @(posedge pclk);
+          #0.01;
+          if (apb_pready !== 1'b0) begin
+            fail("apb_pready high during presetn from the start state");
+          end
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        #(fork_ns + 39.95 - $realtime);
         presetn = 1'b1;
       end
       begin
@@ -1144,10 +1208,70 @@ module ammonite_mcc_tb;
     end
   endtask
 
+  // Reset the core for exactly its minimum length, from the middle of a clk_core cycle
+  task automatic core_reset_minimum();
+    #(core_period_ns * 0.5);
+    rst_n = 1'b0;
+    #(core_period_ns * 16);
+    rst_n = 1'b1;
+  endtask
+
+  // Check the early readback words during the measurement, then reset the core in the middle of
+  // the stream. The stream and the run are abandoned, hold-off restarts and every valid bit is
+  // cleared, so a spectra word that held data reads zero.
+  task automatic reset_in_stream();
+    longint early_cycle;
+    logic [79:0] entry;
+    int spectra;
+    while (1) begin
+      early_cycle = frontend.last_beat_cycle[early_symbol[0]];
+      if (early_cycle >= 0 && frontend.cycle - early_cycle >= 64) begin
+        break;
+      end
+      @(posedge clk_core);
+    end
+    check_readback_words(0, 0, early_count[0], "during the measurement");
+    while (!(stream_index == 0 && beat_index >= run_beats[0] / 2)) begin
+      @(posedge clk_core);
+    end
+    note($sformatf("rst_n for 16 cycles at stream beat %0d", beat_index));
+    fork
+      core_reset_minimum();
+      begin
+        #(core_period_ns * 0.5);
+        abandon_group();
+      end
+    join
+    holdoff_check = run_holdoff[0];
+    poll_status();
+    if (last_status[4:0] != 5'd0 || last_status[31:16] != 16'd0 || !last_status[HOLDOFF]) begin
+      fail($sformatf("STATUS %08h after rst_n in the stream, expected no run, RUN_COUNT 0 and HOLDOFF", last_status));
+    end
+    holdoff_check = 0;
+    spectra = -1;
+    for (int i = 0; i < early_count[0] && spectra < 0; i++) begin
+      if (!readback_list[i][75] && readback_list[i][63:0] != 64'd0) begin
+        spectra = i;
+      end
+    end
+    if (spectra < 0) begin
+      fail("the reset_all case has no nonzero spectra word to read after the reset");
+    end
+    entry = readback_list[spectra];
+    entry[63:0] = 64'd0;
+    readback_expect(entry, "after rst_n in the stream");
+    note($sformatf("%s reads zero after the core reset", describe_address(entry[79:64])));
+  endtask
+
   task automatic test_reset_all();
     logic [31:0] unused;
     bit slverr;
     bit abandoned;
+    int start_cycles;
+    int first;
+    bit mode;
+    bit open;
+    longint write_end;
     note("all resets released after their minimum length from a random state");
     checks_armed = 1;
     fork
@@ -1162,27 +1286,6 @@ module ammonite_mcc_tb;
     join
     time_transfer();
 
-    // A write spans about two round trips of the free-running handshake, so sweeping the first
-    // half of it puts the reset in each clk_core cycle of one round trip
-    note("rst_n in each clk_core cycle of a SOLVER write");
-    for (int offset = 0; offset <= transfer_cycles / 2 + 2; offset++) begin
-      fork
-        apb_write(ADDR_SOLVER, 32'h00000100 | 32'(offset % 16));
-        begin
-          @(posedge pclk);
-          wait_core(offset);
-          #(core_period_ns * 0.5);
-          rst_n = 1'b0;
-          #(core_period_ns * 16);
-          rst_n = 1'b1;
-        end
-      join
-      apb_expect(ADDR_SOLVER, 32'h00000100 | 32'(offset % 16), $sformatf("rst_n at cycle %0d of a write", offset));
-      if (offset % 8 == 0) begin
-        check_after_reset(32'h00000100 | 32'(offset % 16), $sformatf("rst_n at cycle %0d of a write", offset));
-      end
-    end
-
     note("rst_n in every seventh clk_core cycle of a STATUS read");
     for (int offset = 0; offset <= transfer_cycles + 2; offset += 7) begin
       fork
@@ -1190,10 +1293,7 @@ module ammonite_mcc_tb;
         begin
           @(posedge pclk);
           wait_core(offset);
-          #(core_period_ns * 0.5);
-          rst_n = 1'b0;
-          #(core_period_ns * 16);
-          rst_n = 1'b1;
+          core_reset_minimum();
         end
       join
       if (last_status[4:0] != 5'd0) begin
@@ -1251,8 +1351,66 @@ module ammonite_mcc_tb;
         rst_n = 1'b1;
       end
     join
-    wait_group(0, 0, readback_count[0]);
-    expect_idle(1, "after the run");
+    reset_in_stream();
+    expect_idle(0, "after rst_n in the stream");
+
+    // A START write spans two round trips of the handshake, and the core acknowledges the START
+    // in the second. Sweep rst_n over every clk_core cycle of that round trip. A START whose
+    // write is still open when rst_n falls must start exactly one run after the reset, and one
+    // whose write has ended is abandoned. A hold-off of zero shows a run as pilot strobe 0 at once.
+    apb_write(ADDR_HOLDOFF, 32'd0);
+    apb_write(ADDR_STROBE_INTERVAL, 32'hFFFF);
+    run_mode[0] = 0;
+    run_holdoff[0] = 0;
+    run_interval[0] = 32'hFFFF;
+    begin_group(1);
+    frontend.enabled = 0;
+    fork
+      apb_write(ADDR_CTRL, 32'd1);
+      begin
+        @(posedge pclk);
+        first = int'(core_cycle);
+      end
+    join
+    start_cycles = int'(core_cycle) - first;
+    note($sformatf("a START write takes %0d clk_core cycles", start_cycles));
+    core_reset_minimum();
+
+    note("rst_n in each clk_core cycle of the second round trip of a START write");
+    for (int offset = start_cycles / 2 - 2; offset <= start_cycles; offset++) begin
+      mode = 1'(offset);
+      run_mode[0] = int'(mode);
+      begin_group(1);
+      frontend.enabled = 0;
+      fork
+        begin
+          apb_write(ADDR_CTRL, {30'd0, mode, 1'b1});
+          write_end = core_cycle;
+        end
+        begin
+          @(posedge pclk);
+          first = int'(core_cycle);
+          wait_core(offset);
+          core_reset_minimum();
+          strobes_seen = 0;
+        end
+      join
+      open = write_end > longint'(first + offset);
+      repeat (64) begin
+        if (strobes_seen > 0) begin
+          break;
+        end
+        @(posedge clk_core);
+      end
+      if (strobes_seen != int'(open)) begin
+        fail($sformatf("%0d runs started after rst_n at cycle %0d of a START write that %s at cycle %0d",
+                       strobes_seen, offset, open ? "had not ended" : "ended", write_end - first));
+      end
+      core_reset_minimum();
+    end
+    note("each START write cut by rst_n started one run, and each that had ended none");
+    abandon_group();
+    expect_idle(0, "after the START sweep");
   endtask
 
   task automatic test_tap();
@@ -1262,6 +1420,8 @@ module ammonite_mcc_tb;
     bit abandoned;
     bit done;
     realtime start_ns;
+    longint start_cycle;
+    logic [63:0] word;
     logic [3:0] unused_codes [0:4];
     unused_codes = '{4'b0000, 4'b0100, 4'b0111, 4'b1000, 4'b1110};
 
@@ -1306,12 +1466,22 @@ module ammonite_mcc_tb;
     tap_expect_idcode("after trst_n");
 
     // A core reset clears every done and fail bit, and they read zero before it ends
-    note("MBIST register during a core reset");
+    note("MBIST register and an APB write during a core reset");
     tap_load(IR_MBIST);
     rst_n = 1'b0;
-    tap_idle(3);
-    tap_shift_dr(17, 64'd0, out);
-    rst_n = 1'b1;
+    fork
+      begin
+        tap_idle(3);
+        tap_shift_dr(17, 64'd0, out);
+        rst_n = 1'b1;
+      end
+      begin
+        apb_write(ADDR_HOLDOFF, 32'd700);
+        if (rst_n !== 1'b1) begin
+          fail("a HOLDOFF write ended during a core reset");
+        end
+      end
+    join
     if (out[16:1] !== 16'd0) begin
       fail($sformatf("MBIST register captured %05h during a core reset", out[16:0]));
     end
@@ -1336,12 +1506,69 @@ module ammonite_mcc_tb;
     core_free = 1;
     note("IDCODE, BYPASS and unused instructions checked");
 
-    // Run MBIST on idle memories and check its fail bits against the planted faults
-    note("MBIST through the TAP");
+    // A start that trst_n clears before the next clk_core edge never reaches the core, so a
+    // readback is not held back by a test
+    note("trst_n between Update-DR and the next clk_core edge");
+    tap_load(IR_MBIST);
+    stop_core();
+    tap_shift_dr(17, 64'd1, out);
+    #3.0;
+    trst_n = 1'b0;
+    #40.0;
+    trst_n = 1'b1;
+    core_free = 1;
+    start_cycle = core_cycle;
+    readback(16'h0800, word);
+    if (core_cycle - start_cycle >= MARCH_CYCLES / 2) begin
+      fail($sformatf("a readback after the withdrawn start took %0d cycles, so MBIST ran", core_cycle - start_cycle));
+    end
+    note($sformatf("the withdrawn start ran no test, a readback took %0d cycles", core_cycle - start_cycle));
+
+    // The start level crosses again after each core reset, so sweep rst_n over every clk_core
+    // cycle of the crossing. Only the test after the last reset may run, and it runs once.
+    note("MBIST start with rst_n in each clk_core cycle of its crossing");
+    tap_idle(1);
     tap_load(IR_MBIST);
     tap_shift_dr(17, 64'd1, out);
+    for (int offset = 0; offset < START_CROSSING; offset++) begin
+      wait_core(offset);
+      core_reset_minimum();
+    end
     start_ns = $realtime;
+    start_cycle = core_cycle;
+
+    // trst_n in the running test clears the start bit, and the test still runs to its end. The
+    // start is set again before the end, so the done bits stay up for the polls.
+    wait_core(40);
+    note("trst_n during MBIST");
+    trst_n = 1'b0;
+    #40.0;
+    trst_n = 1'b1;
+    fork
+      begin
+        readback(16'h0800, word);
+        if (core_cycle - start_cycle < MARCH_CYCLES) begin
+          fail($sformatf("a readback issued after trst_n ended %0d cycles into MBIST, before March C- could end",
+                         core_cycle - start_cycle));
+        end
+        if (word !== 64'd0) begin
+          fail($sformatf("result word 0 of partition 0 read %h after MBIST", word));
+        end
+      end
+      begin
+        tap_idle(1);
+        tap_load(IR_MBIST);
+        tap_shift_dr(17, 64'd1, out);
+        if (out[8:0] !== 9'd0) begin
+          fail($sformatf("MBIST register captured %05h after trst_n, expected start and done clear", out[16:0]));
+        end
+      end
+    join
+
+    // The test has ended, and its done state holds with clk_core stopped until the start falls
+    stop_core();
     wait_mbist(start_ns);
+    core_free = 1;
     clear_mbist_start();
   endtask
 
@@ -1350,6 +1577,10 @@ module ammonite_mcc_tb;
   // after it add about a dozen
   localparam int MARCH_CYCLES = 2560;
   localparam int MARCH_MARGIN = 64;
+
+  // From rst_n rising to the partitions' start register: the reset synchronizer, the control
+  // copy, the start synchronizer, the start register and the partition's pin and copy
+  localparam int START_CROSSING = 10;
 
   // Find the partitions whose memories the models' +mem_faultN plusargs
   // spoil. Each fault must name its partition (u_part0 to u_part7), so that
@@ -1513,12 +1744,36 @@ module ammonite_mcc_tb;
     #(core_low_ns);
   endtask
 
+  // In test mode the APB reset takes presetn through the bypass, without the
+  // synchronizer, so a pulse while clk_core runs must clear the registers
+  task automatic presetn_in_test_mode();
+    apb_write(ADDR_HOLDOFF, 32'd700);
+    tap_idle(1);
+    tap_load(IR_SCAN);
+    checks_armed = 0;
+    wait_core(4);
+    presetn = 1'b0;
+    wait_core(4);
+    presetn = 1'b1;
+    wait_core(8);
+    stop_tck();
+    trst_n = 1'b0;
+    #40.0;
+    trst_n = 1'b1;
+    tck_running = 1;
+    wait_core(4);
+    checks_armed = 1;
+    apb_expect(ADDR_HOLDOFF, 32'd1024, "after presetn in test mode");
+    note("presetn in test mode cleared the registers");
+  endtask
+
   // In RTL the chains are not stitched, so scan_out is not compared. The run shows that SCAN sets
   // test mode, that the shift and capture sequence with scan_en and random scan_in leaves no state
   // that trst_n and the resets cannot clear, and that a calibration afterwards matches the model.
   task automatic test_shift();
     real quiet;
     load_run(0, "shift", "");
+    presetn_in_test_mode();
     tap_idle(1);
     tap_load(IR_SCAN);
     checks_armed = 0;

@@ -4,11 +4,29 @@ localparam int APB_WAIT_LIMIT = 20000;
 
 bit apb_timed_out;
 
+// Writes to writable registers and reads of STATUS and RB_* wait for the core
+function automatic bit apb_needs_core(input bit write, input logic [11:0] address);
+  logic [9:0] word;
+  bit in_map;
+  bit core_read;
+  word = address[11:2];
+  in_map = word <= 10'd10 || word[9:3] == 7'd2 || word[9:5] == 5'd1;
+  core_read = word == 10'd2 || (word >= 10'd8 && word <= 10'd10);
+  return in_map && (write ? word != 10'd0 && !core_read : core_read);
+endfunction
+
 // Run one transfer from the next pclk edge, abandoning it if presetn falls
 task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit abandoned);
   int waits;
+  bit core_reset_throughout;
+  string kind;
+  kind = "read";
+  if (write) begin
+    kind = "write";
+  end
   @(posedge pclk);
+  core_reset_throughout = !rst_n;
   apb_psel    <= 1'b1;
   apb_penable <= 1'b0;
   apb_pwrite  <= write;
@@ -25,7 +43,11 @@ task automatic apb_transfer(input bit write, input logic [11:0] address, input l
       abandoned = 1;
       break;
     end
+    core_reset_throughout &= !rst_n;
     if (apb_pready === 1'b1) begin
+      if (core_reset_throughout && apb_needs_core(write, address)) begin
+        fail($sformatf("APB %s of 0x%03h ended while rst_n held the core in reset", kind, address));
+      end
       break;
     end
     waits++;

@@ -1,0 +1,128 @@
+Verification
+============
+
+The top bench drives ``ammonite_mcc`` through its ports alone, from a reference model's vectors, and checks every outcome against the specification. Each bench run is one entry of the design's plusargs list, and you run them all with ``make bench``. A run passes when its last line is ``BENCH PASS``. A wrong outcome prints ``BENCH FAIL`` with the message given in the tables below and ends the run.
+
+Some checks watch every run. Outside test mode, every falling edge of ``rst_n`` must take ``in_ready`` and ``coef_valid`` low at once, and they and ``pilot_strobe`` must stay low on every later ``clk_core`` edge of the reset. Every APB transfer that needs the core (a write to a writable register, or a read of ``STATUS`` or ``RB_*``) fails if ``apb_pready`` rises while ``rst_n`` has been low since the transfer began.
+
+Resets
+------
+
+The rows below trace the reset tests that the requirements ask for, against the section Resets of the specification and the section Where requests meet of the interface description. Each reset is held for exactly its minimum length (16 ``clk_core`` cycles, 40 ns for ``presetn`` and ``trst_n``) unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 16 28
+
+   * - Requirement
+     - What is checked
+     - Run
+     - Message
+   * - ``rst_n`` alone in mid-traffic, ingress
+     - ``rst_n`` for 16 to 24 cycles after strobe 6, with a symbol in flight. The ports close, the run is abandoned with ``RUN_COUNT`` 0, a stray symbol sent across the reset is taken and discarded, and the next run matches the model.
+     - ``+test=resets``
+     - ``in_ready %b and coef_valid %b just after rst_n fell``, ``in_ready not low during core reset``, ``STATUS %08h after core reset, expected no run and RUN_COUNT 0``, ``the stray symbol was not taken after the core reset``
+   * - ``rst_n`` alone in mid-traffic, between a strobe and its symbol
+     - The symbol of the abandoned strobe arrives during the hold-off and is discarded, and the next run matches the model.
+     - ``+test=stray_symbol``
+     - ``STATUS %08h lacks HOLDOFF after core reset``, ``only %0d stray symbols were taken``
+   * - ``rst_n`` alone in mid-traffic, coefficient stream, at its minimum length
+     - ``rst_n`` at beat 256 of a 512-beat stream. ``coef_valid`` falls at once, no beat transfers in or after the reset, ``STATUS`` shows no run, ``RUN_COUNT`` 0 and ``HOLDOFF``, and a spectra word that held data reads zero, because every valid bit is cleared.
+     - ``+test=reset_all +verilator+rand+reset+2``
+     - ``coefficient beat outside an expected stream``, ``STATUS %08h after rst_n in the stream, expected no run, RUN_COUNT 0 and HOLDOFF``, ``after rst_n in the stream: readback of ... gave ..., expected 0``
+   * - ``presetn`` alone in mid-traffic, at its minimum length
+     - ``presetn`` in the third cycle of a ``SOLVER`` write during a measurement. The transfer is abandoned, every register reads its reset value (the case has written ``SOLVER``, ``PRB_COUNT``, ``HOLDOFF`` and every ``PRB_POS``), and the run continues with its copy and matches the model.
+     - ``+test=resets``
+     - ``presetn did not fall inside the transfer``, ``after presetn: read 0x%03h gave %08h, expected %08h``, ``the run did not continue through presetn``
+   * - ``presetn`` alone, pending readback
+     - ``presetn`` withdraws a readback held back by the solve, and only the last ``RB_ADDR`` write is answered.
+     - ``+test=readback_stall``
+     - ``readback after presetn gave %h, expected %h``
+   * - ``trst_n`` alone in mid-traffic, at its minimum length
+     - ``trst_n`` in the 14th bit of an ``IDCODE`` shift during a measurement, which the run does not notice.
+     - ``+test=resets``
+     - ``trst_n did not fall inside the shift``, ``first access after trst_n: IDCODE read %08h``
+   * - ``trst_n`` alone, test mode and a running BIST
+     - With ``tck`` stopped, ``trst_n`` ends test mode, so a held APB read completes. During March C-, ``trst_n`` clears the start bit at once and the test still runs to its end. A readback issued after it waits for the whole march, and the done and fail bits then arrive as planted.
+     - ``+test=tap +mem_fault0=...``
+     - ``ID read after test mode ended gave %08h``, ``MBIST register captured %05h after trst_n, expected start and done clear``, ``a readback issued after trst_n ended %0d cycles into MBIST, before March C- could end``
+   * - An access in the first cycle after ``rst_n`` ends
+     - An ingress beat is offered in the first ``clk_core`` cycle after the reset and an APB write starts at the first ``pclk`` edge. The beat waits for ``in_ready`` and is taken, and the write completes.
+     - ``+test=resets``
+     - ``no ingress beat was offered in the first cycle after the core reset``, ``the stray symbol was not taken after the core reset``
+   * - An access in the first cycle after ``presetn`` ends
+     - A ``SOLVER`` read starts at the first ``pclk`` edge after the release and returns the reset value.
+     - ``+test=resets``
+     - ``first access after presetn: read 0x00c gave %08h, expected 00000002``
+   * - An access in the first cycle after ``trst_n`` ends
+     - The first ``tck`` edge after the release leaves Test-Logic-Reset, and an ``IDCODE`` shift follows at once.
+     - ``+test=resets``, ``+test=tap``
+     - ``first access after trst_n: IDCODE read %08h``, ``after trst_n: IDCODE read %08h``
+   * - All resets together at their minimum lengths, from a random start state
+     - Verilator fills every register, memory and bench variable at random (``+verilator+rand+reset+2``), and a bench word that is never assigned must not read zero. The three resets fall together before the first clock edge. ``in_ready``, ``coef_valid`` and ``tdo`` are low at once, and an ID read offered during ``presetn`` gets no ``apb_pready``. After the release ``IDCODE``, every register's reset value and an idle ``STATUS`` are read, and the readback words and first 256 stream beats of a run started afterwards match the model.
+     - ``+test=reset_all +verilator+rand+reset+2``
+     - ``the start state is all zeros, not random``, ``in_ready %b, coef_valid %b, tdo %b as the resets fell from the start state``, ``apb_pready high during presetn from the start state``, ``after all resets: ...``
+   * - No port accepts a transfer while ``rst_n`` holds the core in reset
+     - A ``HOLDOFF`` write started during a 1 us core reset completes only after the reset.
+     - ``+test=tap``
+     - ``APB write of 0x018 ended while rst_n held the core in reset``, ``a HOLDOFF write ended during a core reset``
+   * - ``rst_n`` in each cycle of a ``pclk`` to ``clk_core`` transfer
+     - A ``START`` write spans two round trips of the handshake, and the core acknowledges the ``START`` in the second. ``rst_n`` falls in each ``clk_core`` cycle of that round trip. A ``START`` whose write has not ended when ``rst_n`` falls must give exactly one run after the reset, seen as pilot strobe 0 with a hold-off of zero, and one whose write has ended gives none. A ``START`` cut in the first cycle of its write starts the run of the row on the coefficient stream.
+     - ``+test=reset_all +verilator+rand+reset+2``
+     - ``%0d runs started after rst_n at cycle %0d of a START write that had not ended at cycle %0d``
+   * - ``rst_n`` in a ``clk_core`` to ``pclk`` status return
+     - ``rst_n`` falls in every seventh ``clk_core`` cycle of a ``STATUS`` read, which waits for the reset and shows no run.
+     - ``+test=reset_all +verilator+rand+reset+2``
+     - ``STATUS %08h read across a core reset``
+   * - ``presetn`` in each cycle of a ``pclk`` to ``clk_core`` transfer and back
+     - ``presetn`` falls in each ``pclk`` cycle of a ``SOLVER`` write and of a ``STATUS`` read. The next write lands, ``SOLVER`` reads back, and ``STATUS`` shows no run.
+     - ``+test=reset_all +verilator+rand+reset+2``
+     - ``presetn at clk_core cycle %0d of a write: ...``, ``presetn at clk_core cycle %0d of a read: ...``
+   * - ``rst_n`` in each cycle of the ``tck`` to ``clk_core`` MBIST start
+     - After Update-DR sets the start bit, ``rst_n`` falls in each of the 10 ``clk_core`` cycles that the start level takes to reach the partitions after the previous reset. Only the test after the last reset runs, and it runs once, to its end, with the planted fail bits.
+     - ``+test=tap +mem_fault0=...``
+     - ``MBIST done bits %02h %0.0f ns after the start, too soon for March C-``, ``MBIST fail bits %02h, expected %02h from the planted faults``
+   * - ``trst_n`` in the ``tck`` to ``clk_core`` MBIST start
+     - ``trst_n`` after Update-DR and before the next ``clk_core`` edge withdraws the start, so a readback is not held back by a test. ``trst_n`` once the start has arrived leaves the test running (row above).
+     - ``+test=tap +mem_fault0=...``
+     - ``a readback after the withdrawn start took %0d cycles, so MBIST ran``
+   * - ``rst_n`` in the ``clk_core`` to ``tck`` done and fail return
+     - ``rst_n`` held across a capture of the MBIST register, which reads zero.
+     - ``+test=tap``
+     - ``MBIST register captured %05h during a core reset``
+
+Other requirements
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 16 28
+
+   * - Requirement
+     - What is checked
+     - Run
+     - Message
+   * - Sustained ingress at one symbol per 128 cycles
+     - 64 symbols with no gap, timed from the first to the last beat, and the coefficient stream against the model.
+     - ``+test=sustained``
+     - ``FIGURE symbol_cycles``, ``coefficient stream differs from the model``
+   * - Readback against accumulation and the solver
+     - Spectra readbacks during the burst and result readbacks issued in the solve, which wait for its end.
+     - ``+test=readback_stall``, ``+test=solve_readback``
+     - ``no readback fell inside the burst``, ``readback returned while STATUS %08h shows SOLVING``
+   * - Start requests while a run is active
+     - A second ``START`` during the first stream is held as ``START_PENDING`` and a third merges into it.
+     - ``+test=back_to_back``
+     - ``STATUS %08h lacks START_PENDING``
+
+Open items
+----------
+
+The ``START`` sweep fails on the current RTL. When ``rst_n`` falls in the last 32 or so ``clk_core`` cycles of a ``START`` write, after the core has acknowledged the ``START`` but before ``apb_pready``, the write still completes and no run starts after the reset (from cycle 64 of a 96-cycle write in the ``reset_all`` run). Where the reset falls in the last 16 cycles of the write, the write also completes while ``rst_n`` is low. The specification requires a run after the reset for every ``START`` whose write had not completed, and requires writes to wait until the core is out of reset. The run stops at the first failing cycle. The sweep is the last check of its run, so every check before it still runs.
+
+These reset cases have no bench check yet:
+
+* ``presetn`` in each cycle of a ``START`` write or an ``RB_ADDR`` write, where no start or readback may be issued twice.
+* ``rst_n`` in each ``tck`` cycle of the done and fail return. Every offset needs its own complete March C- of 2560 cycles, which the sign-off time for the bench does not allow.
+* ``trst_n`` in the second and later ``clk_core`` cycles of the MBIST start. Each needs a complete March C- too. The start is past the first synchronizer stage there, and ``trst_n`` does not reach that stage.
+* A second ``START`` taken from one write while a run is active. With the strobe interval of the sweep a doubled ``START`` would only show as ``START_PENDING``, which the sweep does not read.
