@@ -326,20 +326,56 @@ proc group_of {x y} {
 }
 set top_net [$block findNet u_clock_top.clk_out]
 
-# Stand the APB registers' test clock mux beside the top's mux, with its
-# core-side gate straight on the top's clock. On a group of its own at its
-# place by a road, the gate took clk_core 437 ps after the pin at SS in run
-# r19, and the APB registers behind it 750 ps in capture.
+# Stand the APB registers' test clock mux at the middle of its loads, with
+# its core-side gate fed from a buffer beside the top's mux. On a group of its
+# own by a road, the gate took clk_core 437 ps after the pin at SS in run r19,
+# and the APB registers behind it 750 ps in capture. Beside the top's mux, its
+# tree crowded the middle channel's mouth, and global routing overflowed
+# there. Hung on the top's clock itself, its 100 um of wire loaded the mux's
+# output OR by 15 fF, and every group behind the roads came 14 ps later.
 set apb_mux u_test_control.u_apb_clock_mux
 set apb_cells [mux_cells $apb_mux]
-if {[$block findNet $apb_mux.clk_out] eq "NULL" || [llength $apb_cells] < 3} {
+set apb_net [$block findNet $apb_mux.clk_out]
+if {$apb_net eq "NULL" || [llength $apb_cells] < 3} {
     error "cts_pre.tcl: $apb_mux has no output OR and two gates"
 }
-set offset 6.0
+set apb_x {}
+set apb_y {}
+foreach iterm [$apb_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend apb_x [expr {double([[[$iterm getInst] getBBox] xCenter]) / $dbu}]
+        lappend apb_y [expr {double([[[$iterm getInst] getBBox] yCenter]) / $dbu}]
+    }
+}
+
+# Take the load nearest the middle, since the middle may lie over a partition
+set middle_x [expr {[tcl::mathop::+ {*}$apb_x] / [llength $apb_x]}]
+set middle_y [expr {[tcl::mathop::+ {*}$apb_y] / [llength $apb_y]}]
+set nearest {}
+foreach x $apb_x y $apb_y {
+    set gap [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+        set nearest [list $gap $x $y]
+    }
+}
+lassign $nearest - apb_x apb_y
+set offset 0.0
 foreach cell $apb_cells {
-    put $cell [expr {$channel_x + $offset}] [expr {$spine_y - 4.0}]
+    put $cell [expr {$apb_x + $offset}] $apb_y
     set offset [expr {$offset + 2.0}]
 }
+set apb_feed [add_buffer $leaf_master clock_apb $top_net [expr {$channel_x + 4.0}] $spine_y]
+foreach iterm [$top_net getITerms] {
+    if {[$iterm isInputSignal] && [string match $apb_mux.* [[$iterm getInst] getName]]} {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect $apb_feed
+        $inst setDoNotTouch $kept
+    }
+}
+puts [format "cts_pre.tcl: %s at %.1f %.1f um, fed from the top's mux by %s" $apb_mux $apb_x $apb_y \
+    [$apb_feed getName]]
 
 # Copy each of the top's clock gates whose registers lie in more than one
 # group, so that each group's tree stays local. The ingress column gates each
@@ -410,10 +446,11 @@ foreach iterm [$top_net getITerms] {
     set x [expr {double([[[$iterm getInst] getBBox] xCenter]) / $dbu}]
     set y [expr {double([[[$iterm getInst] getBBox] yCenter]) / $dbu}]
 
-    # Leave the APB clock mux's core-side gate on the top's clock. Behind it
-    # lies the APB tree, and in a group with other registers it delayed them
-    # all to that depth.
-    if {[string match $apb_mux.* [[$iterm getInst] getName]]} {
+    # Leave the APB clock mux's feed on the top's clock. Behind it lies the
+    # APB tree, and in a group with other registers it delayed them all to
+    # that depth: in run r20 the group around the top's mux took it and was
+    # built ten buffers deep.
+    if {[[$iterm getInst] getName] eq "clock_apb_buffer" || [string match $apb_mux.* [[$iterm getInst] getName]]} {
         continue
     }
     dict lappend group_loads [group_of $x $y] [list $iterm $x $y]
