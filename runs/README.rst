@@ -213,3 +213,8 @@ Records
    :glob:
 
    r*
+
+Run r20 (partial)
+-----------------
+
+Made at commit 99db5bb. The partition's whole sign-off (``make signoff_part SIGNOFF_FLAGS=--record``) passed with its port-level bench as the design bench, and the figures are in ``signoff.csv``. The top was rebuilt with the scan heads, padding flops and tails back in the spine, the APB clock mux fed from a buffer at the top's mux and its tree built alone, and a 40-cell delay step. A sign-off run of only slack and clocks on it gave port skew within the limit at every corner and setup met, and hold at FF 17.8 ps short at 60 ingress inputs. The top's whole run, the shift workload's power and drop, the release runs and the project's own checks were not made on this layout.

@@ -15,8 +15,8 @@ ammonite_mcc,setup_slack_ns,-0.001393
 ammonite_mcc,synth_cells,27696
 ammonite_mcc,timed_endpoints,51779
 ammonite_mcc,wire_length_um,622754
-mcc_part,bench_burst_end_ns,12215
-mcc_part,bench_burst_start_ns,4491
+mcc_part,bench_burst_end_ns,8733
+mcc_part,bench_burst_start_ns,1009
 mcc_part,bench_symbol_cycles,128
 mcc_part,cell_area_um2,6372.82
 mcc_part,core_area_um2,17336.3
@@ -25,7 +25,7 @@ mcc_part,excepted_endpoints,0
 mcc_part,exceptions,6
 mcc_part,hold_slack_ns,0.012902
 mcc_part,period_ns,0.943
-mcc_part,power_mw,69.2377
+mcc_part,power_mw,69.2481
 mcc_part,setup_slack_ns,0.022857
 mcc_part,synth_cells,32701
 mcc_part,timed_endpoints,53036
