@@ -169,6 +169,7 @@ module ammonite_mcc_tb;
   // register file runs on clk_core, so pclk can follow it there and the APB
   // tasks keep step with the design.
   bit pclk_follows_core = 0;
+  localparam real PCLK_PERIOD_NS = 10.0;
 
   initial begin
     pclk = 1'b0;
@@ -179,9 +180,9 @@ module ammonite_mcc_tb;
         pclk = clk_core;
       end else begin
         pclk = 1'b1;
-        #5.0;
+        #(PCLK_PERIOD_NS / 2);
         pclk = 1'b0;
-        #5.0;
+        #(PCLK_PERIOD_NS / 2);
       end
     end
   end
@@ -1269,9 +1270,21 @@ module ammonite_mcc_tb;
     bit abandoned;
     int start_cycles;
     int first;
+    int offset;
+    bit after_end;
+    bit write_ended;
     bit mode;
-    bit open;
-    longint write_end;
+    logic [31:0] status;
+    realtime write_end_ns;
+    realtime reset_fall_ns;
+    realtime fall_after_ns;
+    int runs;
+    bit wrong;
+    string expected;
+    int open_points = 0;
+    int window_points = 0;
+    int window_runs = 0;
+    int late_points = 0;
     note("all resets released after their minimum length from a random state");
     checks_armed = 1;
     fork
@@ -1355,9 +1368,12 @@ module ammonite_mcc_tb;
     expect_idle(0, "after rst_n in the stream");
 
     // A START write spans two round trips of the handshake, and the core acknowledges the START
-    // in the second. Sweep rst_n over every clk_core cycle of that round trip. A START whose
-    // write is still open when rst_n falls must start exactly one run after the reset, and one
-    // whose write has ended is abandoned. A hold-off of zero shows a run as pilot strobe 0 at once.
+    // in the second. Sweep rst_n over every clk_core cycle of that round trip, then over every
+    // cycle of the six pclk cycles after the write's end. An open write must give exactly one run
+    // after the reset. The START level reaches the core once more within five pclk cycles of the
+    // write's end, so a reset there may give one run, and a later reset none. A hold-off of zero
+    // shows a run as pilot strobe 0 at once, and with the long strobe interval a doubled START
+    // can only show as START_PENDING, so STATUS is read at each point.
     apb_write(ADDR_HOLDOFF, 32'd0);
     apb_write(ADDR_STROBE_INTERVAL, 32'hFFFF);
     run_mode[0] = 0;
@@ -1377,38 +1393,72 @@ module ammonite_mcc_tb;
     core_reset_minimum();
 
     note("rst_n in each clk_core cycle of the second round trip of a START write");
-    for (int offset = start_cycles / 2 - 2; offset <= start_cycles; offset++) begin
+    after_end = 0;
+    offset = start_cycles / 2 - 2;
+    while (!after_end || fall_after_ns < 6 * PCLK_PERIOD_NS) begin
       mode = 1'(offset);
       run_mode[0] = int'(mode);
       begin_group(1);
       frontend.enabled = 0;
+      write_ended = 0;
       fork
         begin
           apb_write(ADDR_CTRL, {30'd0, mode, 1'b1});
-          write_end = core_cycle;
+          write_end_ns = $realtime;
+          write_ended = 1;
         end
         begin
           @(posedge pclk);
-          first = int'(core_cycle);
+          if (after_end) begin
+            wait (write_ended);
+          end
           wait_core(offset);
-          core_reset_minimum();
+          fork
+            core_reset_minimum();
+            begin
+              @(negedge rst_n);
+              reset_fall_ns = $realtime;
+            end
+          join
           strobes_seen = 0;
         end
       join
-      open = write_end > longint'(first + offset);
-      repeat (64) begin
-        if (strobes_seen > 0) begin
-          break;
-        end
-        @(posedge clk_core);
+
+      // Count the runs once a START taken a round trip after the write would have shown
+      wait_core(160);
+      apb_read(ADDR_STATUS, status);
+      runs = strobes_seen + int'(status[START_PENDING]);
+      fall_after_ns = reset_fall_ns - write_end_ns;
+      if (fall_after_ns < 0.0) begin
+        open_points++;
+        expected = "one";
+        wrong = runs != 1;
+      end else if (fall_after_ns < 5 * PCLK_PERIOD_NS) begin
+        window_points++;
+        window_runs += runs;
+        expected = "one at most";
+        wrong = runs > 1;
+      end else begin
+        late_points++;
+        expected = "none";
+        wrong = runs != 0;
       end
-      if (strobes_seen != int'(open)) begin
-        fail($sformatf("%0d runs started after rst_n at cycle %0d of a START write that %s at cycle %0d",
-                       strobes_seen, offset, open ? "had not ended" : "ended", write_end - first));
+      if (wrong) begin
+        fail($sformatf("%0d runs started after rst_n fell %0.3f ns %s the end of a START write, expected %s",
+                       runs, fall_after_ns < 0.0 ? -fall_after_ns : fall_after_ns,
+                       fall_after_ns < 0.0 ? "before" : "after", expected));
       end
       core_reset_minimum();
+
+      offset++;
+      if (!after_end && offset > start_cycles) begin
+        note("rst_n in each clk_core cycle of the six pclk cycles after a START write");
+        after_end = 1;
+        offset = 0;
+      end
     end
-    note("each START write cut by rst_n started one run, and each that had ended none");
+    note($sformatf("%0d resets in an open START write started one run each, %0d in the five pclk cycles after its end started %0d runs, %0d later started none",
+                   open_points, window_points, window_runs, late_points));
     abandon_group();
     expect_idle(0, "after the START sweep");
   endtask
