@@ -190,7 +190,7 @@ A measurement is single-antenna (64 symbols, antenna 0 to 63) or Hadamard (8 gro
 Register file and crossings
 ---------------------------
 
-The register file is on ``pclk``. The configuration crosses to ``clk_core`` as one bus, copied by a request and acknowledge handshake that runs continuously, and the core's status returns with each acknowledge. The handshake's request and acknowledge pass through ``sync_bit`` synchronisers, and the bus is stable whenever the other side samples it. A write to a register waits until a complete transfer that began after it has ended. ``START`` and a readback request travel as levels that the pclk side holds until the core acknowledges them, so no request is lost or doubled when either side is reset alone. On ``presetn`` the request is withdrawn at the first ``pclk`` edge and the settings return to their reset values only once no transfer holds the bus, so the core never takes a half-reset copy.
+The register file is on ``pclk``. The configuration crosses to ``clk_core`` as one bus, copied by a request and acknowledge handshake that runs continuously, and the core's status returns with each acknowledge. The handshake's request and acknowledge pass through ``sync_bit`` synchronisers, and the bus is stable whenever the other side samples it. A write to a register waits until a complete transfer that began after it has ended. ``START`` and a readback request travel as levels that the pclk side holds until the core acknowledges them, so no request is lost or doubled when either side is reset alone. The ``START`` level stays up for one more transfer after the core's acknowledge, and the write that set it ends with the acknowledge. A core reset clears the core's acknowledge, so a core reset between the acknowledge and that transfer makes the core take the ``START`` again and start its run after the reset, while a core that was not reset sees the same level and starts nothing. That transfer reaches the core within five ``pclk`` cycles of the write's end, so a ``rst_n`` that falls in those cycles may start the run again; the pclk side cannot tell a reset just before the write's end from one just after it. On ``presetn`` the request is withdrawn at the first ``pclk`` edge and the settings return to their reset values only once no transfer holds the bus, so the core never takes a half-reset copy.
 
 Clocks
 ------
@@ -285,7 +285,7 @@ Each of ``rst_n``, ``presetn`` and ``trst_n`` is asserted asynchronously and rel
    * - ``rst_n``
      - 16 ``clk_core`` cycles
      - Sequencer idle, a run in progress or pending is abandoned, ingress, FIFOs, queues and pipelines empty, every valid bit cleared, solvers idle, ``coef_valid`` and ``in_ready`` low. The hold-off restarts.
-     - APB writes and status reads wait until the core is out of reset. A ``START`` whose write had not completed starts a run after the reset.
+     - APB writes and status reads wait until the core is out of reset, except a write whose transfer the core acknowledged before the reset, which ends at once. A ``START`` whose write had not completed when ``rst_n`` fell starts one run after the reset. One whose write had completed starts none if ``rst_n`` falls five or more ``pclk`` cycles after the write's end; within those five cycles it may start one, never two (see the register crossing).
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Every register to its reset value, an APB transfer in progress is abandoned.

@@ -152,7 +152,7 @@ reason = "the sequencer copies the run settings on the synchronized request, and
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.start_wanted", "u_regfile.start_ack_seen", "u_regfile.readback_wanted", "u_regfile.readback_ack_seen", "u_regfile.u_holdoff.value", "u_regfile.u_readback_address.value"]
+from = ["u_regfile.start_wanted", "u_regfile.start_ack_seen", "u_regfile.start_held", "u_regfile.readback_wanted", "u_regfile.readback_ack_seen", "u_regfile.u_holdoff.value", "u_regfile.u_readback_address.value"]
 to = ["u_crossing.live_copy"]
 gated_by = ["u_crossing.u_request_sync.stage2"]
 reason = "the crossing copies the live settings and the START and readback levels on the synchronized request, and the register file changes them only while the request is low"

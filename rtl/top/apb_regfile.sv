@@ -77,6 +77,7 @@ module apb_regfile (
   logic        start_wanted;
   logic        start_ack_seen;
   logic        start_clearing;
+  logic        start_held;
   logic        readback_wanted;
   logic        readback_ack_seen;
   logic        readback_clearing;
@@ -219,16 +220,21 @@ module apb_regfile (
     );
   end
 
-  // Hold START and readback requests as levels until the core answers
-  assign start_request     = start_wanted && !start_ack_seen;
+  // Hold START and readback requests as levels until the core answers. The
+  // START level stays up for one more transfer after the answer: a core that
+  // was reset in between has lost its acknowledge, takes the START again and
+  // starts the run after the reset, while a core that was not sees the same
+  // level and starts nothing new.
+  assign start_request     = (start_wanted && !start_ack_seen) || start_held;
   assign readback_request  = readback_wanted && !readback_ack_seen;
-  assign start_clearing    = complete && start_request && start_ack;
+  assign start_clearing    = complete && start_wanted && !start_ack_seen && start_ack;
   assign readback_clearing = complete && readback_request && readback_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_wanted      <= 1'b0;
       start_ack_seen    <= 1'b0;
+      start_held        <= 1'b0;
       readback_wanted   <= 1'b0;
       readback_ack_seen <= 1'b0;
       readback_done     <= 1'b0;
@@ -241,6 +247,11 @@ module apb_regfile (
         start_wanted <= 1'b1;
       end else if (start_clearing) begin
         start_wanted <= 1'b0;
+      end
+      if (start_clearing) begin
+        start_held <= 1'b1;
+      end else if (complete) begin
+        start_held <= 1'b0;
       end
       if (apply && port_word == WORD_RB_ADDR) begin
         readback_wanted <= 1'b1;
