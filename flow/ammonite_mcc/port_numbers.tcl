@@ -51,9 +51,10 @@ proc ::port_numbers::apply {command sign arguments} {
     while {[string match -* [lindex $arguments $index]] && ![string is double -strict [lindex $arguments $index]]} {
         incr index [expr {[lindex $arguments $index] eq "-clock" ? 2 : 1}]
     }
-    # An input launches at the reference register, early for hold and late
-    # for setup; an output is captured there, late for hold and early for
-    # setup
+    # Sign-off takes the reference register's early arrival for every hold
+    # check and its late arrival for every setup check, at inputs and
+    # outputs alike. Counting outputs the other way round asked about 100 ps
+    # too much of both at SS in run r20, and padded every output port.
     lassign [dict get $means $scene $clock] early late
     # The ingress and APB inputs get the hold allowance: their registers
     # stand where sign-off's reference register shares the least of the tree
@@ -66,9 +67,9 @@ proc ::port_numbers::apply {command sign arguments} {
         set extra $allowance
     }
     if {"-min" in $arguments} {
-        set arrival [expr {$sign > 0 ? $early - $extra : $late}]
+        set arrival [expr {$early - $extra}]
     } elseif {"-max" in $arguments} {
-        set arrival [expr {$sign > 0 ? $late : $early}]
+        set arrival $late
     } else {
         error "port_numbers.tcl: $command with neither -min nor -max: $arguments"
     }
