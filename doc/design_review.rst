@@ -127,12 +127,12 @@ A review of what the first full pass landed (the README, run records, open items
      - Sign-off's electrical check of run r19.
    * - F7
      - The stagger step was 1.84 ns at TT against the quarter period, and 90 ps above the eighth at FF.
-     - Fixed: 44 delay cells, sized from the routed rising edge.
-     - ``make own_stagger`` and sign-off's shift timing in run r19.
+     - Fixed: the step is sized from the routed rising edge; 44 cells read 3.76 ns at SS in the timed simulation, past three eighths of the period, and 42 cells 3.876 ns in run r19, so the step is now 40 cells, as near the quarter period at TT as the slow corner's bound allows.
+     - ``make own_stagger``, ``make own_sdf_sim`` and sign-off's shift timing in run r21.
    * - F8
      - At a release, sign-off does not count the partition's extra bench.
-     - The partition keeps the top bench as its own, whose workload sets its power; the release bars of both levels were run and are listed in the run record.
-     - ``signoff run --release`` on both levels, recorded in run r19.
+     - The partition's design bench is now its own port-level bench (``tests/bench/mcc_part_tb.sv``), which stalls the banks, fills the queues and FIFO, runs a workload at full ingest and a shift run, so sign-off counts it at a release as at any run. The release bars of both levels are listed in the run record.
+     - ``signoff run --release`` on both levels, recorded in run r21.
    * - F9
      - Mutants on a second draw caught 22 of 30; the March C- compare survives because no run has a defective macro.
      - The memory models take a planted stuck bit or coupling fault by plusarg, and a bench run has MBIST find faults in two banks and two result memories. Survivors are answered or listed in the run record.

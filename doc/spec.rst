@@ -400,7 +400,7 @@ The limit is 3% per rail at 1.25 times each workload. Static drop scales with cu
 Shift stagger
 ~~~~~~~~~~~~~
 
-A delay step is 42 ``HB4xp67`` cells. The scan registers take the rising edge of the step, which is about a fifth faster than its falling edge, so the step is sized from the rising edge at the routed loads. On the routed top of run r18 a cell took 83.3 ps at SS, 55.7 ps at TT and 40.6 ps at FF, and the mux and tree of a delayed group added between -29 and +10 ps. The shift period is 10 ns, so the groups' offsets are expected to be:
+A delay step is 40 ``HB4xp67`` cells. The scan registers take the rising edge of the step, which is about a fifth faster than its falling edge, so the step is sized from the rising edge at the routed loads. In run r19 the routed 42-cell step read 3.752 ns at SS in flat timing and 3.876 ns in the timed simulation of the test clock path, just past three eighths of the period, so the step was cut to 40 cells, scaled from those figures. The shift period is 10 ns, so the groups' offsets are expected to be:
 
 .. list-table::
    :header-rows: 1
@@ -413,20 +413,20 @@ A delay step is 42 ``HB4xp67`` cells. The scan registers take the rising edge of
      - Group 3
    * - FF
      - 0
-     - 1.70 ns
+     - 1.72 ns
      - 5.01 ns
-     - 6.71 ns
+     - 6.73 ns
    * - TT
      - 0
-     - 2.34 ns
+     - 2.38 ns
      - 5.01 ns
-     - 7.35 ns
+     - 7.39 ns
    * - SS
      - 0
-     - 3.50 ns
+     - 3.57 ns
      - 5.02 ns
-     - 8.52 ns
+     - 8.59 ns
 
-Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. The timed simulation of the test clock path, which takes the slow corner's maximum delays from the SDF, reads the step about 3% longer than flat timing's mean: with 44 cells it read 3.76 ns at SS, past three eighths, and group 1's last shift edge fell into the quiet period. With 42 cells the step at SS is about 0.25 ns under three eighths by flat timing and 0.13 ns by the timed simulation, and the step at TT is 0.16 ns short of the quarter period. The rule is kept by each group's mean offset and by the timed simulation's edges.
+Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. The timed simulation, which takes the slow corner's maximum delays from the SDF, reads the step about 3% longer than flat timing's mean, so at SS the 40-cell step is expected about 0.06 ns under three eighths there. The step at TT stays about 0.12 ns short of the quarter period, the nearest that the slow corner's bound allows. The rule is kept by each group's mean offset and by the timed simulation's edges.
 
 The routed offsets of the current layout are given in the run records and checked by the stagger check at SS, TT and FF.
