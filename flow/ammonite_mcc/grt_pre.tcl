@@ -10,11 +10,9 @@ set_signoff_parts -noise_cures 0
 # horizontal layers alone. With the platform's 25% reserve the global router
 # overflowed there by 2,551 tracks, while the detailed router closed the same
 # routes without a violation, so the reserve is cut, to nothing on the
-# horizontal layers. M7 carries 3% of the demand, and its reserve alone left
-# one gcell edge over the adjusted capacity, with free tracks, where a trunk
-# crosses the spine, so it has none either.
+# horizontal layers.
 set_global_routing_layer_adjustment M2-M7 0.1
-foreach layer {M2 M4 M6 M7} {
+foreach layer {M2 M4 M6} {
     set_global_routing_layer_adjustment $layer 0.0
 }
 
