@@ -209,8 +209,9 @@ $(TOP_CTS_DIR)/ammonite_mcc.def: $(TOP_CTS_DIR)/inputs.sha
 
 # Global and detailed routing on M2 to M7, checks and fillers
 TOP_ROUTE_DIR = $(TOP)/route
+ROUTE_RESERVE = python3 tools/route_reserve.py
 TOP_ROUTE_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk grt_pre.tcl export.tcl extract.tcl route_check.tcl \
-    stage_report.tcl) tools/route_figures.py
+    stage_report.tcl) tools/route_figures.py tools/route_reserve.py
 top_route: $(TOP_ROUTE_DIR)/ammonite_mcc.def
 
 $(TOP_ROUTE_DIR)/inputs.sha: $(TOP_CTS_DIR)/ammonite_mcc.def FORCE
@@ -231,6 +232,7 @@ $(TOP_ROUTE_DIR)/ammonite_mcc.def: $(TOP_ROUTE_DIR)/inputs.sha
 	    $(LAYOUT) flow/ammonite_mcc/export.tcl
 	$(ROUTE_FIGURES) $(TOP_BACKEND_LOGS)/5_1_grt.log $(TOP_BACKEND_LOGS)/5_2_route.log \
 	    > $(TOP_ROUTE_DIR)/route_figures.txt
+	$(ROUTE_RESERVE) $(TOP_BACKEND_LOGS)/5_1_grt.log >> $(TOP_ROUTE_DIR)/route_figures.txt
 	CHECK_DB=$(TOP_ROUTE_DIR)/ammonite_mcc.odb CHECK_FIGURES=$(TOP_ROUTE_DIR)/route_figures.txt \
 	    CHECK_REPORT=$(TOP_ROUTE_DIR)/route_check.txt $(LAYOUT) flow/ammonite_mcc/route_check.tcl \
 	    2>&1 | tee $(TOP_ROUTE_DIR)/route_check.log
