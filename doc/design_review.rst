@@ -111,8 +111,8 @@ A review of what the first full pass landed (the README, run records, open items
      - ``make own_flat_timing``; sign-off's slack check of run r19.
    * - F3
      - Hold buffers were 12.3% of the top's cell area against 8%.
-     - Still open and listed: the port registers now stand at their pins and the repair sessions no longer pad for the timer's pessimism, but the ingress inputs, counted from the early arrival of the registers' mean under 5% derates, still take most of the padding.
-     - ``make own_shares``; run r19.
+     - Fixed: the port registers stand at their pins, the repair sessions no longer pad for the timer's pessimism, and they now count output port budgets as sign-off does (early arrival for hold, late for setup), which they had counted the other way round. The top's share is 7.82% and the partition's 6.69% in run r21.
+     - ``make own_shares``; run r21.
    * - F4
      - The top's drop was 3.61% on VDD and 3.38% on VSS against 2.0%, worst at the partitions' middles.
      - Sign-off's own files show each partition's current entering at the middle of each of its 24 M6 pin stripes, tied together, not at one node. The project's own check spreads it by instance power and also found the grid short (3.35% and 2.70%). M8 and M9 are now 2 um straps every 7.143 um a rail and the bump array is centred on the die; the figures of both checks are in run r19.

@@ -206,6 +206,34 @@ Each row is one run of a level's flow. Slack is at the slow corner (SS, 0.63 V, 
      - 0
      - 41,198 cells, hold buffers 7.0%
 
+   * - r20
+     - ``mcc_part``
+     - whole sign-off, SIGNOFF PASS
+     - +22.9
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 41,112 cells, 54.2%
+   * - r21
+     - ``mcc_part``
+     - whole and release sign-off, SIGNOFF PASS
+     - +22.9
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 41,112 cells, 54.2%, hold buffers 6.69%
+   * - r21
+     - ``ammonite_mcc``
+     - GDS, whole sign-off
+     - -1.2
+     - -1.7
+     - -15.9
+     - 1 (reserve only)
+     - 0
+     - 41,525 cells, hold buffers 7.82%
+
 Records
 -------
 
