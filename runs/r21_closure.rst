@@ -108,7 +108,12 @@ The top's whole run (``signoff run signoff/ammonite_mcc.toml --record``, 8 jobs)
 
 The drop check's fault was tried again with sign-off 1.6d, as its row asks: each copy's 98.93 mA still enters at the middles of its 24 VDD pin stripes (``runs/excerpts/ir_partition_current.txt``), so the row stays. The hold misses at FF moved from the ingress inputs of the old RTL's trial (-4.8 ps) to ``coef_ready`` and the ingress inputs (-15.9 ps) on this netlist; both sit behind the long roads at the east and north edges.
 
-The project's own checks on these layouts: the cell shares pass (hold buffers 7.82% of the top's cell area and 6.69% of the partition's, SLVT 0%), scan shift of every chain, the four-state reset check, MBIST of all 72 macros with and without planted faults, the column clock simulation and the check of the top's chains pass. Flat timing meets setup everywhere and hold in shift, and reads insertion 560.4 ps and skew 66.7 ps at SS in function; it misses hold at FF on port paths (-10.8 ps in function, -9.8 ps in capture) and reads 601.4 ps and 107.8 ps in capture at SS. The stagger check reads a step of 3.577 ns at SS. The timed test clock simulation, the timed load, capture and unload sequence and the spread drop check (``make own_ir``) had not finished when this record was written.
+The project's own checks on these layouts: the cell shares pass (hold buffers 7.82% of the top's cell area and 6.69% of the partition's, SLVT 0%), scan shift of every chain, the four-state reset check, MBIST of all 72 macros with and without planted faults, the column clock simulation and the check of the top's chains pass. Flat timing meets setup everywhere and hold in shift, and reads insertion 560.4 ps and skew 66.7 ps at SS in function; it misses hold at FF on port paths (-10.8 ps in function, -9.8 ps in capture) and reads 601.4 ps and 107.8 ps in capture at SS. The stagger check reads a step of 3.577 ns at SS. The timed test clock simulation reads steps of 3.695 and 3.733 ns at SS and 1.671 and 1.684 ns at FF, all between an eighth and three eighths of the period, and fails two of its 131 checks at SS::
+
+    FAIL SS: group 1, 0 falling edges in phase 4 (quiet, scan_en falling), 30 pins differ, first scan_head_10 with 1
+    test_clock_sdf_sim: SS: offsets 0.0 3695.0 5068.5 8801.5 ps, steps 3695.0 3733.0 ps
+
+Group 1's last falling edge after a shift lands in the quiet period. It clocks no register, but the test procedure wants none there. The timed load, capture and unload sequence and the spread drop check (``make own_ir``) had not finished when this record was written.
 
 .. list-table:: Top, before and after, sign-off's figures
    :header-rows: 1
@@ -133,4 +138,4 @@ The project's own checks on these layouts: the cell shares pass (hold buffers 7.
 Not run
 -------
 
-The top's release run was not made: a release run compares its figures with the record, so it must follow the whole run, and the two together did not fit this run's time. The hand-off views were not rebuilt or committed. The timed test clock simulation, the timed scan sequence and the spread drop check were left running. The mutants of the top on the second draw (``--seed 7``) were not run again with the new bench.
+The top's release run was not made: a release run compares its figures with the record, so it must follow the whole run, and the two together did not fit this run's time. The hand-off views were not rebuilt or committed. The timed scan sequence and the spread drop check were left running. The mutants of the top on the second draw (``--seed 7``) were not run again with the new bench.
