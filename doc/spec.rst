@@ -400,7 +400,7 @@ The limit is 3% per rail at 1.25 times each workload. Static drop scales with cu
 Shift stagger
 ~~~~~~~~~~~~~
 
-A delay step is 40 ``HB4xp67`` cells. The scan registers take the rising edge of the step, which is about a fifth faster than its falling edge, so the step is sized from the rising edge at the routed loads. In run r19 the routed 42-cell step read 3.752 ns at SS in flat timing and 3.876 ns in the timed simulation of the test clock path, just past three eighths of the period, so the step was cut to 40 cells, scaled from those figures. The shift period is 10 ns, so the groups' offsets are expected to be:
+A delay step is 30 pairs of an ``HB4xp67`` delay cell and an ``INVx1`` inverter. A delay cell's falling edge is about a quarter slower than its rising edge at SS, so the earlier step of 40 delay cells alone delayed the shift clock's falling edge by about 0.9 ns more than its rising edge, and in run r21 the timed simulation found group 1's last falling edge after a shift inside the quiet period at SS. With an inverter after each cell, every edge crosses half the cells rising and half falling, so both edges take the same delay. The pair count is even to keep the polarity. The step is estimated from the kit's tables at the routed loads of the 40-cell step, which added about 7 ps a net at SS. The shift period is 10 ns, so the groups' offsets are expected to be:
 
 .. list-table::
    :header-rows: 1
@@ -413,20 +413,20 @@ A delay step is 40 ``HB4xp67`` cells. The scan registers take the rising edge of
      - Group 3
    * - FF
      - 0
-     - 1.72 ns
+     - 1.58 ns
      - 5.01 ns
-     - 6.73 ns
+     - 6.59 ns
    * - TT
      - 0
-     - 2.38 ns
+     - 2.27 ns
      - 5.01 ns
-     - 7.39 ns
+     - 7.28 ns
    * - SS
      - 0
-     - 3.57 ns
+     - 3.44 ns
      - 5.02 ns
-     - 8.59 ns
+     - 8.46 ns
 
-Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. The timed simulation, which takes the slow corner's maximum delays from the SDF, reads the step about 3% longer than flat timing's mean, so at SS the 40-cell step is expected about 0.06 ns under three eighths there. The step at TT stays about 0.12 ns short of the quarter period, the nearest that the slow corner's bound allows. The rule is kept by each group's mean offset and by the timed simulation's edges.
+Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. The timed simulation, which takes the slow corner's maximum delays from the SDF, read the 40-cell step about 3% longer than flat timing's mean, so at SS the step is expected about 0.2 ns under three eighths there. The step at TT is about 0.23 ns short of the quarter period, which leaves room for the estimate's error at SS. The rule is kept by each group's mean offset and by the timed simulation's edges, rising and falling.
 
 The routed offsets of the current layout are given in the run records and checked by the stagger check at SS, TT and FF.

@@ -4,24 +4,31 @@ module delay_line (
   output logic clk_out
 );
 
-  // Forty cells give a step of about 2.38 ns at TT, 1.72 ns at FF and
-  // 3.57 ns at SS, scaled from the routed top's rising edge at 42 cells,
-  // which read 3.75 ns at SS by flat timing and 3.88 ns in the timed
-  // simulation with the slow corner's maximum delays, past the 3.75 ns
-  // ceiling.
-  localparam int STAGES = 40;
+  // A delay cell's falling edge is about a quarter slower than its rising
+  // edge at SS, so a chain of them delays the shift clock's falling edge
+  // into the quiet period after a shift. An inverter after every cell makes
+  // each edge cross half the cells rising and half falling, which gives both
+  // edges the same delay. The pair count must stay even to keep the polarity.
+  localparam int PAIRS = 30;
 
-  logic [STAGES:0] chain;
+  logic [PAIRS:0] chain;
 
   assign chain[0] = clk_in;
 
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    logic delayed;
+
     HB4xp67_ASAP7_75t_R u_cell (
-      .A (chain[stage]),
-      .Y (chain[stage+1])
+      .A (chain[pair]),
+      .Y (delayed)
+    );
+
+    INVx1_ASAP7_75t_R u_inverter (
+      .A (delayed),
+      .Y (chain[pair+1])
     );
   end
 
-  assign clk_out = chain[STAGES];
+  assign clk_out = chain[PAIRS];
 
 endmodule
