@@ -4,9 +4,9 @@ include flow/mcc_part.mk
 include flow/ammonite_mcc.mk
 include flow/checks.mk
 include flow/targets.mk
+include flow/views.mk
 include flow/signoff.mk
 include flow/ir.mk
-include flow/views.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all model vectors vectors_check bench ci images

@@ -14,15 +14,16 @@ signoff: signoff_part signoff_top own_checks
 
 # Partition: every check with the burst workload, then the shift workload's
 # power and drop, the second run whatever the first's verdict
-signoff_part: part_views part_final_equivalence
+signoff_part: part_views part_final_equivalence $(VIEWS)/mcc_part/MANIFEST
 	status=0; \
 	signoff run signoff/mcc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mcc_part || status=1; \
 	signoff run signoff/mcc_part.toml -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/mcc_part_shift || status=1; \
 	exit $$status
 
-# Top: the same, with the partitions' views and GDS
-signoff_top: top_final
+# Top: the same, with the partitions' views and GDS. Both levels' runs
+# compare the committed hand-off views with the ones just built.
+signoff_top: top_final $(VIEWS)/ammonite_mcc/MANIFEST
 	status=0; \
 	signoff run signoff/ammonite_mcc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ammonite_mcc || status=1; \
 	signoff run signoff/ammonite_mcc.toml -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
@@ -32,3 +33,17 @@ signoff_top: top_final
 # The project's own checks on the final layouts
 own_checks: part_views top_final
 	$(MAKE) --no-print-directory -k own_sims own_timing own_ir
+
+# Committed hand-off copy of both levels' views, which the whole runs
+# compare with the ones just built, and of their sign-off reports, taken
+# after the whole runs
+.PHONY: handoff_views handoff
+handoff_views: views
+	python3 scripts/handoff.py --level mcc_part --views $(VIEWS)/mcc_part --out handoff/mcc_part
+	python3 scripts/handoff.py --level ammonite_mcc --views $(VIEWS)/ammonite_mcc --out handoff/ammonite_mcc
+
+handoff: views
+	python3 scripts/handoff.py --level mcc_part --views $(VIEWS)/mcc_part --run $(SIGNOFF_OUT)/mcc_part \
+	    --shift-run $(SIGNOFF_OUT)/mcc_part_shift --out handoff/mcc_part
+	python3 scripts/handoff.py --level ammonite_mcc --views $(VIEWS)/ammonite_mcc --run $(SIGNOFF_OUT)/ammonite_mcc \
+	    --shift-run $(SIGNOFF_OUT)/ammonite_mcc_shift --out handoff/ammonite_mcc

@@ -8,6 +8,20 @@ synth = "build/ammonite_mcc/synth/ammonite_mcc.v"
 def = "build/ammonite_mcc/final/ammonite_mcc.def"
 gds = "build/ammonite_mcc/final/ammonite_mcc.gds"
 
+
+# Committed hand-off views against the ones that make views builds
+[[rebuilt]]
+committed = "handoff/ammonite_mcc/*.lef"
+built = "build/views/ammonite_mcc/*.lef"
+
+[[rebuilt]]
+committed = "handoff/ammonite_mcc/*.lib"
+built = "build/views/ammonite_mcc/*.lib"
+
+[[rebuilt]]
+committed = "handoff/ammonite_mcc/*.sdc"
+built = "build/views/ammonite_mcc/*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ammonite_mcc.func.sdc"]

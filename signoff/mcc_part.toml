@@ -7,6 +7,20 @@ synth = "build/mcc_part/synth/mcc_part.v"
 def = "build/mcc_part/final/mcc_part.def"
 gds = "build/mcc_part/final/mcc_part.gds"
 
+
+# Committed hand-off views against the ones that make views builds
+[[rebuilt]]
+committed = "handoff/mcc_part/*.lef"
+built = "build/views/mcc_part/*.lef"
+
+[[rebuilt]]
+committed = "handoff/mcc_part/*.lib"
+built = "build/views/mcc_part/*.lib"
+
+[[rebuilt]]
+committed = "handoff/mcc_part/*.sdc"
+built = "build/views/mcc_part/*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcc_part.func.sdc"]
