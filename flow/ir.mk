@@ -29,7 +29,8 @@ IR_TOP_SHIFT_RUN ?= $(or $(call ir_newest,ammonite_mcc,-e),$(IR_TOP_RUN))
 # partition's DEF no longer holds, when its power run is older than its layout
 IR_UNPLACED ?= fail
 IR_FLAGS ?=
-IR_SPREAD = python3 scripts/ir_spread.py --tech-lef $(IR_ASAP7)/asap7_tech_1x_201209.lef \
+# Pin the numerical library's threads, which would otherwise take every core
+IR_SPREAD = OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) python3 scripts/ir_spread.py --tech-lef $(IR_ASAP7)/asap7_tech_1x_201209.lef \
     --cell-lef $(IR_CELL_LEFS) --part-lef $(IR_PART_LEF) --top-def $(IR_TOP_DEF) --part-def $(IR_PART_DEF) \
     --bumps $(IR_BUMPS) --limits $(IR_LIMITS) --unplaced $(IR_UNPLACED) $(IR_FLAGS)
 
