@@ -127,8 +127,8 @@ A review of what the first full pass landed (the README, run records, open items
      - Sign-off's electrical check of run r19.
    * - F7
      - The stagger step was 1.84 ns at TT against the quarter period, and 90 ps above the eighth at FF.
-     - Fixed: the step is sized from the routed rising edge; 44 cells read 3.76 ns at SS in the timed simulation, past three eighths of the period, and 42 cells 3.876 ns in run r19, so the step is now 40 cells, as near the quarter period at TT as the slow corner's bound allows.
-     - ``make own_stagger``, ``make own_sdf_sim`` and sign-off's shift timing in run r21.
+     - Fixed: the step was cut from 44 to 42 and then to 40 delay cells, sized from the routed rising edge. In run r21 the 40-cell step passed its bounds, but a delay cell's falling edge is about a quarter slower at SS, so group 1's last falling edge after a shift landed 128 ps inside the quiet period. The step is now 30 pairs of a delay cell and an inverter, which give both edges the same delay. In run r22 it reads 3.594, 2.339 and 1.653 ns at SS, TT and FF in flat timing for group 1, and 3.671 ns at SS in the timed simulation, whose 131 checks pass.
+     - ``make own_stagger``, ``make own_sdf_sim`` and sign-off's shift timing in run r22.
    * - F8
      - At a release, sign-off does not count the partition's extra bench.
      - The partition's design bench is now its own port-level bench (``tests/bench/mcc_part_tb.sv``), which stalls the banks, fills the queues and FIFO, runs a workload at full ingest and a shift run, so sign-off counts it at a release as at any run. The release bars of both levels are listed in the run record.

@@ -400,7 +400,7 @@ The limit is 3% per rail at 1.25 times each workload. Static drop scales with cu
 Shift stagger
 ~~~~~~~~~~~~~
 
-A delay step is 30 pairs of an ``HB4xp67`` delay cell and an ``INVx1`` inverter. A delay cell's falling edge is about a quarter slower than its rising edge at SS, so the earlier step of 40 delay cells alone delayed the shift clock's falling edge by about 0.9 ns more than its rising edge, and in run r21 the timed simulation found group 1's last falling edge after a shift inside the quiet period at SS. With an inverter after each cell, every edge crosses half the cells rising and half falling, so both edges take the same delay. The pair count is even to keep the polarity. The step is estimated from the kit's tables at the routed loads of the 40-cell step, which added about 7 ps a net at SS. The shift period is 10 ns, so the groups' offsets are expected to be:
+A delay step is 30 pairs of an ``HB4xp67`` delay cell and an ``INVx1`` inverter. A delay cell's falling edge is about a quarter slower than its rising edge at SS, so the earlier step of 40 delay cells alone delayed the shift clock's falling edge by about 0.9 ns more than its rising edge, and in run r21 the timed simulation found group 1's last falling edge after a shift inside the quiet period at SS. With an inverter after each cell, every edge crosses half the cells rising and half falling, so both edges take the same delay. The pair count is even to keep the polarity. It was estimated from the kit's tables at the routed loads of the 40-cell step. The routed groups' offsets in flat timing of run r22, with the 10 ns shift period, are:
 
 .. list-table::
    :header-rows: 1
@@ -413,20 +413,20 @@ A delay step is 30 pairs of an ``HB4xp67`` delay cell and an ``INVx1`` inverter.
      - Group 3
    * - FF
      - 0
-     - 1.58 ns
-     - 5.01 ns
-     - 6.59 ns
+     - 1.65 ns
+     - 5.04 ns
+     - 6.64 ns
    * - TT
      - 0
-     - 2.27 ns
-     - 5.01 ns
-     - 7.28 ns
+     - 2.34 ns
+     - 5.05 ns
+     - 7.32 ns
    * - SS
      - 0
-     - 3.44 ns
-     - 5.02 ns
-     - 8.46 ns
+     - 3.59 ns
+     - 5.06 ns
+     - 8.55 ns
 
-Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. The timed simulation, which takes the slow corner's maximum delays from the SDF, read the 40-cell step about 3% longer than flat timing's mean, so at SS the step is expected about 0.2 ns under three eighths there. The step at TT is about 0.23 ns short of the quarter period, which leaves room for the estimate's error at SS. The rule is kept by each group's mean offset and by the timed simulation's edges, rising and falling.
+Every step lies between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, so no two groups coincide and group 3 stays inside the period. The timed simulation, which takes the slow corner's maximum delays from the SDF, reads group 1's step at SS as 3.671 ns, 0.08 ns under three eighths. The step at TT is 0.16 ns short of the quarter period, the nearest that the slow corner's bound allows. The rule is kept by each group's mean offset and by the timed simulation's edges, rising and falling.
 
 The routed offsets of the current layout are given in the run records and checked by the stagger check at SS, TT and FF.

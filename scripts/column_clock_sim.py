@@ -16,11 +16,12 @@ args = parser.parse_args()
 
 tally = gate_sim.Tally("column_clock_sim")
 
-# Delay of one step at each corner, estimated for 30 pairs of a delay cell
-# and an inverter. Each delay cell takes its pair's share and the inverters
-# stay untimed. The untimed run takes the kit's zero-delay model as it stands.
+# Delay of one step at each corner, from the routed rising edge of the 30
+# pairs of a delay cell and an inverter. Each delay cell takes its pair's
+# share and the inverters stay untimed. The untimed run takes the kit's
+# zero-delay model as it stands.
 STAGES = 30
-CORNERS = [("untimed", None), ("FF", 1.58), ("TT", 2.27), ("SS", 3.44)]
+CORNERS = [("untimed", None), ("FF", 1.65), ("TT", 2.34), ("SS", 3.59)]
 
 BENCH = """`timescale 1ns/1ps
 module column_clock_tb;
