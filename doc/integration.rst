@@ -3,35 +3,35 @@ Integration notes
 
 AMMONITE-MCC reaches the chip as one hard block, ``ammonite_mcc``, in ASAP7 at 1.06 GHz (943 ps). It contains eight copies of the hardened partition ``mcc_part`` with 72 SRAM macros, and the top's own ingress pipeline, pilot sequencer, coefficient interpolation, APB register file, TAP and test control. Its function, ports and registers are described in the specification and in the interface description, and this page adds what you need to place, connect, time, power and test the block.
 
-Every layout figure below belongs to run r19. Each table names its run and its source, and its figures are replaced from each new run.
+The layouts described below are those of run r22. The top was synthesized and laid out again from commit ac532d6 and signed off at commit f4eaeb0. The partition's layout is that of run r21 (commit 89fc633), because none of its inputs has changed since, so its own figures belong to r21. Each table names its run and its source, and a figure that r22 did not measure is marked with the run it comes from.
 
-Status of run r19
+Status of run r22
 -----------------
 
-The partition is signed off. The top is not, so treat its timing and drop figures as the best so far rather than as met.
+The partition is signed off. The top is not, so treat its timing and drop figures as the best so far rather than as met. The open items below are those that change what you do at the chip, and ``signoff/pending`` lists each one with its figure and cause.
 
-.. list-table:: Sign-off of run r19
+.. list-table:: Sign-off of the current layouts
    :header-rows: 1
-   :widths: 16 40 44
+   :widths: 16 34 50
 
    * - Level
      - Verdict
      - Open items
    * - ``mcc_part``
-     - SIGNOFF PASS, every check of all three modes at SS, TT and FF
+     - SIGNOFF PASS in the whole run of r21 and in the release runs of r21 and r22 (commit a994975), every check of all three modes at SS, TT and FF
      - none
    * - ``ammonite_mcc``
-     - SIGNOFF FAIL on the port skew at FF (47.3 ps at two scan head registers against 47.15 ps)
-     - setup in function at SS misses by 1.4 ps at three scan inputs, hold in capture at FF by 1.2 ps at four APB write-data inputs, and the drop reads 2.48% on VDD and 2.27% on VSS against 2.0%
+     - SIGNOFF OPEN on slack and drop in the whole run of r22, with the other 28 checks passing, port skew among them. The release run at commit a994975 reads the same figures and fails on the same two checks, because a release accepts no open item.
+     - Setup at SS misses by 8.1 ps at five ingress inputs. Hold at FF misses by up to 12.7 ps at ``coef_ready`` and at ingress inputs (102 endpoints in function, 100 in capture). Sign-off's drop model reads 2.48% on VDD and 2.27% on VSS against 2.0%.
 
-``signoff/pending`` lists each open item with its figure and cause.
+The project's own checks on the r22 layouts add no open item for the chip. Flat timing of both levels misses hold at FF on five port paths by up to 2.5 ps, which shares the cause of sign-off's hold misses (see Open port timing). Insertion and skew pass in every mode and corner, and the timed simulation of the test clock path passes every check.
 
 Outline and layers
 ------------------
 
 The block is a rectangle with its origin at the lower-left corner. The partitions stand in two rows of four around a horizontal spine, the upper row facing down and the lower row mirrored to face up, so that every partition's pins face the spine.
 
-.. list-table:: Outline of run r19 (final DEF of the top, LEF of the partition)
+.. list-table:: Outline of the top in run r22 and of the partition in run r21 (final DEF of the top, LEF of the partition)
    :header-rows: 1
    :widths: 22 40 38
 
@@ -60,9 +60,9 @@ The block is a rectangle with its origin at the lower-left corner. The partition
      - M1 to M9, by the grid and the wiring
      - M1 to M6 and the threshold-voltage layers, as LEF obstructions
 
-The top has no blockage of its own in its DEF, but no layer is free over it: signals are routed on M2 to M7 everywhere, and the M8 and M9 straps cover the whole die. Keep the chip's wiring outside the outline. Only the bumps land on the block, on its M9 straps.
+The top's DEF has no blockage, but no layer is free over it. Signals are routed on M2 to M7 everywhere, and the M8 and M9 straps cover the whole die. Keep the chip's wiring outside the outline. Only the bumps land on the block, on its M9 straps.
 
-.. list-table:: Partition placement of run r19 (final DEF of the top)
+.. list-table:: Partition placement of run r22 (final DEF of the top)
    :header-rows: 1
    :widths: 30 40 30
 
@@ -81,7 +81,7 @@ Pins
 
 Signal pins stand on the die edge, on the 0.048 um track grid of their layer. Each is 0.024 um wide and reaches 0.084 um into the die. Positions are pin centres along the edge, measured from the lower-left corner (x on the north and south edges, y on the east edge). Within a bus the bits run from bit 0 eastward or northward.
 
-.. list-table:: Top pins of run r19 (final DEF)
+.. list-table:: Top pins of run r22 (final DEF)
    :header-rows: 1
    :widths: 20 28 8 7 7 16 14
 
@@ -106,6 +106,13 @@ Signal pins stand on the die edge, on the 0.048 um track grid of their layer. Ea
      - 128
      - 159.228 to 292.284
      - 1.008 to 1.056
+   * - Ingress handshake
+     - ``in_valid``, ``in_first``, ``in_ready``
+     - north
+     - M5
+     - 3
+     - 299.100 to 301.116
+     - 1.008
    * - Ingress data, column 2
      - ``in_data`` lanes 2, 6, 10 and 14
      - north
@@ -120,13 +127,6 @@ Signal pins stand on the die edge, on the 0.048 um track grid of their layer. Ea
      - 128
      - 457.308 to 590.364
      - 1.008 to 1.056
-   * - Ingress handshake
-     - ``in_valid``, ``in_first``, ``in_ready``
-     - north
-     - M5
-     - 3
-     - 299.100 to 301.116
-     - 1.008
    * - Coefficients
      - ``coef_valid``, ``coef_ready``, ``coef_last``, ``coef_data``
      - east
@@ -214,7 +214,7 @@ Signal pins stand on the die edge, on the 0.048 um track grid of their layer. Ea
 
 That is 515 pins on the north edge, 139 on the east edge and 155 on the south edge, 809 signal pins in all, and the west edge has none. The ports' functions are listed in the interface description.
 
-The partition's 317 signal pins lie on its south edge on M5, 0.024 x 0.6 um each, 0.384 or 0.432 um apart from x = 1.980 to 135.036 um. From west to east they hold BIST, readback, control and status, ``clk_core`` at 44.508 um, ``rst_n``, ``test_mode`` and ``scan_en``, the sample beat and the two context masks. The eight ``scan_in`` and ``scan_out`` pairs are spread among them, one pair about every 16.8 um from x = 9.564 um.
+The partition's 317 signal pins (run r21) lie on its south edge on M5, 0.024 x 0.6 um each, 0.384 or 0.432 um apart from x = 1.980 to 135.036 um. From west to east they hold BIST, readback, control and status, ``clk_core`` at 44.508 um, ``rst_n``, ``test_mode`` and ``scan_en``, the sample beat and the two context masks. The eight ``scan_in`` and ``scan_out`` pairs are spread among them, one pair about every 16.8 um from x = 9.564 um.
 
 Clocks
 ------
@@ -241,9 +241,9 @@ Clocks
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The requirement holds ``clk_core`` to 600 ps of insertion from the corner pin and 100 ps of skew over every register of both levels, so that the front end and the precoder can be balanced against it. The flat figures come from the project's own flat timing of both levels (``make own_flat_timing``), which takes each register's arrival midway between early and late. The last row is sign-off's mean arrival at the top's port registers, from which the port budgets count.
+The requirement holds ``clk_core`` to 600 ps of insertion from the corner pin and 100 ps of skew over every register of both levels. Balance the chip's front end and precoder against the mean arrival at the top's port registers (the last row below), because the port budgets count from a register at that arrival. The flat rows come from the project's own flat timing of both levels (``make own_flat_timing``), which takes each register's arrival midway between early and late. The last row is sign-off's.
 
-.. list-table:: ``clk_core`` arrival in function, run r19 (ps from the clk_core pin)
+.. list-table:: ``clk_core`` arrival in function, run r22 (ps from the clk_core pin)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -252,44 +252,44 @@ The requirement holds ``clk_core`` to 600 ps of insertion from the corner pin an
      - TT
      - FF
    * - Partition clock pins
-     - 339.0 to 344.6
-     - 278.7 to 283.2
-     - 246.6 to 250.3
+     - 343.0 to 348.8
+     - 281.9 to 286.4
+     - 249.3 to 253.1
    * - Partition tree, pin to latest register
-     - 187.8
-     - 138.5
-     - 110.9
+     - 187.0 to 187.7
+     - 138.2 to 138.6
+     - 110.7 to 110.9
    * - Earliest register, both levels
-     - 491.5
-     - 391.2
-     - 326.7
+     - 490.7
+     - 392.3
+     - 323.3
    * - Mean register, both levels
-     - 516.3
-     - 408.0
-     - 348.5
+     - 519.4
+     - 410.5
+     - 350.8
    * - Latest register, both levels
-     - 555.5
-     - 448.0
-     - 392.1
+     - 554.0
+     - 446.9
+     - 390.6
    * - Latest register with the late derate
-     - 608.8
-     - 496.2
-     - 437.7
+     - 617.9
+     - 498.4
+     - 436.6
    * - Skew over both levels
-     - 64.0
-     - 56.8
-     - 65.5
+     - 63.3
+     - 54.6
+     - 67.3
    * - Mean arrival at the top's port registers (sign-off)
-     - 531.6
-     - 417.9
-     - 355.2
+     - 532.3
+     - 418.8
+     - 356.6
 
-In capture, the APB registers take ``clk_core`` through the test clock mux and the ``pclk`` tree behind it, about 700 ps after the pin at SS. This is listed as open in ``signoff/pending``.
+In capture the APB registers take ``clk_core`` through the test clock mux and the ``pclk`` tree behind it. Flat timing of run r22 reads the latest register in capture at 554.0, 446.9 and 390.6 ps and the skew at 63.3, 66.7 and 74.7 ps at SS, TT and FF, within both limits. Sign-off's mean arrival at the top's port registers in capture is 531.5, 417.4 and 355.0 ps at SS, TT and FF.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Each mode's constraints count the port delays from a reference register, chosen by ``at_mean_arrival`` as the register nearest the clock's mean arrival at every corner. Clock the chip's registers that face these ports at that arrival (the last row above), and any difference is taken from or added to the budgets below. Every port register lies within 5% of the period (47.15 ps) of the mean at every corner, apart from the two scan head registers that miss by 0.15 ps at FF in run r19.
+Each mode's constraints count the port delays from a reference register, chosen by ``at_mean_arrival`` as the register nearest the clock's mean arrival at every corner. Clock the chip's registers that face these ports at that arrival, and any difference is taken from or added to the budgets below. In run r22 every port register lies within 5% of the period (47.15 ps) of the mean, at most 27.6, 35.1 and 43.1 ps from it at SS, TT and FF.
 
 An input's maximum is the time after the reference edge by which the chip presents the input at the pin, and its minimum is how soon after that edge the input may change. An output's maximum is the time the chip needs between the pin and its next capturing edge, and its minimum is the hold it needs after the edge.
 
@@ -386,35 +386,109 @@ The asynchronous inputs are bounded rather than budgeted. In function, ``rst_n``
 
 Sign-off times every input driven by a ``BUFx4_ASAP7_75t_R`` and every output into 4 fF. The committed constraints take the reference register from a helper that sign-off installs (``at_mean_arrival``). The SDC views name the resolved register instead, so your timer can read them without the helper.
 
+Open port timing
+~~~~~~~~~~~~~~~~
+
+In run r22 the block does not yet meet the budgets at some inputs. The port registers behind the long roads to the north and east edges clock early against the reference register at SS and late at FF, because wire makes most of their roads' delay, and no padding fits both corners there. Until this is closed, the chip must present each of the five inputs that miss setup by 425 ps less its miss at SS (416.8 ps covers all five), and hold each input that misses hold for at least its miss after the reference edge at FF (13 ps covers all of them).
+
+.. list-table:: Inputs that miss their budget in run r22 (sign-off, worst path of each)
+   :header-rows: 1
+   :widths: 30 14 14 21 21
+
+   * - Inputs
+     - Check
+     - Corner
+     - Function
+     - Capture
+   * - ``in_data[166]`` (lane 5)
+     - setup
+     - SS
+     - -8.1 ps, 1 endpoint
+     - met
+   * - ``in_data[65]`` (lane 2)
+     - setup
+     - SS
+     - -7.5 ps, 1 endpoint
+     - met
+   * - ``in_data[506]`` (lane 15)
+     - setup
+     - SS
+     - -2.0 ps, 1 endpoint
+     - met
+   * - ``in_data[41]`` (lane 1)
+     - setup
+     - SS
+     - -1.2 ps, 1 endpoint
+     - met
+   * - ``in_data[250]`` (lane 7)
+     - setup
+     - SS
+     - -1.0 ps, 1 endpoint
+     - met
+   * - ``coef_ready``
+     - hold
+     - FF
+     - -12.7 ps, 2 endpoints
+     - -10.4 ps, 2 endpoints
+   * - ``in_data`` lane 0 (bits 8 to 31)
+     - hold
+     - FF
+     - -12.6 ps, 24 endpoints
+     - -10.4 ps, 24 endpoints
+   * - ``in_data`` lane 15 (24 of bits 480 to 510)
+     - hold
+     - FF
+     - -12.6 ps, 24 endpoints
+     - -10.4 ps, 23 endpoints
+   * - ``in_data`` lane 7 (20 of bits 233 to 255)
+     - hold
+     - FF
+     - -11.8 ps, 20 endpoints
+     - -9.6 ps, 20 endpoints
+   * - ``in_data`` lane 11 (bits 352 to 382)
+     - hold
+     - FF
+     - -10.0 ps, 31 endpoints
+     - -7.7 ps, 30 endpoints
+   * - ``in_data`` lane 4 (bit 128)
+     - hold
+     - FF
+     - -3.5 ps, 1 endpoint
+     - -1.3 ps, 1 endpoint
+
+Every output meets its budget at every corner, the closest being ``pilot_index[2]`` with 79.2 ps of setup slack at SS. The project's flat timing reads the port budgets from a register chosen over both levels, so its port hold misses in run r22 (-2.3 ps in function and -2.5 ps in capture at FF, at ``coef_ready`` and four ``in_data`` bits) are not sign-off's.
+
 Supplies and IR drop
 --------------------
 
 The block has one supply domain, ``VDD`` and ``VSS``, and no pads. The supply pins are the top's M9 straps, where the bumps land.
 
-.. list-table:: Supply pins and bumps of run r19 (final DEF, bump feed points)
+.. list-table:: Supply pins and bumps of run r22 (final DEF, bump feed points)
    :header-rows: 1
    :widths: 28 72
 
    * - Item
      - Value
    * - M9 straps (supply pins)
-     - 2 um wide, one every 7.143 um a rail, 83 a rail, running from y = 1.071 to 300.519 um
+     - 2 um wide, 83 a rail, one every 7.143 um a rail, centres from x = 10.651 um (VDD) and 7.080 um (VSS), running from y = 1.071 um to 300.519 um (VDD) and 300.943 um (VSS)
    * - M8 straps
      - 2 um wide, one every 7.143 um a rail, across the die
    * - Bump pitch
-     - 50 um a rail, the other rail half a pitch on in x and y, 16 um pads
+     - 50 um a rail (50.001 um, seven strap pitches), the other rail half a pitch on in x and y, 16 um pads
    * - VDD bumps
-     - 72, at x = 39.223 + 50i (i = 0 to 11) and y = 39.223 + 50j (j = 0 to 5) um
+     - 72, at x = 39.223 to 589.234 um (12 columns) and y = 39.223 to 289.228 um (6 rows)
    * - VSS bumps
-     - 72, at x = 14.223 + 50i and y = 14.223 + 50j um
+     - 72, at x = 14.223 to 564.234 um (12 columns) and y = 14.223 to 264.228 um (6 rows)
    * - Partition supply pins
-     - 24 M6 straps a rail, 0.288 um wide, 5.4 um apart
+     - 24 M6 straps a rail, 0.288 um wide, 5.4 um apart (run r21)
 
 The bump positions are written from the final layout into ``signoff/ammonite_mcc.bumps.toml``, where sign-off feeds each bump at three points 6 um apart along its M9 strap. Place the chip's bumps at these positions, because the drop figures assume them.
 
 The requirement limits static drop to 3% per rail at 1.25 times each workload, measured from the bumps. At the workload's own power that is 2.4%, shared by the specification as 0.4% inside a partition and 2.0% at the top. The two shares add up to the whole limit, so none of it is left to the chip. Any drop in the bumps, the package and the board comes on top of the figures below, and its budget is set outside the block.
 
-.. list-table:: Static drop at 1x, run r19 (percent of 0.7 V)
+The top has two drop figures. Sign-off's model puts each partition's whole current at the middle of each of its M6 pin straps, which the partition draws over its whole area, and that model fails at the burst workload. The project's own check (``make own_ir``) uses the same grid, bumps and power but spreads each partition's current over its pins by instance power, and passes with 0.04% to spare. Sign-off's failure is listed in ``signoff/pending`` as a fault of the command, and both figures are given below.
+
+.. list-table:: Static drop at 1x, the partition in run r21 and the top in run r22 (percent of 0.7 V)
    :header-rows: 1
    :widths: 44 12 24 20
 
@@ -424,69 +498,80 @@ The requirement limits static drop to 3% per rail at 1.25 times each workload, m
      - Shift workload
    * - ``mcc_part`` (sign-off)
      - 0.4%
-     - 0.372%
-     - 0.035%
+     - 0.334% VDD, 0.372% VSS
+     - 0.034% VDD, 0.035% VSS
    * - ``ammonite_mcc``, sign-off, each partition's current at the middle of its pin straps
      - 2.0%
      - 2.48% VDD, 2.27% VSS
-     - 0.257%
+     - 0.314% VDD, 0.287% VSS
    * - ``ammonite_mcc``, own check, each partition's current spread over its pins
      - 2.0%
-     - 1.96% VDD, 1.94% VSS
-     - 0.20%
+     - 1.956% VDD, 1.927% VSS
+     - 0.206% VDD, 0.201% VSS
    * - Sum of the worst figures of both levels
      - 2.4%
      - 2.86% by sign-off, 2.33% by the own check
-     - 0.29%
+     - 0.35% by sign-off, 0.24% by the own check
 
-.. list-table:: Power at TT, run r19 (sign-off)
+In the burst workload the own check's worst drop on the top's own cells is 1.47% on VDD and 1.52% on VSS.
+
+.. list-table:: Power at TT (sign-off)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Workload
-     - ``ammonite_mcc``
-     - Each ``mcc_part``
+     - ``ammonite_mcc``, run r22
+     - Each ``mcc_part``, run r21
    * - Burst, a sustained pilot burst at full ingest
-     - 574.6 mW
-     - 69.24 mW
+     - 574.1 mW
+     - 69.25 mW
    * - Shift, random fill at 100 MHz
-     - 59.6 mW
-     - 7.17 mW
+     - 72.42 mW
+     - 8.76 mW
 
 Hand-off views
 --------------
 
-``make views`` writes the views of each level under ``build/views/<level>/`` from that level's final layout, with a manifest of their sizes and checksums.
+The views of both levels are committed in ``handoff/<level>/``, so you can read the abstract, the timing views and the constraints without building the layouts. Each folder holds the LEF, the Liberty views at SS, TT and FF and the resolved SDC of each mode, and ``reports/`` beside them holds sign-off's setup and hold reports of each mode and corner, compressed, with a summary of slack, drop and power for both workloads. The top's views come from its layout of run r22 and the partition's from its layout of run r21.
 
-.. list-table:: Views of each level
+The GDS, the final netlist and the SPEF are not committed. ``make views`` rebuilds them, with every other view, into ``build/views/<level>/`` from that level's final layout, so you must build the layouts first. It reads the layouts as built and never starts either level's flow. Each level's ``MANIFEST`` gives the size and SHA-256 of all twelve files as they were built for the hand-off, so a rebuilt GDS, netlist or SPEF can be compared with it. ``scripts/views_check.py`` checks the manifest, that each copied view equals its source, that the LEF's size equals the DEF's die, that the LEF and every Liberty view have exactly the netlist's ports, and that each output's clock-to-output delay falls from SS to TT to FF. Each level's sign-off run also compares the committed LEF, Liberty and SDC files with the ones just built, so a changed layout fails that check until the files in ``handoff/`` are copied again.
+
+.. list-table:: Views of each level, ``<level>`` being ``mcc_part`` or ``ammonite_mcc``
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 10 32 12 46
 
    * - View
-     - Corners or modes
+     - Files
+     - Committed
      - Notes
    * - GDS
-     -
+     - ``<level>.gds``
+     - no
      - The final layout
    * - LEF
-     -
+     - ``<level>.lef``
+     - yes
      - Abstract with the pins and the obstructions listed above
    * - Liberty
-     - SS, TT, FF
+     - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - yes
      - Written one corner a session from the functional constraints without the port drivers, with the clock's source latency at zero
    * - Netlist
-     -
+     - ``<level>.v``
+     - no
      - The final netlist, with the scan chains stitched
    * - SPEF
-     - SS, TT, FF
+     - ``<level>_ss.spef``, ``<level>_tt.spef``, ``<level>_ff.spef``
+     - no
      - Extracted from the final layout
    * - SDC
-     - func, shift, capture
-     - The constraints of each mode as read on the final layout, with every reference register resolved
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``, ``<level>.capture.sdc``
+     - yes
+     - Each mode's constraints as read on the final layout at SS, with every reference register resolved
 
-The partition's Liberty is written with ``test_mode`` and ``scan_en`` freed and timed like its other inputs, because the top also times its scan paths through that view. The kit has one set of RC rules, so the three SPEF files of a level hold the same extraction and the corners differ in their cells only.
+The partition's LEF and Liberty are those that its flow writes and that the top was laid out and signed off with. The partition's Liberty is written with ``test_mode`` and ``scan_en`` freed and timed like its other inputs, because the top also times its scan paths through that view. The top's Liberty of each corner is written with the partition's view of the same corner, and its LEF comes from the FF session. The kit has one set of RC rules, so the three SPEF files of a level hold the same extraction and the corners differ in their cells only.
 
-The repository commits no GDS, netlist, SPEF or layout database. A release carries the sources and the constraints of each mode (``constraints/``), and you rebuild the other views with ``make views`` from its commit.
+On the views built from the r22 layouts the checks pass on both levels (809 pins on the top, 317 on the partition), the committed files match their ``MANIFEST`` entries, and the top's sign-off run of r22 found the committed views equal to the rebuilt ones. A release carries the sources, the constraints of each mode (``constraints/``) and the committed views.
 
 Test access port
 ----------------
@@ -516,14 +601,14 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, shifted least sig
      - 0011
      - MBIST
      - 17
-     - [0] start, taken at Update-DR. [8:1] done and [16:9] fail of partitions 0 to 7, captured at Capture-DR
+     - Starts memory BIST and reads its results (see Memory BIST)
    * - BYPASS
      - 1111
      - bypass
      - 1
      - Every unused code also selects it. Captures 0
 
-The delivered layout answers 0x10000001, the parameter's default. It carries no manufacturer identity (bits 11:1 are zero), and another value needs the top synthesized and laid out again.
+The delivered layout answers 0x10000001, the parameter's default, which the four-state reset check of run r22 reads from the final netlist. It carries no manufacturer identity (bits 11:1 are zero), and another value needs the top synthesized and laid out again.
 
 ``trst_n`` must be low at power-up, and ``tms`` must be held high while it rises. A low ``trst_n`` clears the controller, the instruction and test mode at once, without ``tck``.
 
@@ -535,7 +620,7 @@ Shift and capture run with test mode set through the TAP. In test mode the APB r
 Procedure
 ~~~~~~~~~
 
-The steps follow Test procedure in the specification. The shift clock is ``clk_core`` at a 10 ns period and a 50% duty cycle.
+The steps follow Test procedure in the specification. The shift clock is ``clk_core`` at a 10 ns period and a 50% duty cycle, and each quiet period holds ``clk_core`` low for three periods (30 ns) with ``scan_en`` changing 1.5 periods (15 ns) into it.
 
 .. list-table:: Shift and capture
    :header-rows: 1
@@ -548,47 +633,63 @@ The steps follow Test procedure in the specification. The shift clock is ``clk_c
      - not given by the specification
      - Load SCAN, which sets test mode at Update-IR
    * - 2
-     - held low for three periods (30 ns)
-     - rises 1.5 periods into the quiet time
+     - quiet, held low for three periods
+     - rises 1.5 periods into the quiet period
    * - 3
      - shift, 10 ns period, 50% duty
      - high
    * - 4
-     - held low for three periods, then one capture pulse
-     - falls 1.5 periods into the quiet time
+     - quiet, held low for three periods, then one capture pulse
+     - falls 1.5 periods into the quiet period
    * - 5
-     - held low for three periods before the next shift
-     - rises 1.5 periods into the quiet time
+     - quiet, held low for three periods before the next shift
+     - rises 1.5 periods into the quiet period
 
 The specification does not give the width of the capture pulse, and the capture constraints time the pulse as one 10 ns period.
 
 Shift stagger
 ~~~~~~~~~~~~~
 
-The four groups shift at staggered times to limit the current step. Groups 0 and 1 take the rising edge of the shift clock and groups 2 and 3 its falling edge, and groups 1 and 3 come one delay step later (see Column clock muxes and Shift stagger in the specification). A step must lie between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, and group 3 must stay inside the period.
+The four groups shift at staggered times to limit the current step. Groups 0 and 1 take the rising edge of the shift clock and groups 2 and 3 its falling edge, and groups 1 and 3 come one delay step later (see Column clock muxes and Shift stagger in the specification). A step must lie between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, and group 3 must stay inside the period. The delay step is 30 pairs of a delay cell and an inverter, so the rising and falling edges of the shift clock take the same delay.
 
-.. list-table:: Group offsets from group 0 in run r19, 42-cell delay step (ns, flat timing of the final layouts)
+.. list-table:: Group offsets from group 0 in run r22 (ns)
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 10 36 18 18 18
 
    * - Corner
+     - Source
      - Group 1
      - Group 2
      - Group 3
    * - SS
-     - 3.752
-     - 5.052
-     - 8.783
+     - flat timing, mean register arrival
+     - 3.594
+     - 5.064
+     - 8.554
+   * - SS
+     - timed simulation, maximum delays
+     - 3.671
+     - 5.065
+     - 8.641
    * - TT
-     - 2.495
-     - 5.038
-     - 7.522
+     - flat timing, mean register arrival
+     - 2.339
+     - 5.047
+     - 7.318
    * - FF
-     - 1.808
-     - 5.029
-     - 6.830
+     - flat timing, mean register arrival
+     - 1.653
+     - 5.036
+     - 6.642
+   * - FF
+     - timed simulation, minimum delays
+     - 1.598
+     - 5.032
+     - 6.590
 
-In run r19 the step at SS is 1.5 ps past three eighths of the period. The timed simulation of the test clock path with the slow corner's maximum delays reads it as 3.876 ns and finds group 1's last shift edge inside the quiet period. The step is being shortened for the next run, and these figures will change with it.
+Every step lies within its bounds at every corner. The largest, group 1's step of 3.671 ns in the timed simulation at SS, is 79 ps short of three eighths of the period. TT was not simulated.
+
+The timed simulation also counts the rising and falling edges that reach every group's clock pins in each phase of shift, capture and the quiet periods between them. In run r22 all 131 of its checks pass at SS and FF, so no group's clock changes at a point that the test procedure does not allow.
 
 In shift each scan port is timed against its own group's shift clock, so drive ``scan_in[8g+c]`` and strobe ``scan_out[8g+c]`` against group ``g``'s edge, with the offsets above.
 
@@ -597,7 +698,7 @@ Chains
 
 Chip chain ``8g+c`` runs from a head flip-flop through the top's segment ``c`` (group 0 only), partition ``g`` chain ``c`` and partition ``g+4`` chain ``c`` to a tail flip-flop. Heads and tails sit in the spine on their group's clock. A lockup latch stands wherever a chain changes clock inside the top, and each partition chain ends in one of its own.
 
-.. list-table:: Chip chains of run r19 (stitching log and the chip scan check)
+.. list-table:: Chip chains of run r22 (chain trace of the final netlist)
    :header-rows: 1
    :widths: 10 14 52 24
 
@@ -606,13 +707,9 @@ Chip chain ``8g+c`` runs from a head flip-flop through the top's segment ``c`` (
      - Path
      - Flip-flops
    * - 0
-     - 0 to 6
+     - 0 to 7
      - head, top segment, ``u_part0``, ``u_part4``, tail
      - 3,025
-   * - 0
-     - 7
-     - head, top segment, ``u_part0``, ``u_part4``, tail
-     - 3,024
    * - 1
      - 8, 9
      - head, ``u_part1``, ``u_part5``, tail
@@ -638,9 +735,11 @@ Chip chain ``8g+c`` runs from a head flip-flop through the top's segment ``c`` (
      - head, one padding flip-flop, ``u_part3``, ``u_part7``, tail
      - 2,101
 
-A partition's chains 0 and 1 hold 1,050 flip-flops and chains 2 to 7 hold 1,049. The top holds 7,477 scan flip-flops (heads, tails and padding included) and 45 lockup latches. A full load takes 3,025 shift cycles, 30.25 us at 10 ns.
+A partition's chains 0 and 1 hold 1,050 flip-flops and chains 2 to 7 hold 1,049. Chains 0 and 1 of each partition and chip chains 8, 9, 16, 17, 24 and 25 pass their data true, and every other chain inverts it. In run r22 the top holds 7,478 scan flip-flops (heads, tails and padding included) and 45 lockup latches. A full load takes 3,025 shift cycles, 30.25 us at 10 ns.
 
-The flip-flops on ``tck`` (the TAP and the synchronizers of the MBIST results) and the asynchronous-reset flip-flops are on no chain, so the TAP is not scanned.
+The 89 flip-flops on ``tck`` (the TAP and the synchronizers of the MBIST results) or with asynchronous reset are on no chain, so the TAP is not scanned.
+
+In run r22 every chain shifts a walking one and a random stream through the final netlist. A load, capture and unload of all 32 chains passes untimed and with the SDF delays of SS and FF, and each timed run unloads exactly what the untimed run unloads.
 
 Memory BIST
 -----------
@@ -650,9 +749,26 @@ Each partition runs March C- over its nine macros, and all 72 macros are tested 
 #. Release ``rst_n`` and keep ``clk_core`` running, at up to 1.06 GHz.
 #. Load MBIST (0011) into the instruction register.
 #. Shift 17 bits into the data register with the first bit 1. Update-DR raises the start bit, which crosses to ``clk_core`` through a synchronizer.
-#. Poll by shifting 17 bits with the first bit 1 again, so that the start bit stays high. The test has ended in every partition when bits [8:1] are all 1.
-#. Read the fail bits [16:9]. A 1 marks a partition in which a read mismatched.
+#. Poll by shifting 17 bits with the first bit 1 again, so that the start bit stays high. The test has ended in every partition when the done bits are all 1.
+#. Read the fail bits. A 1 marks a partition in which a read mismatched.
 #. Shift a 0 into the start bit. The done bits fall with it, and the next start needs a new rising edge.
+
+.. list-table:: MBIST data register
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [0]
+     - start
+     - Written at Update-DR. A rising edge starts BIST in every partition
+   * - [8:1]
+     - done
+     - Captured at Capture-DR. Bit ``1+p`` is 1 when partition ``p`` has finished
+   * - [16:9]
+     - fail
+     - Captured at Capture-DR. Bit ``9+p`` is 1 when a read in partition ``p`` mismatched, valid once its done bit is 1
 
 .. list-table:: MBIST run time
    :header-rows: 1
@@ -664,11 +780,11 @@ Each partition runs March C- over its nine macros, and all 72 macros are tested 
    * - March C- in the macros
      - 2,560
      - 2.41 us
-   * - From ``bist_start`` at a partition's pin to ``bist_done`` (MBIST netlist simulation)
+   * - From ``bist_start`` at a partition's pin to ``bist_done`` (netlist simulation of run r22)
      - 2,575
      - 2.43 us
 
-The start bit crosses two synchronizer stages and a register into the core, and the done and fail bits cross a register and two stages back to ``tck``. If a solve is running, the test waits for it to finish.
+The start bit crosses two synchronizer stages and a register into the core, and the done and fail bits cross a register and two stages back to ``tck``. If a solve is running, the test waits for it to finish. In run r22 the simulation of the final netlist through the TAP found every done bit set and the fail bits 0 with no fault, and exactly the planted partitions failing with four planted faults.
 
 While BIST runs it holds every memory port, so ``in_ready`` and ``rd_ready`` are low. It leaves every word zero and every accumulator empty, so the spectra and results of an interrupted run are lost, and that run still completes.
 
@@ -694,9 +810,11 @@ Each reset is asserted asynchronously and released through a synchronizer in its
      - 40 ns
      - none needed
 
-The specification sets no order between the three. Each may be asserted alone, and its table in Resets gives what the other domains see. Note that while ``rst_n`` is low, APB writes and status reads wait with ``apb_pready`` low, so an access issued before the core leaves reset completes only after it. ``in_ready`` and ``coef_valid`` fall within two core periods of ``rst_n`` falling, through a gate behind their registers. After a core reset the first pilot strobe waits for the hold-off (``HOLDOFF``, 1,024 cycles at its reset value).
+The four-state reset check of run r22 applies exactly these minimums to the final netlist from an unknown state. Afterwards the handshake, pilot and APB response outputs are known, and ``tdo`` shifts a known IDCODE.
 
-One order that meets these rules is to hold all three low while the clocks start, release ``trst_n`` with ``tms`` high, and then release ``rst_n`` and ``presetn``.
+The specification sets no order between the three. Each may be asserted alone, and its table in Resets gives what the other domains see. One order that meets these rules is to hold all three low while the clocks start, release ``trst_n`` with ``tms`` high, and then release ``rst_n`` and ``presetn``.
+
+Note that while ``rst_n`` is low, APB writes and status reads wait with ``apb_pready`` low, so an access issued before the core leaves reset completes only after it. A ``START`` whose write has not ended when ``rst_n`` falls starts one run after the reset. If ``rst_n`` falls within five ``pclk`` cycles after the write has ended, the run may start again after the reset, so leave that gap after a ``START`` before you reset the core. ``in_ready`` and ``coef_valid`` fall within two core periods of ``rst_n`` falling, through a gate behind their registers. After a core reset the first pilot strobe waits for the hold-off (``HOLDOFF``, 1,024 cycles at its reset value).
 
 Limits
 ------
@@ -722,5 +840,5 @@ Sign-off models
 * The memory macros have a typical Liberty view only. Timing through them is an estimate with a 10% derate, and their power is the fixed figure of the workload (1.2 mW for an active register file, 1.5 mW for a result memory, 0.05 mW when idle), so power and drop are estimates.
 * Activity comes from a simulation without cell delays, so glitch power is left out.
 * The top's sign-off times the partitions through their Liberty views, so its slack leaves out the paths inside them. The project's flat timing covers both levels, but it counts the port budgets from a register chosen over both levels, so its port figures are not sign-off's.
-* The drop is static, from ideal supplies at the bump feed points. Sign-off puts each partition's current at the middle of each of its M6 pin straps, and the project's own check spreads it over the pins by instance power, which is why the two differ.
+* The drop is static, from ideal supplies at the bump feed points.
 * One set of RC rules serves every corner.

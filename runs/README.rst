@@ -233,6 +233,24 @@ Each row is one run of a level's flow. Slack is at the slow corner (SS, 0.63 V, 
      - 1 (reserve only)
      - 0
      - 41,525 cells, hold buffers 7.82%
+   * - r22
+     - ``ammonite_mcc``
+     - GDS, whole and release sign-off
+     - -8.1
+     - -19.7
+     - -12.7
+     - 0
+     - 0
+     - 41,993 cells, hold buffers 8.11%
+   * - r22
+     - ``mcc_part``
+     - release sign-off on r21's layout, SIGNOFF PASS
+     - +22.9
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 41,112 cells, 54.2%, hold buffers 6.69%
 
 Records
 -------
@@ -241,6 +259,11 @@ Records
    :glob:
 
    r*
+
+Release 1.0
+-----------
+
+Release 1.0 is commit a994975, with the layouts of run r22 (top) and run r21 (partition). Its release runs give SIGNOFF PASS for ``mcc_part`` and SIGNOFF FAIL for ``ammonite_mcc`` on slack and drop, the two items listed in ``signoff/pending``; the top is not signed off. See ``r22_release.rst``.
 
 Run r20 (partial)
 -----------------
