@@ -2,6 +2,7 @@
 
 include flow/mcc_part.mk
 include flow/ammonite_mcc.mk
+include flow/converter.mk
 include flow/checks.mk
 include flow/targets.mk
 include flow/views.mk
