@@ -95,8 +95,8 @@ $(TOP_FLOORPLAN_DIR)/ammonite_mcc.def: $(TOP_FLOORPLAN_DIR)/inputs.sha
 
 # Placement: global placement, repair and legalisation
 TOP_PLACE_DIR = $(TOP)/place
-TOP_PLACE_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk global_place.tcl checks.tcl export.tcl \
-    timing.tcl picture.tcl)
+TOP_PLACE_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk global_place_pre.tcl global_place.tcl \
+    port_stage.tcl checks.tcl export.tcl timing.tcl picture.tcl)
 top_place: $(TOP_PLACE_DIR)/ammonite_mcc.def
 
 $(TOP_PLACE_DIR)/inputs.sha: $(TOP_FLOORPLAN_DIR)/ammonite_mcc.def FORCE
@@ -122,6 +122,9 @@ $(TOP_PLACE_DIR)/ammonite_mcc.def: $(TOP_PLACE_DIR)/inputs.sha
 	    CHECK_LIBS="$(TOP_SLOW_LIBS)" CHECK_PLACED=1 CHECK_REPORT=$(TOP_PLACE_DIR)/checks/$$mode \
 	    $(LAYOUT) flow/ammonite_mcc/checks.tcl 2>&1 | tee $(TOP_PLACE_DIR)/checks_$$mode.log; \
 	done
+	PATHS_DB=$(TOP_PLACE_DIR)/global.odb PATHS_LIMIT=none PATHS_REPORT=$(TOP_PLACE_DIR)/port_paths_global.txt \
+	    $(LAYOUT) flow/ammonite_mcc/port_paths.tcl > $(TOP_PLACE_DIR)/port_paths_global.log 2>&1 || \
+	    { tail -15 $(TOP_PLACE_DIR)/port_paths_global.log; exit 1; }
 	TIMING_DB=$(TOP_PLACE_DIR)/global.odb TIMING_SDC=$(TOP_SDC) TIMING_LIBS="$(TOP_SLOW_LIBS)" \
 	    TIMING_REPORT=$(TOP_PLACE_DIR)/timing_global.txt \
 	    $(LAYOUT) flow/ammonite_mcc/timing.tcl 2>&1 | tee $(TOP_PLACE_DIR)/timing_global.log
@@ -309,3 +312,18 @@ $(TOP_FINAL_DIR)/ammonite_mcc.def: $(TOP_FINAL_DIR)/inputs.sha
 	    PICTURE_PNG=$(TOP_FINAL_DIR)/ammonite_mcc.png $(PICTURE) flow/ammonite_mcc/picture.tcl
 	python3 scripts/bump_sources.py --def $(TOP_FINAL_DIR)/ammonite_mcc.def.new --out signoff/ammonite_mcc.bumps.toml
 	mv $(TOP_FINAL_DIR)/ammonite_mcc.def.new $@
+
+# Offsets of the top's register groups from the port budgets' reference
+# register at SS, TT and FF, for a stage: make top_offsets STAGE=cts
+TOP_TYPICAL_LIBS = $(call top_corner_libs,TT) $(PART_LIB_TYPICAL)
+STAGE ?= final
+top_offsets_spef = $(if $(filter final,$(STAGE)),$(TOP)/final/ammonite_mcc_$(1).spef,$(wildcard $(TOP)/$(STAGE)/ammonite_mcc.spef))
+.PHONY: top_offsets
+top_offsets:
+	for corner in ss tt ff; do \
+	    case $$corner in ss) libs="$(TOP_SLOW_LIBS)";; tt) libs="$(TOP_TYPICAL_LIBS)";; ff) libs="$(TOP_FAST_LIBS)";; esac; \
+	    spef=$(call top_offsets_spef,ss); spef=$${spef/_ss.spef/_$$corner.spef}; \
+	    OFFSETS_DB=$(TOP)/$(STAGE)/ammonite_mcc.odb OFFSETS_LIBS="$$libs" OFFSETS_SPEF="$$spef" \
+	    OFFSETS_CORNER=$$corner OFFSETS_REPORT=$(TOP)/$(STAGE)/offsets_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT) flow/ammonite_mcc/group_offsets.tcl > $(TOP)/$(STAGE)/offsets_$$corner.log 2>&1 & \
+	done; wait; cat $(TOP)/$(STAGE)/offsets_*.txt

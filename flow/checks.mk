@@ -79,3 +79,15 @@ top_scan_check:
 	CHECK_DB=build/ammonite_mcc/place/ammonite_mcc.odb \
 	    CHECK_PART_LENGTHS="1050 1050 1049 1049 1049 1049 1049 1049" \
 	    $(LAYOUT) scripts/check_top_scan.tcl
+
+# Port paths of the final top: the longest path from each in_, coef_ and
+# pilot_ pin through its stage to a register. The coefficient pins span 124 um
+# of the east edge, and the output stage's shared controls (coef_ready's
+# registers and clock gate) serve all of them, so no port path needs more than
+# 140 um; the single-register ports stand within a few microns.
+TOP_PORT_PATH_LIMIT = 140
+.PHONY: top_port_paths
+top_port_paths:
+	mkdir -p build/own_timing
+	PATHS_DB=build/ammonite_mcc/final/ammonite_mcc.odb PATHS_LIMIT=$(TOP_PORT_PATH_LIMIT) \
+	    PATHS_REPORT=build/own_timing/port_paths.txt $(LAYOUT) flow/ammonite_mcc/port_paths.tcl

@@ -45,6 +45,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = flow/ammonite_mcc/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/ammonite_mcc/global_place.tcl
 
 # The 32 chip chains, stitched by location through the partitions' chains,
