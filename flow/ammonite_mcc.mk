@@ -26,12 +26,21 @@ PART_LIB_SLOW = $(PART_VIEWS)/mcc_part_ss.lib
 # join the regular ones, as in the partition, and the first flavor named
 # gives the flops.
 TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
-TOP_VT ?= R L
+TOP_VT ?= R L SL
+TOP_SYNTH_VT ?= R L
 TOP_CELL_LIBS = $(foreach vt,$(TOP_VT),$(addprefix $(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_, \
     AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
     OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
     SEQ_$(vt)VT_SS_nldm_220123.lib))
 TOP_SLOW_LIBS = $(TOP_CELL_LIBS) $(PART_LIB_SLOW)
+
+# Synthesis maps to regular and low threshold only. Super-low-threshold
+# cells serve as hold pads alone (TOP_HOLD_CELLS), and every other step of
+# the layout keeps them out (TOP_LAYOUT_DONT_USE).
+TOP_SYNTH_LIBS = $(foreach vt,$(TOP_SYNTH_VT),$(addprefix $(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_, \
+    AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+    OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+    SEQ_$(vt)VT_SS_nldm_220123.lib)) $(PART_LIB_SLOW)
 TOP_LEFS = $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(TOP_VT),$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_LEF)
 
@@ -49,13 +58,13 @@ TOP_SYNTH_DIR = $(TOP)/synth
 top_synth: $(TOP_SYNTH_DIR)/ammonite_mcc.v
 
 $(TOP_SYNTH_DIR)/inputs.sha: $(PART_LEF) FORCE
-	$(call top_stamp,tools/synth.tcl tools/synth_top.tcl $(TOP_RTL) $(TOP_SDC_FILES) $(PART_LIB_SLOW),$(TOP_VT) $(TOP_SLOW_LIBS))
+	$(call top_stamp,tools/synth.tcl tools/synth_top.tcl $(TOP_RTL) $(TOP_SDC_FILES) $(PART_LIB_SLOW),$(TOP_SYNTH_VT) $(TOP_SYNTH_LIBS))
 
 $(TOP_SYNTH_DIR)/ammonite_mcc.v: $(TOP_SYNTH_DIR)/inputs.sha
 	@echo "synth: ammonite_mcc from $(words $(TOP_RTL)) files"
 	rm -rf $(TOP_SYNTH_DIR)/stages $@
 	printf '%s\n' $(TOP_RTL) > $(TOP_SYNTH_DIR)/files.f
-	$(SYNTHESIZE_TOP) top=ammonite_mcc files=$(TOP_SYNTH_DIR)/files.f "libs=$(TOP_SLOW_LIBS)" \
+	$(SYNTHESIZE_TOP) top=ammonite_mcc files=$(TOP_SYNTH_DIR)/files.f "libs=$(TOP_SYNTH_LIBS)" \
 	    sdc=$(TOP_SDC) out=$(TOP_SYNTH_DIR) "resets=rst_n presetn trst_n" 2>&1 | tee $(TOP_SYNTH_DIR)/synth.log
 	@cat $(TOP_SYNTH_DIR)/cells.txt
 
@@ -64,6 +73,7 @@ TOP_ORFS_WORK = $(TOP)/orfs
 TOP_ORFS_RESULTS = $(TOP_ORFS_WORK)/results/asap7/ammonite_mcc/base
 TOP_ORFS_ARGS = DESIGN_CONFIG=flow/ammonite_mcc/config.mk WORK_HOME=$(TOP_ORFS_WORK) \
     ASAP7_USE_VT="$(foreach vt,$(TOP_VT),$(vt)VT)" PART_LEF=$(abspath $(PART_LEF)) \
+    DONT_USE_CELLS="$(TOP_LAYOUT_DONT_USE)" \
     PART_LIB_SLOW=$(abspath $(PART_LIB_SLOW))
 TOP_FLOORPLAN_DIR = $(TOP)/floorplan
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk preserve.tcl macros.tcl pins.tcl \
@@ -151,13 +161,15 @@ TOP_FAST_LIBS = $(call top_corner_libs,FF) $(PART_LIB_FAST)
 # buffers alone hold repair came to 18% of the cell area. Setup repair, given
 # the delay cells too, rebuffered long wires with them.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
-TOP_HOLD_CELLS = $(foreach vt,$(TOP_VT),$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
+TOP_LAYOUT_DONT_USE = $(TOP_DONT_USE) *_ASAP7_75t_SL
+TOP_HOLD_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_SL)
 TOP_BACKEND_WORK = $(TOP)/backend
 TOP_BACKEND_RESULTS = $(TOP_BACKEND_WORK)/results/asap7/ammonite_mcc/base
 TOP_BACKEND_REPORTS = $(TOP_BACKEND_WORK)/reports/asap7/ammonite_mcc/base
 TOP_BACKEND_LOGS = $(TOP_BACKEND_WORK)/logs/asap7/ammonite_mcc/base
 TOP_BACKEND_ARGS = DESIGN_CONFIG=flow/ammonite_mcc/config.mk WORK_HOME=$(TOP_BACKEND_WORK) \
     ASAP7_USE_VT="$(foreach vt,$(TOP_VT),$(vt)VT)" PART_LEF=$(abspath $(PART_LEF)) \
+    DONT_USE_CELLS="$(TOP_LAYOUT_DONT_USE)" \
     PART_LIB_SLOW=$(abspath $(PART_LIB_SLOW)) PART_GDS=$(abspath $(PART_GDS)) CORNERS="slow fast" \
     SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" TOP_FLOW_SDC=$(TOP_SDC) \
     SKIP_REPORT_METRICS=1 HOLD_CELLS="$(TOP_HOLD_CELLS)"
@@ -249,21 +261,23 @@ TOP_ECO_DIR = $(TOP)/eco
 TOP_ECO_SCRIPTS = $(addprefix flow/ammonite_mcc/,eco.tcl grt_pre.tcl export.tcl extract.tcl stage_report.tcl \
     port_arrivals.tcl port_numbers.tcl)
 # The routed repair keeps 8 ps of hold in hand, and the ingress and APB
-# inputs' early arrival 10 ps more; given behind the tree as well, that allowance
-# left one track of global routing overflow, and given to every input it
-# left coef_ready's half-period paths caught between setup and hold. Sign-off's reference register shares a different part
-# of the tree with each port register, and with no allowance it found 17
-# ingress inputs at the north-west corner missing hold at FF by up to 5.4 ps.
-# A margin of 14 ps on every end left those and broke setup at others.
+# inputs' early arrival 5 ps more. Sign-off's reference register shares a
+# different part of the tree with each port register, and with no allowance
+# it found 17 ingress inputs at the north-west corner missing hold at FF by up
+# to 5.4 ps (run r20). With 10 ps the ingress inputs held 7.5 ps of hold at FF
+# and missed setup at SS by up to 2.5 ps (run r23b).
 TOP_ECO_HOLD_MARGIN = 8
-TOP_INPUT_HOLD_ALLOWANCE = 10
+# This session read setup 4 ps better than sign-off at the scan inputs in
+# function, where the hold pads had taken the slack (run r23a)
+TOP_ECO_SETUP_MARGIN = 4
+TOP_INPUT_HOLD_ALLOWANCE = 5
 TOP_FILL_CELLS = $(foreach vt,$(TOP_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
     $(cell)_ASAP7_75t_$(vt)))
 top_eco: $(TOP_ECO_DIR)/ammonite_mcc.def
 
 $(TOP_ECO_DIR)/inputs.sha: $(TOP_ROUTE_DIR)/ammonite_mcc.def FORCE
 	$(call top_stamp,$(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_SDC_FILES) $(TOP_ECO_SCRIPTS) tools/tools.mk,$(TOP_VT) \
-	    $(TOP_MODES) $(TOP_ECO_HOLD_MARGIN) $(TOP_INPUT_HOLD_ALLOWANCE) $(TOP_DONT_USE))
+	    $(TOP_MODES) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_INPUT_HOLD_ALLOWANCE) $(TOP_DONT_USE))
 
 $(TOP_ECO_DIR)/ammonite_mcc.def: $(TOP_ECO_DIR)/inputs.sha
 	@echo "eco: ammonite_mcc"
@@ -271,6 +285,7 @@ $(TOP_ECO_DIR)/ammonite_mcc.def: $(TOP_ECO_DIR)/inputs.sha
 	cp $(TOP_ROUTE_DIR)/ammonite_mcc.sdc $(TOP_ECO_DIR)/ammonite_mcc.sdc
 	$(call top_arrivals,$(TOP_ECO_DIR)/ammonite_mcc.odb,$(TOP_ECO_DIR)/arrivals,$(TOP_ROUTE_DIR)/ammonite_mcc.spef)
 	ECO_DB=$(TOP_ECO_DIR)/ammonite_mcc.odb ECO_MODES="$(TOP_MODES)" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_ARRIVALS="$(TOP_MODES:%=$(TOP_ECO_DIR)/arrivals/%_slow.txt) $(TOP_MODES:%=$(TOP_ECO_DIR)/arrivals/%_fast.txt)" \
 	    PORT_HOLD_ALLOWANCE=$(TOP_INPUT_HOLD_ALLOWANCE) \
 	    ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \

@@ -51,7 +51,7 @@ $(SDF_SIM)/%.sdf: THREADS = 4
 $(SDF_SIM)/%.sdf: scripts/test_clock_sdf.tcl FORCE
 	@mkdir -p $(@D)
 	rm -f $@
-	SDF_LIBS="$(call own_libs,$(call own_upper,$*),R L) $(PART_VIEWS)/mcc_part_$*.lib" SDF_DB=$(SDF_TOP_DB) \
+	SDF_LIBS="$(call own_libs,$(call own_upper,$*),R L SL) $(PART_VIEWS)/mcc_part_$*.lib" SDF_DB=$(SDF_TOP_DB) \
 	    SDF_SPEF=$(call SDF_TOP_SPEF,$*) SDF_FILE=$@ $(LAYOUT) scripts/test_clock_sdf.tcl 2>&1 | tee $(SDF_SIM)/$*_sdf.log
 
 # Load, capture and unload of every chip chain on the top and partition

@@ -46,7 +46,7 @@ $(OWN)/flat/%.status: scripts/flat_timing.tcl scripts/flat_design.tcl FORCE
 	@mkdir -p $(@D)
 	rm -f $@ $(OWN)/flat/$*.txt
 	status=0; mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call own_libs,$(call own_upper,$(lastword $(subst _, ,$*))),R L)" \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call own_libs,$(call own_upper,$(lastword $(subst _, ,$*))),R L SL)" \
 	    FLAT_PART_NETLIST=$(OWN_PART_NETLIST) FLAT_PART_SPEF=$(call OWN_PART_SPEF,$$corner) \
 	    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_REPORT=$(OWN)/flat/$* \
 	    $(STA) scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat/$*.log || status=$$?; \
@@ -66,7 +66,7 @@ $(OWN)/stagger/shift_%.status: scripts/stagger_offsets.tcl scripts/flat_design.t
 	@mkdir -p $(@D)
 	rm -f $@ $(OWN)/stagger/shift_$*.txt
 	status=0; corner=$*; \
-	FLAT_MODE=shift FLAT_CORNER=$$corner FLAT_LIBS="$(call own_libs,$(call own_upper,$*),R L)" \
+	FLAT_MODE=shift FLAT_CORNER=$$corner FLAT_LIBS="$(call own_libs,$(call own_upper,$*),R L SL)" \
 	    FLAT_PART_NETLIST=$(OWN_PART_NETLIST) FLAT_PART_SPEF=$(call OWN_PART_SPEF,$$corner) \
 	    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_REPORT=$(OWN)/stagger/shift_$* \
 	    $(STA) scripts/stagger_offsets.tcl 2>&1 | tee $(OWN)/stagger/shift_$*.log || status=$$?; \

@@ -59,7 +59,7 @@ def copy_netlist(source, target):
         raise FileNotFoundError(source)
     text = open(source).read()
     os.makedirs(os.path.dirname(target), exist_ok=True)
-    open(target, "w").write(re.sub(r"_ASAP7_75t_L\b", "_ASAP7_75t_R", text))
+    open(target, "w").write(re.sub(r"_ASAP7_75t_S?L\b", "_ASAP7_75t_R", text))
     return target
 
 

@@ -54,7 +54,7 @@ def filter_sdf(source, target):
                             continue
                         kept += bool(wire)
                         rows.append(row)
-                    output.write(re.sub(r'(CELLTYPE "\w+)_ASAP7_75t_L"', r'\1_ASAP7_75t_R"', "".join(rows)))
+                    output.write(re.sub(r'(CELLTYPE "\w+)_ASAP7_75t_S?L"', r'\1_ASAP7_75t_R"', "".join(rows)))
                 continue
             output.write(line)
     if inside:

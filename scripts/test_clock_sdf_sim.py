@@ -59,7 +59,7 @@ def cell_pins(models):
 
 
 def regular(cell):
-    return re.sub(r"_ASAP7_75t_L$", "_ASAP7_75t_R", cell)
+    return re.sub(r"_ASAP7_75t_S?L$", "_ASAP7_75t_R", cell)
 
 
 # Port directions of the partition from its netlist's header
@@ -306,7 +306,7 @@ def filter_sdf(source, target, cells, pins_kept):
             kept_blocks.append("\n".join(rows))
         elif name in cells:
             found_cells.add(name)
-            kept_blocks.append(re.sub(r'(CELLTYPE "\w+)_ASAP7_75t_L"', r'\1_ASAP7_75t_R"', block))
+            kept_blocks.append(re.sub(r'(CELLTYPE "\w+)_ASAP7_75t_S?L"', r'\1_ASAP7_75t_R"', block))
     open(target, "w").write(header + "".join("\n " + block for block in kept_blocks) + "\n)\n")
     return found_cells, interconnects
 

@@ -10,6 +10,18 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 source flow/ammonite_mcc/grt_pre.tcl
 set_dont_use $env(ECO_DONT_USE)
 
+# Free the hold cells kept since the tree, and pad with the same
+# super-low-threshold delay cells as test_hold.tcl, whose buffers alone serve
+# this session's setup and slew repair
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_SL */BUF*_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # Read every mode's constraints against the built tree, each at both
 # corners, with the port delays as numbers
 source flow/ammonite_mcc/port_numbers.tcl
@@ -56,7 +68,7 @@ report_scenes "before repair"
 
 # Repair on extracted wires, route the changes and extract again
 remove_fillers
-repair_routed_timing -rounds 3 -hold_margin $env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules]
+repair_routed_timing -rounds 3 -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules]
 report_scenes "after repair"
 
 # Fill the rows again

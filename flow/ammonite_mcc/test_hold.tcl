@@ -9,7 +9,15 @@ source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_signoff_parts -noise_cures 0
 set_dont_use $env(HOLD_DONT_USE)
+
+# Pad with super-low-threshold delay cells alone. A regular-threshold delay
+# cell took about three times as long at SS as at FF on a port path, and the
+# ingress inputs' windows, about 245 ps at SS for 85 to 135 ps of hold delay at
+# FF, fit only cells that slow down less: a low-threshold buffer about twice,
+# a super-low-threshold delay cell about 1.7 times, for half the buffer's area.
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 unset_dont_use $env(HOLD_CELLS)
+set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L */HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]
 
 # Read every mode's constraints against the built tree, each mode timed at
 # both corners. With the functional mode loaded too, the delay cells that the
@@ -50,4 +58,16 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_scenes "after repair"
+
+# Keep the pads through the setup repair after global routing, which runs
+# with no hold margin and sized them down for area and slack, leaving the
+# ingress inputs 83 ps short of hold at FF
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "test_hold.tcl: $kept hold cells kept"
 write_db $env(HOLD_DB)
