@@ -20,19 +20,24 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # M7 straps over everything, joining M6 to M8. A whole number of pairs
 # repeats with each column of partitions, and one pair runs down the middle
-# of each channel. Pairs about 5.5 um apart keep the partitions' current
-# short on their M6 pins: at 11 um the drop there reached 3.5%.
+# of each channel. Each rail's straps stand about 2.75 um apart, halfway
+# between the other rail's, to keep the partitions' current short on their
+# M6 pins. At 5.5 um the M6 pins held half of sign-off's 2.48% drop at burst
+# power (runs/excerpts/ir_parts.txt), and at 11 um the drop there reached
+# 3.5%. The straps take about half of the M7 tracks, against a quarter.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set first [[$block findInst u_part0] getBBox]
 set second [[$block findInst u_part1] getBBox]
 set column_pitch [expr {double([$second xMin] - [$first xMin]) / $dbu}]
-set strap_pitch [format %.3f [expr {$column_pitch / round($column_pitch / 5.5)}]]
+set strap_pitch [format %.3f [expr {$column_pitch / round($column_pitch / 2.75)}]]
+set strap_width 0.544
+set strap_spacing [format %.3f [expr {$strap_pitch / 2 - $strap_width}]]
 set channel_middle [expr {double([$first xMax] + [$second xMin]) / 2 / $dbu}]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set strap_offset [format %.3f [expr {fmod($channel_middle - 1.044 - $core_left, $strap_pitch)}]]
+set strap_offset [format %.3f [expr {fmod($channel_middle - $strap_width - $strap_spacing / 2 - $core_left, $strap_pitch)}]]
 puts "M7 straps every $strap_pitch um from $strap_offset um"
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 
 # Mesh fed from the bumps. Each rail's bumps stand 50 um apart, on every
 # seventh of its straps, and the other rail's half a pitch on, three straps
