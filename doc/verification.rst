@@ -114,11 +114,25 @@ Other requirements
      - A second ``START`` during the first stream is held as ``START_PENDING`` and a third merges into it.
      - ``+test=back_to_back``
      - ``STATUS %08h lacks START_PENDING``
+   * - Bank queues and the sample FIFO while MBIST holds the banks
+     - After the model's run, a legal table puts antennas 1, 3, 5, 7, 8, 10, 14 and 36 in group 0, and the front end sends a pattern in which every slot of a beat carries the same sample, different for each beat and symbol. MBIST starts as a symbol of group 0 reaches the port, which is timed from the ``clk_core`` edge that takes the start. For symbol 0 the hold meets the symbol before any beat is written, so the east and south banks wait with four updates each and beats 7 to 9 are stored in the sample FIFO. For symbol 1 beat 0 is written first, and the east bank alone fills. The port must take exactly 10 and 11 beats before ``in_ready`` falls. Word 8 of bank 1 after symbol 0, and word 9 after symbol 1, must hold the one update of their beat, with either sign, in every partition, and each held symbol must be taken within 4000 cycles of the test's end.
+     - ``+test=mbist``
+     - ``symbol %0d met the hold with %0d beats written, expected %0d``, ``symbol %0d was not taken within %0d cycles after MBIST``, ``symbol %0d held in MBIST: partition %0d bank 1 word %0d read %h, expected %h or %h``
+   * - Shift clock of every column
+     - Four capture pulses in core reset take ``in_ready`` low and reset every partition, and ``rst_n`` rises before the shift. Only the column shift clocks can then take the partitions out of reset, so ``in_ready`` must be high after the 3000 shift pulses. Where ``scan_out`` moves, the chains are stitched and ``in_ready`` holds scan data, and the run notes that it skips the check.
+     - ``+test=shift``
+     - ``in_ready stayed high through four capture pulses in core reset``, ``in_ready low after the shift, so some column's partitions missed their shift clock and stayed in reset``
+   * - Instruction capture of IEEE 1149.1
+     - Every instruction load shifts out the value captured in Capture-IR, whose two least significant bits must be 01.
+     - ``+test=tap`` and every run that loads an instruction
+     - ``instruction register captured %b, expected xx01``
 
 Open items
 ----------
 
 The ``START`` sweep passes since the ``START`` level is held for one transfer after the core's acknowledge. A write whose acknowledge has reached the pclk side before ``rst_n`` falls still ends while ``rst_n`` is low, in up to the last 16 ``clk_core`` cycles of the write, because its response is already on its way. The sweep does not flag this, and the specification's rule that writes wait for the core covers only writes whose acknowledge is still to come.
+
+No port traffic can set ``STATUS.OVERFLOW``, so its set and clear are not checked. Every run clears the banks' valid bits before its first symbol, and a word takes at most one update a symbol, so it sums at most 64 samples of at most 2\ :sup:`15` in each component, far below the saturation at 2\ :sup:`31`.
 
 These reset cases have no bench check yet:
 

@@ -1783,13 +1783,160 @@ module ammonite_mcc_tb;
     clear_mbist_start();
     wait_group(0, 1, readback_count[0]);
     expect_idle(1, "after the run with MBIST");
+    test_held_beats();
   endtask
+
+  // A legal table whose group 0 holds the odd antennas of row 0, antennas 8,
+  // 10 and 14 of row 1, and antenna 36. Chains 0, 2, 4 and 6 take east
+  // updates from every symbol of group 0, and chains 0, 2 and 6 south ones.
+  // Antenna 12 sits in group 5, so that chain 4 has no south update.
+  localparam logic [31:0] HELD_GROUPS [8] = '{32'h01010101, 32'h10151010, 32'h23232323, 32'h32323232,
+                                             32'h45404545, 32'h54545454, 32'h67676767, 32'h76767676};
+
+  // The word that one east update of the pattern beat gives, with either sign
+  function automatic logic [63:0] held_word(input int number, input int index, input bit negative);
+    logic [31:0] sample;
+    logic signed [16:0] in_phase;
+    logic signed [16:0] quadrature;
+    sample = frontend.pattern_sample(number, index);
+    in_phase = 17'(signed'(sample[15:0]));
+    quadrature = 17'(signed'(sample[31:16]));
+    if (negative) begin
+      in_phase = -in_phase;
+      quadrature = -quadrature;
+    end
+    return {32'(quadrature), 32'(in_phase)};
+  endfunction
+
+  // Start MBIST with a symbol of group 0 in flight, so that its first beats
+  // wait in the bank queues and the rest in the sample FIFO. The front end
+  // starts the symbol at the clk_core edge lead cycles before the one that
+  // takes the start from Update-DR, and the task returns how many beats the
+  // port took before in_ready fell.
+  localparam int HELD_TAKE_LIMIT = 4000;
+
+  task automatic held_symbol(input int number, input int lead, output int taken);
+    logic [63:0] out;
+    realtime update_ns;
+    realtime start_ns;
+    longint wait_start;
+    while (strobes_seen <= number) begin
+      @(posedge clk_core);
+    end
+    wait_core(frontend.delay + 4);
+    fork
+      tap_shift_dr(17, 64'd1, out);
+      begin
+        @(negedge tck);
+        repeat (21) @(posedge tck);
+        update_ns = $realtime + 40.0;
+        forever begin
+          @(posedge clk_core);
+          if ($realtime + (lead + 1) * (core_high_ns + core_low_ns) > update_ns) begin
+            break;
+          end
+        end
+        #(core_high_ns);
+        frontend.paused = 0;
+      end
+    join
+    start_ns = $realtime;
+
+    // Hold the next symbol back, and count the beats taken before in_ready fell
+    taken = -1;
+    while (taken < 0) begin
+      @(negedge clk_core);
+      if (frontend.first_beat_cycle[number] >= 0) begin
+        frontend.paused = 1;
+      end
+      if (in_ready === 1'b0) begin
+        taken = frontend.first_beat_cycle[number] < 0 ? 0 : frontend.beat;
+      end
+    end
+    wait_mbist(start_ns);
+    clear_mbist_start();
+
+    wait_start = core_cycle;
+    while (frontend.last_beat_cycle[number] < 0) begin
+      if (core_cycle - wait_start > HELD_TAKE_LIMIT) begin
+        fail($sformatf("symbol %0d was not taken within %0d cycles after MBIST", number, HELD_TAKE_LIMIT));
+      end
+      @(posedge clk_core);
+    end
+    wait_core(64);
+  endtask
+
+  // Read a word that took one east update from the symbol after the MBIST
+  // had cleared the banks, in every partition
+  task automatic check_held_word(input int number, input int index);
+    logic [63:0] word;
+    for (int part = 0; part < 8; part++) begin
+      readback({1'b0, 3'(part), 1'b0, 3'd1, 1'b0, 1'(index % 2), 6'(index / 2)}, word);
+      if (word !== held_word(number, index, 1'b0) && word !== held_word(number, index, 1'b1)) begin
+        fail($sformatf("symbol %0d held in MBIST: partition %0d bank 1 word %0d read %h, expected %h or %h",
+                       number, part, index, word, held_word(number, index, 1'b0), held_word(number, index, 1'b1)));
+      end
+    end
+  endtask
+
+  // Beats that the port takes before in_ready falls, of a symbol whose first
+  // beat the hold stops at the bank
+  localparam int HELD_DEPTH = 10;
+
+  // East updates come in beats 0, 1, 4, 5, 8, 9, 12 and 13, and south ones
+  // in the same beats but 8 and 9. Two placements of the hold are needed.
+  // With no beat written before it, banks 1 and 6 wait with four updates
+  // each, the head with beat 6, and beats 7 to 9 are stored in the FIFO, so
+  // that beats 8 and 9 leave its second and third entries. With beat 0
+  // written, bank 1 alone waits with beat 1 and three more updates, and a pop
+  // beyond its room would overwrite beat 1 with beat 9, which then counts
+  // twice. Word 8 shows the first placement and word 9 the second.
+  localparam int HELD_LEAD = 3;
+
+  task automatic test_held_beats();
+    int taken;
+    int written;
+    note("MBIST with symbols of a dense group in flight");
+    for (int row = 0; row < 8; row++) begin
+      apb_write(ADDR_GROUP + 12'(4 * row), HELD_GROUPS[row]);
+    end
+    apb_write(ADDR_STROBE_INTERVAL, 32'd1024);
+    run_interval[0] = 1024;
+    run_mode[0] = HADAMARD;
+    frontend.pattern = 1;
+    frontend.gap_percent = 0;
+    frontend.paused = 1;
+    begin_group(1);
+    start_run(0);
+    for (int number = 0; number < 2; number++) begin
+      held_symbol(number, HELD_LEAD + number, taken);
+      written = taken - HELD_DEPTH;
+      note($sformatf("symbol %0d: %0d beats taken before in_ready fell, %0d written before the hold", number, taken,
+                     written));
+      if (written != number) begin
+        fail($sformatf("symbol %0d met the hold with %0d beats written, expected %0d", number, written, number));
+      end
+      check_held_word(number, 8 + number);
+      note($sformatf("symbol %0d: east word %0d matched in every partition", number, 8 + number));
+    end
+
+    // Leave the run with a core reset
+    abandon_group();
+    core_reset(16);
+    expect_idle(0, "after the held symbols");
+  endtask
+
+  // Set once scan_out moves, which only stitched chains make it do
+  bit chains_stitched = 0;
 
   task automatic shift_pulses(input int count);
     for (int i = 0; i < count; i++) begin
       core_pulses = 1;
       @(negedge clk_core);
       scan_in = $urandom;
+      if (scan_out !== 32'd0) begin
+        chains_stitched = 1;
+      end
     end
     #(core_low_ns);
   endtask
@@ -1848,6 +1995,17 @@ module ammonite_mcc_tb;
 
     set_core_period(shift_period_ns);
     quiet = 1.5 * shift_period_ns;
+
+    // Reset the partitions with capture pulses, which reach every column,
+    // and release them before the shift. Only the column shift clocks can
+    // then take them out of reset and raise in_ready again.
+    rst_n = 1'b0;
+    #(quiet);
+    shift_pulses(4);
+    if (in_ready !== 1'b0) begin
+      fail("in_ready stayed high through four capture pulses in core reset");
+    end
+    rst_n = 1'b1;
     #(quiet);
     scan_en = 1'b1;
     #(quiet);
@@ -1855,6 +2013,16 @@ module ammonite_mcc_tb;
     #(quiet);
     scan_en = 1'b0;
     #(quiet);
+
+    // Stitched chains leave scan data in the top's ready registers, so the
+    // check needs chains that are not stitched, as in RTL
+    if (chains_stitched) begin
+      note("scan_out moved, so the chains are stitched and in_ready holds scan data");
+    end else if (in_ready !== 1'b1) begin
+      fail("in_ready low after the shift, so some column's partitions missed their shift clock and stayed in reset");
+    end else begin
+      note("every column's partitions left reset on their shift clocks");
+    end
     note("capture pulse");
     shift_pulses(1);
     #(quiet);

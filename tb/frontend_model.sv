@@ -26,6 +26,7 @@ module frontend_model (
   bit enabled = 0;
   bit extra_after_last = 0;
   bit paused = 0;
+  bit pattern = 0;
 
   // Symbols waiting to be sent
   int     queue_symbol [0:QUEUE-1];
@@ -118,6 +119,15 @@ module frontend_model (
     queue_tail = (queue_tail + 1) % QUEUE;
   endtask
 
+  // A beat of the bench's own pattern, the same 32-bit sample in every slot.
+  // Each beat of a strobe's symbol has its own in-phase value, and the
+  // quadrature is seven times it, so a word that took a beat shows which.
+  function automatic logic [31:0] pattern_sample(input int number, input int index);
+    logic [15:0] in_phase;
+    in_phase = 16'(100 * (number % 64 + 1) + index + 1);
+    return {16'(7 * in_phase), in_phase};
+  endfunction
+
   // Send a symbol that no strobe asked for
   task automatic inject(input int symbol);
     push(symbol, UNNUMBERED, cycle);
@@ -167,7 +177,11 @@ module frontend_model (
     if (presenting) begin
       in_valid <= 1'b1;
       in_first <= beat == 0;
-      in_data  <= samples[queue_symbol[queue_head] * BEATS + beat];
+      if (pattern) begin
+        in_data <= {16{pattern_sample(queue_number[queue_head], beat)}};
+      end else begin
+        in_data <= samples[queue_symbol[queue_head] * BEATS + beat];
+      end
     end else begin
       in_valid <= 1'b0;
       in_first <= 1'($urandom);
