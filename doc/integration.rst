@@ -384,7 +384,7 @@ An input's maximum is the time after the reference edge by which the chip presen
 
 The asynchronous inputs are bounded rather than budgeted. In function, ``rst_n`` reaches every synchronizer within two core periods (1,886 ps) and ``presetn`` within one ``pclk`` period, and ``trst_n`` reaches the TAP within 20 ns in every mode. None of the three has a removal check in function. ``scan_en`` is held constant in each mode's constraints, so it has no budget, and the test procedure changes it only in the middle of a quiet period.
 
-Sign-off times every input driven by a ``BUFx4_ASAP7_75t_R`` and every output into 4 fF. The committed constraints take the reference register from a helper that sign-off installs (``at_mean_arrival``). The SDC views name the resolved register instead, so your timer can read them without the helper.
+Sign-off times every input driven by a ``BUFx4_ASAP7_75t_R`` and every output into 4 fF. The committed constraints take the reference register from a procedure that sign-off installs (``at_mean_arrival``). The SDC views name the resolved register instead, so your timer can read them without that procedure.
 
 Open port timing
 ~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 r19: the top's clock structure, port budgets, grid and test fixes
 =================================================================
 
-Run r19 rebuilt both levels from the commits of this milestone and signed them off. It closes the classes of the review of the first full pass (``doc/design_review.rst``, F1 to F10) one at a time; each section below gives the cause found, the fix and the figures before and after. Trials were judged at the tree step and by sign-off's timing checks before the whole runs. The partition's layout is that of r18 (its RTL changed only in assertions, and its synthesized netlist is the same); the top's is new.
+Run r19 rebuilt both levels from the commits after run r18 and signed them off. It closes the classes of the review of the first full pass (``doc/design_review.rst``, F1 to F10) one at a time; each section below gives the cause found, the fix and the figures before and after. Trials were judged at the tree step and by sign-off's timing checks before the whole runs. The partition's layout is that of r18 (its RTL changed only in assertions, and its synthesized netlist is the same); the top's is new.
 
 Top clock structure (F1)
 ------------------------
