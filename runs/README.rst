@@ -251,6 +251,33 @@ Each row is one run of a level's flow. Slack is at the slow corner (SS, 0.63 V, 
      - 0
      - 0
      - 41,112 cells, 54.2%, hold buffers 6.69%
+   * - r23a
+     - ``ammonite_mcc``
+     - GDS, sign-off's slack check
+     - +14.7
+     - 0
+     - -83.4
+     - 0
+     - not run
+     - 37,827 cells, hold buffers 3.47%
+   * - r23b
+     - ``ammonite_mcc``
+     - GDS, sign-off's slack check
+     - -2.5
+     - -12.9
+     - +7.5
+     - 0
+     - not run
+     - 43,249 cells, hold buffers 8.68%, SLVT 17.0%
+   * - r23c
+     - ``ammonite_mcc``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +5.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 42,087 cells, hold buffers 8.72%, SLVT 17.2%
 
 Records
 -------
@@ -259,6 +286,11 @@ Records
    :glob:
 
    r*
+
+Run r23
+-------
+
+Run r23 rebuilt the top three times at the commits up to c8c6f65 from r22's synthesized netlist: r23a held the port stages beside their pins, r23b padded hold with SLVT delay cells and doubled the M7 straps, and r23c lowered the ingress inputs' hold allowance in the routed repair. Sign-off's whole run of r23c is recorded in ``signoff.csv``. See ``r23_port_paths.rst``.
 
 Release 1.0
 -----------
