@@ -141,3 +141,49 @@ A review of what the first full pass landed (the README, run records, open items
      - Synthesis mapped each reset bypass to a gate with a consensus term, so the crossing check saw raw resets reach about 790 registers.
      - Fixed: the bypass is an inverter and an AND-OR kit cell, kept through synthesis and repair; the three taken crossing entries are gone.
      - Sign-off's crossings check.
+
+Review of release 1.0
+---------------------
+
+A review of release 1.0 read the landed repository and sign-off's committed reports, and repeated ``make -k signoff`` from a clean checkout of commit 4d33e40, which reproduced the recorded figures. Each row names the run or check that covers the finding now; ``runs/r23_port_paths.rst`` gives the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Finding
+     - Status
+     - Covered by
+   * - H1
+     - The port registers' clock offsets from sign-off's reference register leave the port paths no window: the shared path to the top's clock gate and the branches pay their early-late spread on every port path, and the groups were delayed to the partitions' mean at SS alone, with delay cells that scale with the corner while the roads' wires do not.
+     - Measured and worked on the data side. Each group's offset at SS, TT and FF is now reported (``make top_offsets``). Delaying the groups against the partitions' mean at SS and FF together moved the port groups' offsets by under 4 ps at the tree step, because a delay cell in the clock costs the port window as much as the same delay in a hold pad; that trial was not kept. The trunk starts at the southwest pin, as the specification requires, so its spread stays. The windows were opened instead by the port stages beside their pins (H2) and by hold pads that slow down less at SS (H4). Sign-off's slack check passes in every mode and corner on run r23c (setup +5.5 ps at SS, hold +8.0 ps at FF), so the finding is closed at its effect; the clock-side offsets themselves are about as they were.
+     - ``make top_offsets``; sign-off's slack check (run r23c).
+   * - H2
+     - The ingress port paths wandered far from their pins because placement drew the input buffers towards where the registers first stood.
+     - Fixed: every in_, coef_ and pilot_ port's stage is held beside its pin through global placement, and the two port reset synchronizers stand beside their outputs. The longest ingress path is 13.2 um in run r23c, against 404 um in run r22.
+     - ``make top_port_paths`` (limit 140 um); the place stage's port path report.
+   * - H3
+     - coef_ready has the least room of any port, between an input budget of half the period and the output stage's clock-gate enable.
+     - Already within reach once H2 and H4 were done: in run r23a the setup endpoint at SS was ``output_valid`` and the hold endpoint at FF ``skid_valid``, and the routed repair pads the branch to ``skid_valid``. The port meets both in run r23c, so the RTL is unchanged.
+     - Sign-off's slack check (run r23c).
+   * - H4
+     - The top's hold buffers took 8.11% of its cell area against 8%.
+     - Still open and listed (``top_hold_share``): 8.72% in run r23c. Hold is repaired on extracted parasitics in every mode at SS and FF with 8 ps in hand, and the pads are SLVT delay cells, which fit the ingress inputs' windows where regular-threshold pads did not; most of the area pads those 512 inputs.
+     - ``make own_shares``.
+   * - H5
+     - The drop at the partitions' middles keeps the top from SIGNOFF PASS; the top's own cells are within 2.0% in sign-off's model too.
+     - The split of sign-off's 17.4 mV (``runs/excerpts/ir_parts.txt``, from ``scripts/ir_parts.py``) put 8.8 mV in the partitions' M6 pin stripes and 5.8 mV in M8. The worst top cell read 7.48 mV (1.07%) on VDD and 9.63 mV (1.38%) on VSS in run r22. Each rail's M7 straps now stand 2.76 um apart instead of 5.52 um, uniform over the die. Sign-off's own model reads 1.75% on VDD and 1.78% on VSS at the burst workload in run r23c, so the drop row and its tool reason are gone.
+     - Sign-off's ir check at both workloads; ``make own_ir``.
+   * - H6
+     - Mutants of the top on the second draw caught 23 of 30.
+     - Fixed: the mbist run holds beats in the bank queues and FIFOs under MBIST, and the shift run sees every column's shift clock, so 27 of 30 are caught (20 of 20 in control). The ratio unit's product bit and the TAP's Capture-IR compare are equivalent mutants (shown by an equivalence proof and a property proof), and the overflow flag cannot be set by any traffic (``doc/verification.rst``). The review's remark that the Capture-IR value is not checked was wrong: the TAP driver checks the captured ``01`` on every instruction load.
+     - ``signoff run --only mutants --seed 7``.
+   * - H7
+     - The README named the simulator by its tool name, and a run record spoke of a stage of work.
+     - Fixed.
+     - Reading of README and ``runs/``.
+   * - H8
+     - Sign-off's rtl check rested 282 compare points of the coefficient converter on random cycles.
+     - Fixed: the converter is proved equal to its RTL alone, cut from the top's synthesized netlist, and in the whole top (``make converter_equivalence``, ``tools/excerpts/converter_equivalence.txt``); copies with one gate swapped fail.
+     - ``make converter_equivalence`` and ``converter_equivalence_broken``.
