@@ -3,12 +3,12 @@ Integration notes
 
 AMMONITE-MCC reaches the chip as one hard block, ``ammonite_mcc``, in ASAP7 at 1.06 GHz (943 ps). It contains eight copies of the hardened partition ``mcc_part`` with 72 SRAM macros, and the top's own ingress pipeline, pilot sequencer, coefficient interpolation, APB register file, TAP and test control. Its function, ports and registers are described in the specification and in the interface description, and this page adds what you need to place, connect, time, power and test the block.
 
-The layouts described below are those of run r22. The top was synthesized and laid out again from commit ac532d6 and signed off at commit f4eaeb0. The partition's layout is that of run r21 (commit 89fc633), because none of its inputs has changed since, so its own figures belong to r21. Each table names its run and its source, and a figure that r22 did not measure is marked with the run it comes from.
+The layouts described below are those of run r23c. The top was laid out again from the synthesized netlist of run r22, whose RTL has not changed, with the flow of commit c8c6f65, which holds each port's stage beside its pin, pads hold with super-low-threshold (SLVT) delay cells and places each rail's M7 straps 2.76 um apart. The partition's layout is that of run r21 (commit 89fc633), because none of its inputs has changed since, so its own figures belong to r21. Each table names its run and its source, and a figure that r23c did not measure is marked with the run it comes from.
 
-Status of run r22
------------------
+Status of run r23c
+------------------
 
-The partition is signed off. The top is not, so treat its timing and drop figures as the best so far rather than as met. The open items below are those that change what you do at the chip, and ``signoff/pending`` lists each one with its figure and cause.
+Both levels are signed off, and the timing and drop figures below are met. No release has yet been made from these layouts. Release 1.0 (commit a994975) still holds the top's views of run r22, which was released as not signed off. ``signoff/pending`` lists what the project still has open, and none of it changes what you do at the chip.
 
 .. list-table:: Sign-off of the current layouts
    :header-rows: 1
@@ -21,17 +21,17 @@ The partition is signed off. The top is not, so treat its timing and drop figure
      - SIGNOFF PASS in the whole run of r21 and in the release runs of r21 and r22 (commit a994975), every check of all three modes at SS, TT and FF
      - none
    * - ``ammonite_mcc``
-     - SIGNOFF OPEN on slack and drop in the whole run of r22, with the other 28 checks passing, port skew among them. The release run at commit a994975 reads the same figures and fails on the same two checks, because a release accepts no open item.
-     - Setup at SS misses by 8.1 ps at five ingress inputs. Hold at FF misses by up to 12.7 ps at ``coef_ready`` and at ingress inputs (102 endpoints in function, 100 in capture). Sign-off's drop model reads 2.48% on VDD and 2.27% on VSS against 2.0%.
+     - SIGNOFF PASS in the whole run of r23c (commit c8c6f65), 30 checks passing, slack, drop and port skew among them, every check of all three modes at SS, TT and FF
+     - none
 
-The project's own checks on the r22 layouts add no open item for the chip. Flat timing of both levels misses hold at FF on five port paths by up to 2.5 ps, which shares the cause of sign-off's hold misses (see Open port timing). Insertion and skew pass in every mode and corner, and the timed simulation of the test clock path passes every check.
+The project's own checks on the r23c layouts add no open item for the chip, but one of them fails. Flat timing of both levels misses setup at SS by up to 6.4 ps at pilot and coefficient outputs (40.3 ps in all), where sign-off keeps 5.5 ps, because it counts the port budgets from a different reference register (see Port timing). It meets hold at FF, which missed by up to 2.5 ps in run r22. Insertion and skew pass in every mode and corner that was timed, and the timed simulations of the test clock path and of a full scan load, capture and unload pass every check. Flat timing of shift at every corner and of capture at SS was not run on the r23c layouts.
 
 Outline and layers
 ------------------
 
 The block is a rectangle with its origin at the lower-left corner. The partitions stand in two rows of four around a horizontal spine, the upper row facing down and the lower row mirrored to face up, so that every partition's pins face the spine.
 
-.. list-table:: Outline of the top in run r22 and of the partition in run r21 (final DEF of the top, LEF of the partition)
+.. list-table:: Outline of the top in run r23c and of the partition in run r21 (final DEF of the top, LEF of the partition)
    :header-rows: 1
    :widths: 22 40 38
 
@@ -57,12 +57,12 @@ The block is a rectangle with its origin at the lower-left corner. The partition
      - M9 straps
      - M6 straps
    * - Layers taken over the outline
-     - M1 to M9, by the grid and the wiring
-     - M1 to M6 and the threshold-voltage layers, as LEF obstructions
+     - M1 to M9 by the grid and the wiring, and the RVT, LVT and SLVT layers, as LEF obstructions
+     - M1 to M6 and the RVT and LVT layers, as LEF obstructions
 
 The top's DEF has no blockage, but no layer is free over it. Signals are routed on M2 to M7 everywhere, and the M8 and M9 straps cover the whole die. Keep the chip's wiring outside the outline. Only the bumps land on the block, on its M9 straps.
 
-.. list-table:: Partition placement of run r22 (final DEF of the top)
+.. list-table:: Partition placement of run r23c (final DEF of the top)
    :header-rows: 1
    :widths: 30 40 30
 
@@ -81,7 +81,7 @@ Pins
 
 Signal pins stand on the die edge, on the 0.048 um track grid of their layer. Each is 0.024 um wide and reaches 0.084 um into the die. Positions are pin centres along the edge, measured from the lower-left corner (x on the north and south edges, y on the east edge). Within a bus the bits run from bit 0 eastward or northward.
 
-.. list-table:: Top pins of run r22 (final DEF)
+.. list-table:: Top pins of run r23c (final DEF)
    :header-rows: 1
    :widths: 20 28 8 7 7 16 14
 
@@ -243,7 +243,7 @@ Insertion delay
 
 The requirement holds ``clk_core`` to 600 ps of insertion from the corner pin and 100 ps of skew over every register of both levels. Balance the chip's front end and precoder against the mean arrival at the top's port registers (the last row below), because the port budgets count from a register at that arrival. The flat rows come from the project's own flat timing of both levels (``make own_flat_timing``), which takes each register's arrival midway between early and late. The last row is sign-off's.
 
-.. list-table:: ``clk_core`` arrival in function, run r22 (ps from the clk_core pin)
+.. list-table:: ``clk_core`` arrival in function, run r23c (ps from the clk_core pin)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -252,44 +252,44 @@ The requirement holds ``clk_core`` to 600 ps of insertion from the corner pin an
      - TT
      - FF
    * - Partition clock pins
-     - 343.0 to 348.8
-     - 281.9 to 286.4
-     - 249.3 to 253.1
+     - 347.3 to 355.1
+     - 286.0 to 292.1
+     - 252.9 to 258.0
    * - Partition tree, pin to latest register
      - 187.0 to 187.7
-     - 138.2 to 138.6
-     - 110.7 to 110.9
+     - 138.2 to 138.5
+     - 110.7 to 110.8
    * - Earliest register, both levels
-     - 490.7
-     - 392.3
-     - 323.3
+     - 511.1
+     - 402.4
+     - 331.0
    * - Mean register, both levels
-     - 519.4
-     - 410.5
-     - 350.8
+     - 525.5
+     - 416.1
+     - 355.8
    * - Latest register, both levels
-     - 554.0
-     - 446.9
-     - 390.6
+     - 562.8
+     - 454.8
+     - 401.5
    * - Latest register with the late derate
-     - 617.9
-     - 498.4
-     - 436.6
+     - 619.2
+     - 506.8
+     - 447.8
    * - Skew over both levels
-     - 63.3
-     - 54.6
-     - 67.3
+     - 51.7
+     - 52.4
+     - 70.5
    * - Mean arrival at the top's port registers (sign-off)
-     - 532.3
-     - 418.8
-     - 356.6
+     - 539.9
+     - 426.9
+     - 365.0
 
-In capture the APB registers take ``clk_core`` through the test clock mux and the ``pclk`` tree behind it. Flat timing of run r22 reads the latest register in capture at 554.0, 446.9 and 390.6 ps and the skew at 63.3, 66.7 and 74.7 ps at SS, TT and FF, within both limits. Sign-off's mean arrival at the top's port registers in capture is 531.5, 417.4 and 355.0 ps at SS, TT and FF.
+In capture the APB registers take ``clk_core`` through the test clock mux and the ``pclk`` tree behind it. Flat timing of run r23c reads the latest register in capture at 454.8 and 401.5 ps and the skew at 73.2 and 76.8 ps at TT and FF, within both limits. Capture at SS was timed flat only in run r22, at 554.0 and 63.3 ps, the same as in function there. Sign-off's mean arrival at the top's port registers in capture is 539.5, 426.3 and 364.2 ps at SS, TT and FF.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Each mode's constraints count the port delays from a reference register, chosen by ``at_mean_arrival`` as the register nearest the clock's mean arrival at every corner. Clock the chip's registers that face these ports at that arrival, and any difference is taken from or added to the budgets below. In run r22 every port register lies within 5% of the period (47.15 ps) of the mean, at most 27.6, 35.1 and 43.1 ps from it at SS, TT and FF.
+Each mode's constraints count the port delays from a reference register, chosen by ``at_mean_arrival`` as the register nearest the clock's mean arrival at every corner. Clock the chip's registers that face these ports at that arrival, and any difference is taken from or added to the budgets below. In run r23c every port register lies within 5% of the period (47.15 ps) of the mean, at most 18.3, 31.8 and 40.7 ps from it at SS, TT and FF.
 
 An input's maximum is the time after the reference edge by which the chip presents the input at the pin, and its minimum is how soon after that edge the input may change. An output's maximum is the time the chip needs between the pin and its next capturing edge, and its minimum is the hold it needs after the edge.
 
@@ -386,84 +386,56 @@ The asynchronous inputs are bounded rather than budgeted. In function, ``rst_n``
 
 Sign-off times every input driven by a ``BUFx4_ASAP7_75t_R`` and every output into 4 fF. The committed constraints take the reference register from a procedure that sign-off installs (``at_mean_arrival``). The SDC views name the resolved register instead, so your timer can read them without that procedure.
 
-Open port timing
-~~~~~~~~~~~~~~~~
+Port timing
+~~~~~~~~~~~
 
-In run r22 the block does not yet meet the budgets at some inputs. The port registers behind the long roads to the north and east edges clock early against the reference register at SS and late at FF, because wire makes most of their roads' delay, and no padding fits both corners there. Until this is closed, the chip must present each of the five inputs that miss setup by 425 ps less its miss at SS (416.8 ps covers all five), and hold each input that misses hold for at least its miss after the reference edge at FF (13 ps covers all of them).
+In run r23c every port meets its budget in every mode and corner at sign-off, but the ingress, coefficient, pilot and scan ports keep only a few picoseconds, and the budgets above leave nothing to spare. Setup at SS is the tight side at the outputs and hold at FF at the ingress inputs. Clock the chip's registers that face these ports at the reference arrival, or take the difference from the budgets as described above.
 
-.. list-table:: Inputs that miss their budget in run r22 (sign-off, worst path of each)
+.. list-table:: Closest port paths of run r23c (sign-off, slack of the worst path of each group in ps)
    :header-rows: 1
-   :widths: 30 14 14 21 21
+   :widths: 34 22 22 22
 
-   * - Inputs
-     - Check
-     - Corner
-     - Function
-     - Capture
-   * - ``in_data[166]`` (lane 5)
-     - setup
-     - SS
-     - -8.1 ps, 1 endpoint
-     - met
-   * - ``in_data[65]`` (lane 2)
-     - setup
-     - SS
-     - -7.5 ps, 1 endpoint
-     - met
-   * - ``in_data[506]`` (lane 15)
-     - setup
-     - SS
-     - -2.0 ps, 1 endpoint
-     - met
-   * - ``in_data[41]`` (lane 1)
-     - setup
-     - SS
-     - -1.2 ps, 1 endpoint
-     - met
-   * - ``in_data[250]`` (lane 7)
-     - setup
-     - SS
-     - -1.0 ps, 1 endpoint
-     - met
+   * - Ports
+     - Setup at SS, function
+     - Hold at FF, function
+     - Hold at FF, capture
+   * - ``pilot_index``, ``pilot_strobe`` (outputs)
+     - 5.5 (``pilot_index[4]``)
+     - 160.5
+     - 161.2
+   * - ``coef_data`` (outputs)
+     - 7.4 (``coef_data[124]``)
+     - 79.4
+     - 80.0
+   * - ``scan_in``
+     - 7.8 (``scan_in[19]``)
+     - 57.3
+     - 56.6
+   * - ``in_data``
+     - 10.3 (``in_data[75]``)
+     - 8.7 (``in_data[492]``)
+     - 8.0 (``in_data[492]``)
    * - ``coef_ready``
-     - hold
-     - FF
-     - -12.7 ps, 2 endpoints
-     - -10.4 ps, 2 endpoints
-   * - ``in_data`` lane 0 (bits 8 to 31)
-     - hold
-     - FF
-     - -12.6 ps, 24 endpoints
-     - -10.4 ps, 24 endpoints
-   * - ``in_data`` lane 15 (24 of bits 480 to 510)
-     - hold
-     - FF
-     - -12.6 ps, 24 endpoints
-     - -10.4 ps, 23 endpoints
-   * - ``in_data`` lane 7 (20 of bits 233 to 255)
-     - hold
-     - FF
-     - -11.8 ps, 20 endpoints
-     - -9.6 ps, 20 endpoints
-   * - ``in_data`` lane 11 (bits 352 to 382)
-     - hold
-     - FF
-     - -10.0 ps, 31 endpoints
-     - -7.7 ps, 30 endpoints
-   * - ``in_data`` lane 4 (bit 128)
-     - hold
-     - FF
-     - -3.5 ps, 1 endpoint
-     - -1.3 ps, 1 endpoint
+     - 10.4
+     - 14.2
+     - 13.5
+   * - ``in_valid``, ``in_first``
+     - 17.8
+     - 70.8
+     - 70.1
 
-Every output meets its budget at every corner, the closest being ``pilot_index[2]`` with 79.2 ps of setup slack at SS. The project's flat timing reads the port budgets from a register chosen over both levels, so its port hold misses in run r22 (-2.3 ps in function and -2.5 ps in capture at FF, at ``coef_ready`` and four ``in_data`` bits) are not sign-off's.
+Every other port keeps at least 64 ps of setup and hold slack in every mode and corner, the least being the hold of ``in_ready`` at FF in shift, and setup in shift and capture keeps over 2.6 ns.
+
+In run r22 five ingress inputs missed setup at SS by up to 8.1 ps, and ``coef_ready`` and about 100 ingress inputs missed hold at FF by up to 12.7 ps. Two changes closed them. Each port's input or output stage now stands beside its pin, so no ``in_data``, ``coef_data`` or ``pilot_*`` path runs more than 14 um from its pin to its register, against up to 404 um in run r22. The hold pads on these paths are now SLVT delay cells, whose delay grows about 1.7 times from FF to SS against about 2.1 times for the regular-threshold cells, so the padding that hold needs at FF costs less setup at SS. The port registers of the north and east edges still clock up to 39 ps after the reference register at FF, which is why hold at FF stays the tight side at the ingress inputs.
+
+The project's flat timing reads the port budgets from a register chosen over both levels' registers, which clocks earlier than sign-off's reference register, so its port figures are not sign-off's. On the r23c layouts it misses setup at SS at the pilot and coefficient outputs by up to 6.4 ps (``pilot_index[4]``, 40.3 ps in all), where sign-off keeps 5.5 ps, and it meets hold at FF with 10.1 ps in function and in capture. Design the chip against sign-off's figures, because the committed constraints count from sign-off's reference register.
 
 Supplies and IR drop
 --------------------
 
 The block has one supply domain, ``VDD`` and ``VSS``, and no pads. The supply pins are the top's M9 straps, where the bumps land.
 
-.. list-table:: Supply pins and bumps of run r22 (final DEF, bump feed points)
+.. list-table:: Supply pins and bumps of run r23c (final DEF, bump feed points)
    :header-rows: 1
    :widths: 28 72
 
@@ -473,6 +445,8 @@ The block has one supply domain, ``VDD`` and ``VSS``, and no pads. The supply pi
      - 2 um wide, 83 a rail, one every 7.143 um a rail, centres from x = 10.651 um (VDD) and 7.080 um (VSS), running from y = 1.071 um to 300.519 um (VDD) and 300.943 um (VSS)
    * - M8 straps
      - 2 um wide, one every 7.143 um a rail, across the die
+   * - M7 straps
+     - 0.544 um wide, 217 a rail, one every 2.76 um a rail, halfway between the other rail's, centres from x = 2.632 um (VDD) and 1.252 um (VSS), across the die
    * - Bump pitch
      - 50 um a rail (50.001 um, seven strap pitches), the other rail half a pitch on in x and y, 16 um pads
    * - VDD bumps
@@ -486,9 +460,9 @@ The bump positions are written from the final layout into ``signoff/ammonite_mcc
 
 The requirement limits static drop to 3% per rail at 1.25 times each workload, measured from the bumps. At the workload's own power that is 2.4%, shared by the specification as 0.4% inside a partition and 2.0% at the top. The two shares add up to the whole limit, so none of it is left to the chip. Any drop in the bumps, the package and the board comes on top of the figures below, and its budget is set outside the block.
 
-The top has two drop figures. Sign-off's model puts each partition's whole current at the middle of each of its M6 pin straps, which the partition draws over its whole area, and that model fails at the burst workload. The project's own check (``make own_ir``) uses the same grid, bumps and power but spreads each partition's current over its pins by instance power, and passes with 0.04% to spare. Sign-off's failure is listed in ``signoff/pending`` as a fault of the command, and both figures are given below.
+The top has two drop figures. Sign-off's model puts each partition's whole current at the middle of each of its M6 pin straps, although the partition draws it over its whole area. The project's own check (``make own_ir``) uses the same grid, bumps and power but spreads each partition's current over its pins by instance power, and reads lower. In run r22 sign-off's model failed at the burst workload with 2.48% on VDD. Run r23c places each rail's M7 straps 2.76 um apart, and both figures now pass at the top, sign-off's with 0.22% to spare.
 
-.. list-table:: Static drop at 1x, the partition in run r21 and the top in run r22 (percent of 0.7 V)
+.. list-table:: Static drop at 1x, the partition in run r21 and the top in run r23c (percent of 0.7 V)
    :header-rows: 1
    :widths: 44 12 24 20
 
@@ -502,37 +476,37 @@ The top has two drop figures. Sign-off's model puts each partition's whole curre
      - 0.034% VDD, 0.035% VSS
    * - ``ammonite_mcc``, sign-off, each partition's current at the middle of its pin straps
      - 2.0%
-     - 2.48% VDD, 2.27% VSS
-     - 0.314% VDD, 0.287% VSS
+     - 1.751% VDD, 1.780% VSS
+     - 0.222% VDD, 0.225% VSS
    * - ``ammonite_mcc``, own check, each partition's current spread over its pins
      - 2.0%
-     - 1.956% VDD, 1.927% VSS
-     - 0.206% VDD, 0.201% VSS
+     - 1.423% VDD, 1.403% VSS
+     - 0.151% VDD, 0.148% VSS
    * - Sum of the worst figures of both levels
      - 2.4%
-     - 2.86% by sign-off, 2.33% by the own check
-     - 0.35% by sign-off, 0.24% by the own check
+     - 2.15% by sign-off, 1.80% by the own check
+     - 0.26% by sign-off, 0.19% by the own check
 
-In the burst workload the own check's worst drop on the top's own cells is 1.47% on VDD and 1.52% on VSS.
+At the burst workload the own check's worst drop on the top's own cells is 1.42% on VDD and 1.28% on VSS.
 
 .. list-table:: Power at TT (sign-off)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Workload
-     - ``ammonite_mcc``, run r22
+     - ``ammonite_mcc``, run r23c
      - Each ``mcc_part``, run r21
    * - Burst, a sustained pilot burst at full ingest
-     - 574.1 mW
+     - 573.4 mW
      - 69.25 mW
    * - Shift, random fill at 100 MHz
-     - 72.42 mW
+     - 72.38 mW
      - 8.76 mW
 
 Hand-off views
 --------------
 
-The views of both levels are committed in ``handoff/<level>/``, so you can read the abstract, the timing views and the constraints without building the layouts. Each folder holds the LEF, the Liberty views at SS, TT and FF and the resolved SDC of each mode, and ``reports/`` beside them holds sign-off's setup and hold reports of each mode and corner, compressed, with a summary of slack, drop and power for both workloads. The top's views come from its layout of run r22 and the partition's from its layout of run r21.
+The views of both levels are committed in ``handoff/<level>/``, so you can read the abstract, the timing views and the constraints without building the layouts. Each folder holds the LEF, the Liberty views at SS, TT and FF and the resolved SDC of each mode, and ``reports/`` beside them holds sign-off's setup and hold reports of each mode and corner, compressed, with a summary of slack, drop and power for both workloads. The top's views come from its layout of run r23c and the partition's from its layout of run r21. The top's ``reports/`` come from its whole sign-off run and shift workload run of r23c.
 
 The GDS, the final netlist and the SPEF are not committed. ``make views`` rebuilds them, with every other view, into ``build/views/<level>/`` from that level's final layout, so you must build the layouts first. It reads the layouts as built and never starts either level's flow. Each level's ``MANIFEST`` gives the size and SHA-256 of all twelve files as they were built for the hand-off, so a rebuilt GDS, netlist or SPEF can be compared with it. ``scripts/views_check.py`` checks the manifest, that each copied view equals its source, that the LEF's size equals the DEF's die, that the LEF and every Liberty view have exactly the netlist's ports, and that each output's clock-to-output delay falls from SS to TT to FF. Each level's sign-off run also compares the committed LEF, Liberty and SDC files with the ones just built, so a changed layout fails that check until the files in ``handoff/`` are copied again.
 
@@ -571,7 +545,7 @@ The GDS, the final netlist and the SPEF are not committed. ``make views`` rebuil
 
 The partition's LEF and Liberty are those that its flow writes and that the top was laid out and signed off with. The partition's Liberty is written with ``test_mode`` and ``scan_en`` freed and timed like its other inputs, because the top also times its scan paths through that view. The top's Liberty of each corner is written with the partition's view of the same corner, and its LEF comes from the FF session. The kit has one set of RC rules, so the three SPEF files of a level hold the same extraction and the corners differ in their cells only.
 
-On the views built from the r22 layouts the checks pass on both levels (809 pins on the top, 317 on the partition), the committed files match their ``MANIFEST`` entries, and the top's sign-off run of r22 found the committed views equal to the rebuilt ones. A release carries the sources, the constraints of each mode (``constraints/``) and the committed views.
+On the views built from the r23c top and the r21 partition the checks pass on both levels (809 pins on the top, 317 on the partition), the committed files match their ``MANIFEST`` entries, and the top's whole sign-off run of r23c found the committed views equal to the rebuilt ones. A release carries the sources, the constraints of each mode (``constraints/``) and the committed views.
 
 Test access port
 ----------------
@@ -608,7 +582,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, shifted least sig
      - 1
      - Every unused code also selects it. Captures 0
 
-The delivered layout answers 0x10000001, the parameter's default, which the four-state reset check of run r22 reads from the final netlist. It carries no manufacturer identity (bits 11:1 are zero), and another value needs the top synthesized and laid out again.
+The delivered layout answers 0x10000001, the parameter's default, which the four-state reset check of run r23c reads from the final netlist. It carries no manufacturer identity (bits 11:1 are zero), and another value needs the top synthesized and laid out again.
 
 ``trst_n`` must be low at power-up, and ``tms`` must be held high while it rises. A low ``trst_n`` clears the controller, the instruction and test mode at once, without ``tck``.
 
@@ -652,7 +626,7 @@ Shift stagger
 
 The four groups shift at staggered times to limit the current step. Groups 0 and 1 take the rising edge of the shift clock and groups 2 and 3 its falling edge, and groups 1 and 3 come one delay step later (see Column clock muxes and Shift stagger in the specification). A step must lie between an eighth (1.25 ns) and three eighths (3.75 ns) of the period, and group 3 must stay inside the period. The delay step is 30 pairs of a delay cell and an inverter, so the rising and falling edges of the shift clock take the same delay.
 
-.. list-table:: Group offsets from group 0 in run r22 (ns)
+.. list-table:: Group offsets from group 0 in run r23c (ns)
    :header-rows: 1
    :widths: 10 36 18 18 18
 
@@ -663,33 +637,33 @@ The four groups shift at staggered times to limit the current step. Groups 0 and
      - Group 3
    * - SS
      - flat timing, mean register arrival
-     - 3.594
-     - 5.064
-     - 8.554
+     - 3.517
+     - 5.062
+     - 8.462
    * - SS
      - timed simulation, maximum delays
-     - 3.671
-     - 5.065
-     - 8.641
+     - 3.604
+     - 5.067
+     - 8.555
    * - TT
      - flat timing, mean register arrival
-     - 2.339
-     - 5.047
-     - 7.318
+     - 2.290
+     - 5.045
+     - 7.258
    * - FF
      - flat timing, mean register arrival
-     - 1.653
-     - 5.036
-     - 6.642
+     - 1.619
+     - 5.034
+     - 6.600
    * - FF
      - timed simulation, minimum delays
-     - 1.598
+     - 1.567
      - 5.032
-     - 6.590
+     - 6.547
 
-Every step lies within its bounds at every corner. The largest, group 1's step of 3.671 ns in the timed simulation at SS, is 79 ps short of three eighths of the period. TT was not simulated.
+Every step lies within its bounds at every corner. The largest, group 1's step of 3.604 ns in the timed simulation at SS, is 146 ps short of three eighths of the period. TT was not simulated.
 
-The timed simulation also counts the rising and falling edges that reach every group's clock pins in each phase of shift, capture and the quiet periods between them. In run r22 all 131 of its checks pass at SS and FF, so no group's clock changes at a point that the test procedure does not allow.
+The timed simulation also counts the rising and falling edges that reach every group's clock pins in each phase of shift, capture and the quiet periods between them. In run r23c all 131 of its checks pass at SS and FF, so no group's clock changes at a point that the test procedure does not allow.
 
 In shift each scan port is timed against its own group's shift clock, so drive ``scan_in[8g+c]`` and strobe ``scan_out[8g+c]`` against group ``g``'s edge, with the offsets above.
 
@@ -698,7 +672,7 @@ Chains
 
 Chip chain ``8g+c`` runs from a head flip-flop through the top's segment ``c`` (group 0 only), partition ``g`` chain ``c`` and partition ``g+4`` chain ``c`` to a tail flip-flop. Heads and tails sit in the spine on their group's clock. A lockup latch stands wherever a chain changes clock inside the top, and each partition chain ends in one of its own.
 
-.. list-table:: Chip chains of run r22 (chain trace of the final netlist)
+.. list-table:: Chip chains of run r23c (chain trace of the final netlist)
    :header-rows: 1
    :widths: 10 14 52 24
 
@@ -735,11 +709,11 @@ Chip chain ``8g+c`` runs from a head flip-flop through the top's segment ``c`` (
      - head, one padding flip-flop, ``u_part3``, ``u_part7``, tail
      - 2,101
 
-A partition's chains 0 and 1 hold 1,050 flip-flops and chains 2 to 7 hold 1,049. Chains 0 and 1 of each partition and chip chains 8, 9, 16, 17, 24 and 25 pass their data true, and every other chain inverts it. In run r22 the top holds 7,478 scan flip-flops (heads, tails and padding included) and 45 lockup latches. A full load takes 3,025 shift cycles, 30.25 us at 10 ns.
+A partition's chains 0 and 1 hold 1,050 flip-flops and chains 2 to 7 hold 1,049. Chains 0 and 1 of each partition and chip chains 8, 9, 16, 17, 24 and 25 pass their data true, and every other chain inverts it. In run r23c the top holds 7,478 scan flip-flops (heads, tails and padding included) and 45 lockup latches. A full load takes 3,025 shift cycles, 30.25 us at 10 ns.
 
 The 89 flip-flops on ``tck`` (the TAP and the synchronizers of the MBIST results) or with asynchronous reset are on no chain, so the TAP is not scanned.
 
-In run r22 every chain shifts a walking one and a random stream through the final netlist. A load, capture and unload of all 32 chains passes untimed and with the SDF delays of SS and FF, and each timed run unloads exactly what the untimed run unloads.
+In run r23c every chain shifts a walking one and a random stream through the final netlist. A load, capture and unload of all 32 chains passes untimed and with the SDF delays of SS and FF, and each timed run unloads exactly what the untimed run unloads.
 
 Memory BIST
 -----------
@@ -780,11 +754,11 @@ Each partition runs March C- over its nine macros, and all 72 macros are tested 
    * - March C- in the macros
      - 2,560
      - 2.41 us
-   * - From ``bist_start`` at a partition's pin to ``bist_done`` (netlist simulation of run r22)
+   * - From ``bist_start`` at a partition's pin to ``bist_done`` (netlist simulation of run r23c)
      - 2,575
      - 2.43 us
 
-The start bit crosses two synchronizer stages and a register into the core, and the done and fail bits cross a register and two stages back to ``tck``. If a solve is running, the test waits for it to finish. In run r22 the simulation of the final netlist through the TAP found every done bit set and the fail bits 0 with no fault, and exactly the planted partitions failing with four planted faults.
+The start bit crosses two synchronizer stages and a register into the core, and the done and fail bits cross a register and two stages back to ``tck``. If a solve is running, the test waits for it to finish. In run r23c the simulation of the final netlist through the TAP found every done bit set and the fail bits 0 with no fault, and exactly the planted partitions failing with four planted faults.
 
 While BIST runs it holds every memory port, so ``in_ready`` and ``rd_ready`` are low. It leaves every word zero and every accumulator empty, so the spectra and results of an interrupted run are lost, and that run still completes.
 
@@ -810,7 +784,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
      - 40 ns
      - none needed
 
-The four-state reset check of run r22 applies exactly these minimums to the final netlist from an unknown state. Afterwards the handshake, pilot and APB response outputs are known, and ``tdo`` shifts a known IDCODE.
+The four-state reset check of run r23c applies exactly these minimums to the final netlist from an unknown state. Afterwards the handshake, pilot and APB response outputs are known, and ``tdo`` shifts a known IDCODE.
 
 The specification sets no order between the three. Each may be asserted alone, and its table in Resets gives what the other domains see. One order that meets these rules is to hold all three low while the clocks start, release ``trst_n`` with ``tms`` high, and then release ``rst_n`` and ``presetn``.
 
