@@ -259,14 +259,17 @@ $(TOP_ROUTE_DIR)/ammonite_mcc.def: $(TOP_ROUTE_DIR)/inputs.sha
 # Repair of the last misses on the routed layout in every mode, and fill
 TOP_ECO_DIR = $(TOP)/eco
 TOP_ECO_SCRIPTS = $(addprefix flow/ammonite_mcc/,eco.tcl grt_pre.tcl export.tcl extract.tcl stage_report.tcl \
-    port_arrivals.tcl port_numbers.tcl)
-# The routed repair keeps 8 ps of hold in hand, and the ingress and APB
-# inputs' early arrival 5 ps more. Sign-off's reference register shares a
-# different part of the tree with each port register, and with no allowance
-# it found 17 ingress inputs at the north-west corner missing hold at FF by up
-# to 5.4 ps (run r20). With 10 ps the ingress inputs held 7.5 ps of hold at FF
-# and missed setup at SS by up to 2.5 ps (run r23b).
-TOP_ECO_HOLD_MARGIN = 8
+    port_arrivals.tcl port_numbers.tcl) tools/layout_options.tcl
+# The routed repair keeps 10 ps of hold in hand, and the ingress, APB and
+# scan inputs' early arrival 5 ps more. Sign-off's reference register shares
+# a different part of the tree with each port register, and with no
+# allowance it found 17 ingress inputs at the north-west corner missing hold
+# at FF by up to 5.4 ps (run r20). With 10 ps the ingress inputs held 7.5 ps
+# of hold at FF and missed setup at SS by up to 2.5 ps (run r23b). The margin
+# was 8 ps while the repair also padded ends that met it narrowly; padding
+# only the ends that miss it, sign-off read 5.7 ps at FF inside the top where
+# this session read 8.3 ps (run r24a).
+TOP_ECO_HOLD_MARGIN = 10
 # This session read setup 4 ps better than sign-off at the scan inputs in
 # function, where the hold pads had taken the slack (run r23a)
 TOP_ECO_SETUP_MARGIN = 4

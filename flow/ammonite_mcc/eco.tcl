@@ -1,6 +1,7 @@
 # Timing repair on the routed top in every mode at once
 
 # Load both corners and the routed layout
+source tools/layout_options.tcl
 foreach lib [concat $env(ECO_SLOW_LIBS) $env(ECO_FAST_LIBS)] {
     read_liberty $lib
 }
@@ -67,8 +68,13 @@ proc report_scenes {label} {
 report_scenes "before repair"
 
 # Repair on extracted wires, route the changes and extract again
+# Only the ends that miss the hold margin get pads. By default the hold
+# repair also keeps slack in hand at ends that meet it narrowly: in run r23c
+# it found 42 ends under the margin and put in 3,797 pads, at whose ends
+# sign-off then read 20 to 40 ps of hold slack.
 remove_fillers
-repair_routed_timing -rounds 3 -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules]
+repair_routed_timing -rounds 3 -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $rules] -hold_args $::layout_options::hold_missed_only
 report_scenes "after repair"
 
 # Fill the rows again

@@ -56,14 +56,17 @@ proc ::port_numbers::apply {command sign arguments} {
     # outputs alike. Counting outputs the other way round asked about 100 ps
     # too much of both at SS in run r20, and padded every output port.
     lassign [dict get $means $scene $clock] early late
-    # The ingress and APB inputs get the hold allowance: their registers
+    # The ingress, APB and scan inputs get the hold allowance: their registers
     # stand where sign-off's reference register shares the least of the tree
     # with them. The APB inputs missed hold by 1.2 ps at FF in capture in run
-    # r19 without it; both have no setup path near the period.
+    # r19 without it. Once the routed repair padded only the ends that missed
+    # its margin, sign-off read 4.5 ps at SS in function at scan_in[29] where
+    # this session read 8 ps or more, and 1.6 ps in capture, which the repair
+    # leaves to sign-off (run r24a).
     variable allowance
     set extra 0.0
     set names [lmap port [lindex $arguments end] { get_full_name $port }]
-    if {$sign > 0 && [llength $names] && [lsearch -not -regexp $names {^(in_|apb_)}] < 0} {
+    if {$sign > 0 && [llength $names] && [lsearch -not -regexp $names {^(in_|apb_|scan_in)}] < 0} {
         set extra $allowance
     }
     if {"-min" in $arguments} {
