@@ -169,8 +169,8 @@ A review of release 1.0 read the landed repository and sign-off's committed repo
      - Sign-off's slack check (run r23c).
    * - H4
      - The top's hold buffers took 8.11% of its cell area against 8%.
-     - Still open and listed (``top_hold_share``): 8.72% in run r23c. Hold is repaired on extracted parasitics in every mode at SS and FF with 8 ps in hand, and the pads are SLVT delay cells, which fit the ingress inputs' windows where regular-threshold pads did not; most of the area pads those 512 inputs.
-     - ``make own_shares``.
+     - Fixed in run r24b (commit 57e93a4), after release 1.1, which still holds 8.72% (run r23c). The routed repair, which works on extracted parasitics in every mode at SS and FF, also kept slack in hand at ends that met its margin narrowly: in run r23c it found 42 ends under 8 ps and put in 3,797 pads, and sign-off read 20 to 40 ps of hold at the ends of three quarters of the top's pads. It now pads only the ends that miss its margin, which rises to 10 ps, and the scan inputs get the ingress and APB inputs' 5 ps allowance. The hold buffers take 4.66% of the top's cell area (``runs/r24_hold_pads.rst``).
+     - ``make own_shares``; sign-off's slack check (run r24b).
    * - H5
      - The drop at the partitions' middles keeps the top from SIGNOFF PASS; the top's own cells are within 2.0% in sign-off's model too.
      - The split of sign-off's 17.4 mV (``runs/excerpts/ir_parts.txt``, from ``scripts/ir_parts.py``) put 8.8 mV in the partitions' M6 pin stripes and 5.8 mV in M8. The worst top cell read 7.48 mV (1.07%) on VDD and 9.63 mV (1.38%) on VSS in run r22. Each rail's M7 straps now stand 2.76 um apart instead of 5.52 um, uniform over the die. Sign-off's own model reads 1.75% on VDD and 1.78% on VSS at the burst workload in run r23c, so the drop row and its tool reason are gone.

@@ -3,12 +3,12 @@ Integration notes
 
 AMMONITE-MCC reaches the chip as one hard block, ``ammonite_mcc``, in ASAP7 at 1.06 GHz (943 ps). It contains eight copies of the hardened partition ``mcc_part`` with 72 SRAM macros, and the top's own ingress pipeline, pilot sequencer, coefficient interpolation, APB register file, TAP and test control. Its function, ports and registers are described in the specification and in the interface description, and this page adds what you need to place, connect, time, power and test the block.
 
-The layouts described below are those of run r23c. The top was laid out again from the synthesized netlist of run r22, whose RTL has not changed, with the flow of commit c8c6f65, which holds each port's stage beside its pin, pads hold with super-low-threshold (SLVT) delay cells and places each rail's M7 straps 2.76 um apart. The partition's layout is that of run r21 (commit 89fc633), because none of its inputs has changed since, so its own figures belong to r21. Each table names its run and its source, and a figure that r23c did not measure is marked with the run it comes from.
+The layouts described below are those of run r24b (commit 57e93a4). The top was laid out again from the synthesized netlist of run r22, whose RTL has not changed, with the placement and clock tree of run r23c, which hold each port's stage beside its pin, and a routed repair that pads hold only at ends that miss its margin. Its placement and clock tree are r23c's cell for cell, and it differs from r23c only in the hold pads and what the routed repair did around them, so a table that names run r23c gives a figure that was not measured again on r24b. The partition's layout is that of run r21 (commit 89fc633), because none of its inputs has changed since, so its own figures belong to r21. Each table names its run and its source.
 
-Status of run r23c
+Status of run r24b
 ------------------
 
-Both levels are signed off, and the timing and drop figures below are met. No release has yet been made from these layouts. Release 1.0 (commit a994975) still holds the top's views of run r22, which was released as not signed off. ``signoff/pending`` lists what the project still has open, and none of it changes what you do at the chip.
+Both levels are signed off, and the timing and drop figures below are met. Release 1.1 (commit 1b38fa1) holds the top of run r23c, which also signs off in every mode with both workloads but whose hold pads take 8.72% of its cell area; the views in ``handoff/`` at that commit are r23c's, and the views at the current commit are r24b's. ``signoff/pending`` lists what the project still has open, and none of it changes what you do at the chip.
 
 .. list-table:: Sign-off of the current layouts
    :header-rows: 1
@@ -18,13 +18,13 @@ Both levels are signed off, and the timing and drop figures below are met. No re
      - Verdict
      - Open items
    * - ``mcc_part``
-     - SIGNOFF PASS in the whole run of r21 and in the release runs of r21 and r22 (commit a994975), every check of all three modes at SS, TT and FF
+     - SIGNOFF PASS in the whole run of r21 and in the release runs of releases 1.0 and 1.1, every check of all three modes at SS, TT and FF
      - none
    * - ``ammonite_mcc``
-     - SIGNOFF PASS in the whole run of r23c (commit c8c6f65), 30 checks passing, slack, drop and port skew among them, every check of all three modes at SS, TT and FF
+     - SIGNOFF PASS in the whole run of r24b (commit 57e93a4), 30 checks passing, slack, drop and port skew among them, every check of all three modes at SS, TT and FF
      - none
 
-The project's own checks on the r23c layouts add no open item for the chip, but one of them fails. Flat timing of both levels misses setup at SS by up to 6.4 ps at pilot and coefficient outputs (40.3 ps in all), where sign-off keeps 5.5 ps, because it counts the port budgets from a different reference register (see Port timing). It meets hold at FF, which missed by up to 2.5 ps in run r22. Insertion and skew pass in every mode and corner that was timed, and the timed simulations of the test clock path and of a full scan load, capture and unload pass every check. Flat timing of shift at every corner and of capture at SS was not run on the r23c layouts.
+The project's own checks on the r24b layouts all pass. Flat timing of both levels meets setup and hold in every mode at SS, TT and FF (setup +18.1 ps at SS in function, hold +10.2 ps at FF), insertion and skew pass in every mode and corner, and the timed simulations of the test clock path and of a full scan load, capture and unload pass every check.
 
 Outline and layers
 ------------------
@@ -389,9 +389,9 @@ Sign-off times every input driven by a ``BUFx4_ASAP7_75t_R`` and every output in
 Port timing
 ~~~~~~~~~~~
 
-In run r23c every port meets its budget in every mode and corner at sign-off, but the ingress, coefficient, pilot and scan ports keep only a few picoseconds, and the budgets above leave nothing to spare. Setup at SS is the tight side at the outputs and hold at FF at the ingress inputs. Clock the chip's registers that face these ports at the reference arrival, or take the difference from the budgets as described above.
+In run r24b every port meets its budget in every mode and corner at sign-off, but the ingress, ``coef_ready`` and APB inputs keep only a few picoseconds, and the budgets above leave nothing to spare. Setup at SS is the tight side at ``coef_ready`` and the ingress inputs, and hold at FF at the ingress and APB inputs. Clock the chip's registers that face these ports at the reference arrival, or take the difference from the budgets as described above.
 
-.. list-table:: Closest port paths of run r23c (sign-off, slack of the worst path of each group in ps)
+.. list-table:: Closest port paths of run r24b (sign-off, slack of the worst path of each group in ps)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -399,36 +399,40 @@ In run r23c every port meets its budget in every mode and corner at sign-off, bu
      - Setup at SS, function
      - Hold at FF, function
      - Hold at FF, capture
-   * - ``pilot_index``, ``pilot_strobe`` (outputs)
-     - 5.5 (``pilot_index[4]``)
-     - 160.5
-     - 161.2
-   * - ``coef_data`` (outputs)
-     - 7.4 (``coef_data[124]``)
-     - 79.4
-     - 80.0
-   * - ``scan_in``
-     - 7.8 (``scan_in[19]``)
-     - 57.3
-     - 56.6
-   * - ``in_data``
-     - 10.3 (``in_data[75]``)
-     - 8.7 (``in_data[492]``)
-     - 8.0 (``in_data[492]``)
    * - ``coef_ready``
-     - 10.4
-     - 14.2
-     - 13.5
+     - 2.4
+     - 8.2
+     - 7.7
+   * - ``in_data``
+     - 8.7 (``in_data[498]``)
+     - 9.1 (``in_data[482]``)
+     - 8.6 (``in_data[482]``)
+   * - ``apb_*`` (inputs)
+     - over 5,000
+     - 51.2
+     - 9.9 (``apb_paddr[11]``)
    * - ``in_valid``, ``in_first``
-     - 17.8
-     - 70.8
-     - 70.1
+     - 139.0
+     - 13.7
+     - 13.2
+   * - ``scan_in``
+     - 76.4 (``scan_in[14]``)
+     - 15.3 (``scan_in[13]``)
+     - 14.8 (``scan_in[13]``)
+   * - ``pilot_index``, ``pilot_strobe``, ``pilot_hadamard`` (outputs)
+     - 280.8
+     - 55.2
+     - 55.7
+   * - ``coef_data`` (outputs)
+     - 330.6
+     - 61.7
+     - 62.2
 
-Every other port keeps at least 64 ps of setup and hold slack in every mode and corner, the least being the hold of ``in_ready`` at FF in shift, and setup in shift and capture keeps over 2.6 ns.
+Every other port keeps at least 10.9 ps of slack in every mode and corner, the least being the hold of ``rst_n`` at FF in capture, and setup in shift and capture keeps over 2.8 ns. In run r23c the routed repair had also padded the outputs, whose setup at SS then kept only 5.5 ps (``pilot_index[4]``); in r24b the outputs carry no hold pads.
 
 In run r22 five ingress inputs missed setup at SS by up to 8.1 ps, and ``coef_ready`` and about 100 ingress inputs missed hold at FF by up to 12.7 ps. Two changes closed them. Each port's input or output stage now stands beside its pin, so no ``in_data``, ``coef_data`` or ``pilot_*`` path runs more than 14 um from its pin to its register, against up to 404 um in run r22. The hold pads on these paths are now SLVT delay cells, whose delay grows about 1.7 times from FF to SS against about 2.1 times for the regular-threshold cells, so the padding that hold needs at FF costs less setup at SS. The port registers of the north and east edges still clock up to 39 ps after the reference register at FF, which is why hold at FF stays the tight side at the ingress inputs.
 
-The project's flat timing reads the port budgets from a register chosen over both levels' registers, which clocks earlier than sign-off's reference register, so its port figures are not sign-off's. On the r23c layouts it misses setup at SS at the pilot and coefficient outputs by up to 6.4 ps (``pilot_index[4]``, 40.3 ps in all), where sign-off keeps 5.5 ps, and it meets hold at FF with 10.1 ps in function and in capture. Design the chip against sign-off's figures, because the committed constraints count from sign-off's reference register.
+The project's flat timing reads the port budgets from a register chosen over both levels' registers, which clocks earlier than sign-off's reference register, so its port figures are not sign-off's. On the r24b layouts it meets setup at SS with 18.1 ps in function and hold at FF with 10.2 ps in every mode; on the r23c layouts, whose outputs carried hold pads, it missed setup at SS at the pilot and coefficient outputs by up to 6.4 ps. Design the chip against sign-off's figures, because the committed constraints count from sign-off's reference register.
 
 Supplies and IR drop
 --------------------
@@ -506,7 +510,7 @@ At the burst workload the own check's worst drop on the top's own cells is 1.42%
 Hand-off views
 --------------
 
-The views of both levels are committed in ``handoff/<level>/``, so you can read the abstract, the timing views and the constraints without building the layouts. Each folder holds the LEF, the Liberty views at SS, TT and FF and the resolved SDC of each mode, and ``reports/`` beside them holds sign-off's setup and hold reports of each mode and corner, compressed, with a summary of slack, drop and power for both workloads. The top's views come from its layout of run r23c and the partition's from its layout of run r21. The top's ``reports/`` come from its whole sign-off run and shift workload run of r23c.
+The views of both levels are committed in ``handoff/<level>/``, so you can read the abstract, the timing views and the constraints without building the layouts. Each folder holds the LEF, the Liberty views at SS, TT and FF and the resolved SDC of each mode, and ``reports/`` beside them holds sign-off's setup and hold reports of each mode and corner, compressed, with a summary of slack, drop and power for both workloads. The top's views come from its layout of run r24b and the partition's from its layout of run r21. The top's ``reports/`` come from its whole sign-off run and shift workload run of r24b. Release 1.1 (commit 1b38fa1) holds the views and reports of run r23c.
 
 The GDS, the final netlist and the SPEF are not committed. ``make views`` rebuilds them, with every other view, into ``build/views/<level>/`` from that level's final layout, so you must build the layouts first. It reads the layouts as built and never starts either level's flow. Each level's ``MANIFEST`` gives the size and SHA-256 of all twelve files as they were built for the hand-off, so a rebuilt GDS, netlist or SPEF can be compared with it. ``scripts/views_check.py`` checks the manifest, that each copied view equals its source, that the LEF's size equals the DEF's die, that the LEF and every Liberty view have exactly the netlist's ports, and that each output's clock-to-output delay falls from SS to TT to FF. Each level's sign-off run also compares the committed LEF, Liberty and SDC files with the ones just built, so a changed layout fails that check until the files in ``handoff/`` are copied again.
 
@@ -545,7 +549,7 @@ The GDS, the final netlist and the SPEF are not committed. ``make views`` rebuil
 
 The partition's LEF and Liberty are those that its flow writes and that the top was laid out and signed off with. The partition's Liberty is written with ``test_mode`` and ``scan_en`` freed and timed like its other inputs, because the top also times its scan paths through that view. The top's Liberty of each corner is written with the partition's view of the same corner, and its LEF comes from the FF session. The kit has one set of RC rules, so the three SPEF files of a level hold the same extraction and the corners differ in their cells only.
 
-On the views built from the r23c top and the r21 partition the checks pass on both levels (809 pins on the top, 317 on the partition), the committed files match their ``MANIFEST`` entries, and the top's whole sign-off run of r23c found the committed views equal to the rebuilt ones. A release carries the sources, the constraints of each mode (``constraints/``) and the committed views.
+On the views built from the r24b top and the r21 partition the checks pass on both levels (809 pins on the top, 317 on the partition), the committed files match their ``MANIFEST`` entries, and the top's whole sign-off run of r24b found the committed views equal to the rebuilt ones. A release carries the sources, the constraints of each mode (``constraints/``) and the committed views.
 
 Test access port
 ----------------

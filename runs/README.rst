@@ -278,6 +278,24 @@ Each row is one run of a level's flow. Slack is at the slow corner (SS, 0.63 V, 
      - 0
      - 0
      - 42,087 cells, hold buffers 8.72%, SLVT 17.2%
+   * - r24a
+     - ``ammonite_mcc``
+     - GDS, sign-off's slack check
+     - +4.3
+     - 0
+     - +1.6
+     - 0
+     - not run
+     - 38,275 cells, hold buffers 4.53%, SLVT 8.9%
+   * - r24b
+     - ``ammonite_mcc``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +2.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 38,415 cells, hold buffers 4.66%, SLVT 9.3%
 
 Records
 -------
@@ -291,6 +309,16 @@ Run r23
 -------
 
 Run r23 rebuilt the top three times at the commits up to c8c6f65 from r22's synthesized netlist: r23a held the port stages beside their pins, r23b padded hold with SLVT delay cells and doubled the M7 straps, and r23c lowered the ingress inputs' hold allowance in the routed repair. Sign-off's whole run of r23c is recorded in ``signoff.csv``. See ``r23_port_paths.rst``.
+
+Run r24
+-------
+
+Run r24 rebuilt the top from the tree step on r23c's placement after release 1.1: r24a with a routed repair that pads hold only at ends that miss its margin, r24b with that margin at 10 ps and the scan inputs given the ingress inputs' hold allowance. Sign-off's whole run of r24b at commit 57e93a4 gave SIGNOFF PASS and is recorded in ``signoff.csv``; every own check passes on its layouts, and its hold buffers take 4.66% of the top's cell area. See ``r24_hold_pads.rst``.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 1b38fa1, with the layouts of run r23c (top) and run r21 (partition), rebuilt to the byte from a clean checkout with an empty build folder by ``make signoff``. Both levels' whole runs in that ``make signoff`` and both release runs gave SIGNOFF PASS. See ``release_1_1.rst``.
 
 Release 1.0
 -----------

@@ -2,19 +2,19 @@ name,figure,value
 ammonite_mcc,bench_burst_end_ns,12215
 ammonite_mcc,bench_burst_start_ns,4491
 ammonite_mcc,bench_symbol_cycles,128
-ammonite_mcc,cell_area_um2,6205.54
+ammonite_mcc,cell_area_um2,5941.64
 ammonite_mcc,core_area_um2,179074
 ammonite_mcc,die_area_um2,181017
 ammonite_mcc,excepted_endpoints,5244
 ammonite_mcc,exceptions,37
-ammonite_mcc,hold_slack_ns,0.008015
+ammonite_mcc,hold_slack_ns,0.006824
 ammonite_mcc,max_delays_ns,32.829
 ammonite_mcc,period_ns,0.943
-ammonite_mcc,power_mw,573.356
-ammonite_mcc,setup_slack_ns,0.005485
+ammonite_mcc,power_mw,573.137
+ammonite_mcc,setup_slack_ns,0.002397
 ammonite_mcc,synth_cells,27736
 ammonite_mcc,timed_endpoints,51761
-ammonite_mcc,wire_length_um,591729
+ammonite_mcc,wire_length_um,588915
 mcc_part,bench_burst_end_ns,8733
 mcc_part,bench_burst_start_ns,1009
 mcc_part,bench_symbol_cycles,128
