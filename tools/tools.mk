@@ -28,6 +28,7 @@ SYNTHESIZE_TOP = $(GATESYN) tools/synth_top.tcl threads=$(THREADS)
 
 # Overflow and router violations from the routing logs
 ROUTE_FIGURES = python3 tools/route_figures.py
+ROUTE_RESERVE = python3 tools/route_reserve.py
 
 # Four-state simulation of one bench, by tools/simulate.sh
 SIMULATE = tools/simulate.sh
