@@ -224,7 +224,6 @@ $(TOP_CTS_DIR)/ammonite_mcc.def: $(TOP_CTS_DIR)/inputs.sha
 
 # Global and detailed routing on M2 to M7, checks and fillers
 TOP_ROUTE_DIR = $(TOP)/route
-ROUTE_RESERVE = python3 tools/route_reserve.py
 TOP_ROUTE_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk grt_pre.tcl export.tcl extract.tcl route_check.tcl \
     stage_report.tcl) tools/route_figures.py tools/route_reserve.py
 top_route: $(TOP_ROUTE_DIR)/ammonite_mcc.def

@@ -155,7 +155,7 @@ $(CTS_DIR)/mcc_part.def: $(CTS_DIR)/inputs.sha
 # Global and detailed routing on M2 to M6, antenna check and fillers
 ROUTE_DIR = $(PART)/route
 ROUTE_SCRIPTS = $(addprefix flow/mcc_part/,config.mk grt_pre.tcl export.tcl extract.tcl route_check.tcl \
-    stage_report.tcl) tools/route_figures.py
+    stage_report.tcl) tools/route_figures.py tools/route_reserve.py
 part_route: $(ROUTE_DIR)/mcc_part.def
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/mcc_part.def FORCE
@@ -174,6 +174,7 @@ $(ROUTE_DIR)/mcc_part.def: $(ROUTE_DIR)/inputs.sha
 	cp $(BACKEND_RESULTS)/5_route.sdc $(ROUTE_DIR)/mcc_part.sdc
 	EXPORT_DB=$(ROUTE_DIR)/mcc_part.odb EXPORT_DEF=$(ROUTE_DIR)/mcc_part.def.new $(LAYOUT) flow/mcc_part/export.tcl
 	$(ROUTE_FIGURES) $(BACKEND_LOGS)/5_1_grt.log $(BACKEND_LOGS)/5_2_route.log > $(ROUTE_DIR)/route_figures.txt
+	$(ROUTE_RESERVE) $(BACKEND_LOGS)/5_1_grt.log >> $(ROUTE_DIR)/route_figures.txt
 	CHECK_DB=$(ROUTE_DIR)/mcc_part.odb CHECK_FIGURES=$(ROUTE_DIR)/route_figures.txt \
 	    CHECK_REPORT=$(ROUTE_DIR)/route_check.txt $(LAYOUT) flow/mcc_part/route_check.tcl \
 	    2>&1 | tee $(ROUTE_DIR)/route_check.log
