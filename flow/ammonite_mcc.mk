@@ -106,7 +106,7 @@ $(TOP_FLOORPLAN_DIR)/ammonite_mcc.def: $(TOP_FLOORPLAN_DIR)/inputs.sha
 # Placement: global placement, repair and legalisation
 TOP_PLACE_DIR = $(TOP)/place
 TOP_PLACE_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk global_place_pre.tcl global_place.tcl \
-    port_stage.tcl checks.tcl export.tcl timing.tcl picture.tcl)
+    detail_place_pre.tcl port_stage.tcl checks.tcl export.tcl timing.tcl picture.tcl) flow/spares.tcl
 top_place: $(TOP_PLACE_DIR)/ammonite_mcc.def
 
 $(TOP_PLACE_DIR)/inputs.sha: $(TOP_FLOORPLAN_DIR)/ammonite_mcc.def FORCE
@@ -144,6 +144,12 @@ $(TOP_PLACE_DIR)/ammonite_mcc.def: $(TOP_PLACE_DIR)/inputs.sha
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_PLACE_DIR)/ammonite_mcc.def.new \
 	    PICTURE_PNG=$(TOP_PLACE_DIR)/ammonite_mcc.png $(PICTURE) flow/ammonite_mcc/picture.tcl
 	mv $(TOP_PLACE_DIR)/ammonite_mcc.def.new $@
+
+# Spare targets of the placed top
+.PHONY: top_check
+top_check: $(TOP_PLACE_DIR)/ammonite_mcc.def scripts/spare_check.py
+	python3 scripts/spare_check.py --level ammonite_mcc --def $(TOP_PLACE_DIR)/ammonite_mcc.def --lefs $(TOP_LEFS) \
+	    --radius 40 2>&1 | tee $(TOP_PLACE_DIR)/spare_check.log
 
 # Back end in a stock-flow folder of its own, timed at both corners
 PART_GDS ?= build/mcc_part/final/mcc_part.gds

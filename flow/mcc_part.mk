@@ -83,7 +83,8 @@ $(FLOORPLAN_DIR)/mcc_part.def: $(FLOORPLAN_DIR)/inputs.sha
 
 # Placement: a first placement, scan chains, global placement, repair and legalisation
 PLACE_DIR = $(PART)/place
-PLACE_SCRIPTS = $(addprefix flow/mcc_part/,scan_stitch.tcl checks.tcl export.tcl timing.tcl picture.tcl)
+PLACE_SCRIPTS = $(addprefix flow/mcc_part/,scan_stitch.tcl detail_place_pre.tcl checks.tcl export.tcl timing.tcl \
+    picture.tcl) flow/spares.tcl
 part_place: $(PLACE_DIR)/mcc_part.def
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/mcc_part.def FORCE
@@ -257,9 +258,11 @@ $(FINAL_EQUIVALENCE_DIR)/pass: $(FINAL_DIR)/mcc_part.def $(SYNTH_DIR)/inputs.sha
 	    clocks=clk_core resets=rst_n:0 remove=scan_out constants=scan_en:0
 	touch $@
 
-# Floorplan and scan targets of the placed partition
-part_check: $(PLACE_DIR)/mcc_part.def scripts/check_floorplan.tcl
+# Floorplan, scan and spare targets of the placed partition
+part_check: $(PLACE_DIR)/mcc_part.def scripts/check_floorplan.tcl scripts/spare_check.py
 	CHECK_LEFS="$(PART_LEFS)" CHECK_DEF=$(PLACE_DIR)/mcc_part.def CHECK_CONFIG=flow/mcc_part/config.mk \
 	    $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
+	python3 scripts/spare_check.py --level mcc_part --def $(PLACE_DIR)/mcc_part.def --lefs $(PART_LEFS) \
+	    --radius 30 2>&1 | tee $(PLACE_DIR)/spare_check.log
 
 part_all: part_place part_check part_equivalence

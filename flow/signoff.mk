@@ -32,7 +32,7 @@ signoff_top: top_final $(VIEWS)/ammonite_mcc/MANIFEST
 
 # The project's own checks on the final layouts
 own_checks: part_views top_final
-	$(MAKE) --no-print-directory -k own_sims own_timing own_ir top_port_paths converter_equivalence
+	$(MAKE) --no-print-directory -k own_sims own_timing own_ir top_port_paths own_spares converter_equivalence
 
 # Committed hand-off copy of both levels' views, which the whole runs
 # compare with the ones just built, and of their sign-off reports, taken

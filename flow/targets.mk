@@ -86,3 +86,37 @@ $(OWN)/shares/shares.pass: scripts/cell_shares.py FORCE
 	touch $@
 
 own_timing: own_flat_timing own_stagger own_shares own_sdf_sim
+
+# Spare clusters of both final layouts, with a table and a picture of each,
+# and the check run once on a layout with one cluster taken out, which it
+# must fail
+.PHONY: own_spares own_spares_broken
+SPARES = build/own_checks/spares
+PYTHON_EXE ?= python3
+SPARE_PICTURE = $(PYTHON_EXE) scripts/spare_picture.py
+SPARE_RADIUS_mcc_part = 30
+SPARE_RADIUS_ammonite_mcc = 40
+SPARE_LEFS_mcc_part = $(OWN_LEFS)
+SPARE_LEFS_ammonite_mcc = $(OWN_LEFS) build/mcc_part/views/mcc_part.lef
+SPARE_DEF_mcc_part = $(OWN_PART_DEF)
+SPARE_DEF_ammonite_mcc = $(OWN_TOP_DEF)
+own_spares: $(SPARES)/mcc_part.pass $(SPARES)/ammonite_mcc.pass own_spares_broken
+
+$(SPARES)/%.pass: scripts/spare_check.py scripts/spare_picture.py FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/spare_check.py --level $* --def $(SPARE_DEF_$*) --lefs $(SPARE_LEFS_$*) \
+	    --radius $(SPARE_RADIUS_$*) --table $(SPARES)/$*.txt 2>&1 | tee $(SPARES)/$*.log
+	$(SPARE_PICTURE) --def $(SPARE_DEF_$*) --lefs $(SPARE_LEFS_$*) --radius $(SPARE_RADIUS_$*) \
+	    --png $(SPARES)/$*.png
+	touch $@
+
+own_spares_broken: THREADS = 2
+own_spares_broken: scripts/spare_check.py tests/spares/remove_cluster.tcl FORCE
+	@mkdir -p $(SPARES)
+	SPARE_LEFS="$(SPARE_LEFS_mcc_part)" SPARE_DEF=$(SPARE_DEF_mcc_part) SPARE_OUT=$(SPARES)/broken.def \
+	    $(LAYOUT) tests/spares/remove_cluster.tcl
+	@if python3 scripts/spare_check.py --level mcc_part --def $(SPARES)/broken.def --lefs $(SPARE_LEFS_mcc_part) \
+	    --radius $(SPARE_RADIUS_mcc_part) > $(SPARES)/broken.log 2>&1; then \
+	    echo "own_spares_broken: the check passed a layout with a cluster taken out"; exit 1; \
+	else grep FAIL $(SPARES)/broken.log; echo "own_spares_broken: the check failed it, as it must"; fi

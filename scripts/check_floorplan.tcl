@@ -203,17 +203,34 @@ proc next_stops {net {with_ports 0}} {
     return $stops
 }
 
+# Spare flip-flops, whose clock and scan enable sit on their cluster's
+# tie-low cell, join no chain
 set scan_flops {}
 set plain_flops {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [regexp {^(spare_\d+)_flop\d+$} [$inst getName] -> cluster]} {
+        set held 1
+        foreach pin {CLK SE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [$net getName] ne "${cluster}_lo"} {
+                set held 0
+            }
+        }
+        if {$held} {
+            incr spares
+            continue
+        }
+    }
     if {[string match SDFH* $master]} {
         lappend scan_flops $inst
     } elseif {[string match DFF* $master]} {
         lappend plain_flops $inst
     }
 }
-check [expr {[llength $plain_flops] == 0}] "[llength $scan_flops] scan flip-flops, [llength $plain_flops] plain ones"
+check [expr {[llength $plain_flops] == 0}] \
+    "[llength $scan_flops] scan flip-flops, [llength $plain_flops] plain ones, $spares held spares"
 set chained [dict create]
 set lengths {}
 set chains 0

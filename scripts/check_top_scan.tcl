@@ -89,15 +89,30 @@ proc clock_root {inst} {
     return $net
 }
 
-# Check that only flip-flops on tck and asynchronous reset synchronizers stay
+# Check that only flip-flops on tck, asynchronous reset synchronizers and
+# spares whose clock and scan enable sit on their cluster's tie-low cell stay
 # out of the scan
 set tck [[$block findBTerm tck] getNet]
 set scan_flops {}
 set plain 0
 set stray_plain {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [regexp {^(spare_\d+)_flop\d+$} [$inst getName] -> cluster]} {
+        set held 1
+        foreach pin {CLK SE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [$net getName] ne "${cluster}_lo"} {
+                set held 0
+            }
+        }
+        if {$held} {
+            incr spares
+        } else {
+            lappend stray_plain [$inst getName]
+        }
+    } elseif {[string match SDFH* $master]} {
         lappend scan_flops $inst
     } elseif {[string match DFF* $master]} {
         incr plain
@@ -107,7 +122,8 @@ foreach inst [$block getInsts] {
     }
 }
 check [expr {[llength $stray_plain] == 0}] \
-    "[llength $scan_flops] scan flip-flops, $plain plain ones on tck or with asynchronous reset, [llength $stray_plain] others"
+    "[llength $scan_flops] scan flip-flops, $plain plain ones on tck or with asynchronous reset, $spares held spares,\
+    [llength $stray_plain] others"
 foreach name [lrange $stray_plain 0 4] {
     puts "check_top_scan: plain flip-flop $name"
 }

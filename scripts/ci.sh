@@ -30,7 +30,7 @@ check signoff_top signoff run signoff/ammonite_mcc.toml --only "$SIGNOFF_SOURCES
 check part_flow make --no-print-directory part_place part_check
 check part_equivalence make --no-print-directory part_equivalence
 check part_views make --no-print-directory part_views
-check top_flow make --no-print-directory top_place
+check top_flow make --no-print-directory top_place top_check
 check early_part signoff run signoff/mcc_part.toml --early build/mcc_part/place/mcc_part.def --out build/ci/early_part -j 8
 check early_top signoff run signoff/ammonite_mcc.toml --early build/ammonite_mcc/place/ammonite_mcc.def --out build/ci/early_top -j 8
 

@@ -167,6 +167,19 @@ def parse_pins(tokens):
     return pins
 
 
+# Spare flip-flops whose clock and scan enable sit on their cluster's tie-low
+# net, which join no chain
+def held_spares(instances):
+    held = set()
+    for cell, name, pins in instances:
+        found = re.match(r"^\\?(spare_\d+)_flop\d+$", name)
+        if found and cell.startswith("SDFH"):
+            low = found.group(1) + "_lo"
+            if all([net.lstrip("\\").strip() for net in pins.get(pin, [])] == [low] for pin in ("CLK", "SE")):
+                held.add(name)
+    return held
+
+
 # Follow each chain from its scan_in bit through buffers, inverters, flip-flops and lockup latches
 def trace_chains(ports, instances, assigns, part_chains, chains):
     loads = {}
@@ -176,7 +189,10 @@ def trace_chains(ports, instances, assigns, part_chains, chains):
                 loads.setdefault(net, []).append((cell, name, pin, position, len(bits), pins))
     for target, source in assigns:
         loads.setdefault(source, []).append(("assign", target, "A", 0, 1, {"Y": [target]}))
-    flops = sum(1 for cell, _, _ in instances if cell.startswith("SDFH"))
+    held = held_spares(instances)
+    flops = sum(1 for cell, name, _ in instances if cell.startswith("SDFH") and name not in held)
+    print("gate_sim: %d scan flip-flops, and %d spare ones held by tie cells on no chain" % (flops, len(held)),
+          flush=True)
 
     results = []
     for chain in range(chains):

@@ -59,13 +59,15 @@ foreach line [split $said \n] {
 
 # Every endpoint timed, every register clocked, no loop. An asynchronous input
 # has a delay bound in place of an input delay. Before placement the scan
-# inputs are still open, since the chains are stitched by location.
+# inputs are still open, since the chains are stitched by location. The
+# spare flip-flops' clocks sit on their cluster's tie-low cell.
 check_setup -verbose > $report/check_setup.txt
 set stream [open $report/check_setup.txt]
 set gaps {}
 set listed {}
 set heading ""
 set open_scan 0
+set spare_clocks 0
 foreach line [split [read $stream] \n] {
     if {[string trim $line] eq ""} {
         continue
@@ -83,6 +85,13 @@ foreach line [split [read $stream] \n] {
                 continue
             }
         }
+        if {[string match "*unclocked register*" $heading] && [regexp {^(spare_\d+)_flop\d+/CLK$} $item -> cluster]} {
+            set iterm [[ord::get_db_block] findITerm $item]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "${cluster}_lo"} {
+                incr spare_clocks
+                continue
+            }
+        }
         if {![string match "*missing set_input_delay*" $heading] || $item ni $::bounded_inputs} {
             dict lappend gaps $heading $item
         }
@@ -96,6 +105,7 @@ dict for {heading items} $gaps {
         fail "constraints: $heading [llength $items] left, such as [lrange $items 0 4]"
     }
 }
+puts "checks.tcl: $spare_clocks spare flip-flop clocks held by tie cells"
 puts "checks.tcl: $open_scan scan inputs wait for their chains"
 
 # Partitions fixed, inside the core, on the grid, apart, and facing the spine

@@ -48,6 +48,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = flow/ammonite_mcc/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/ammonite_mcc/global_place.tcl
 
+# Spare clusters within 34 um of every logic cell once it is legalised,
+# leaving 6 um of the 40 um limit for the tree and repair. The top's logic
+# stands in strips narrower than the radius, so sites are taken from a finer
+# lattice of 8 um, which spaces them evenly along each strip.
+export PRE_DETAIL_PLACE_TCL = flow/ammonite_mcc/detail_place_pre.tcl
+export SPARE_RADIUS = 34
+export SPARE_STEP = 8
+
 # The 32 chip chains, stitched by location through the partitions' chains,
 # whose lengths the stitch balances against
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/ammonite_mcc/scan_stitch.tcl

@@ -37,31 +37,47 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 
 # Check that every endpoint is timed, every register clocked and no loop left.
 # Before placement the scan inputs are still open, since the chains are
-# stitched by location.
+# stitched by location. The spare flip-flops' clocks sit on their cluster's
+# tie-low cell.
 set report $env(CHECK_REPORT)
 file mkdir $report
 check_setup -verbose > $report/check_setup.txt
 set stream [open $report/check_setup.txt]
 set gaps {}
+set heading ""
 set open_scan 0
+set spare_clocks 0
 foreach line [split [read $stream] \n] {
     set item [string trim $line]
     if {$item eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $item]} {
         continue
     }
+    if {[regexp {^Warning: (.*)$} $item -> heading]} {
+        dict set gaps $heading {}
+        continue
+    }
+    set iterm [$block findITerm $item]
     if {!$env(CHECK_PLACED) && [string match */SI $item]} {
-        set iterm [$block findITerm $item]
         if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
             incr open_scan
             continue
         }
     }
-    lappend gaps $line
+    if {[string match "*unclocked register*" $heading] && [regexp {^(spare_\d+)_flop\d+/CLK$} $item -> cluster]} {
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "${cluster}_lo"} {
+            incr spare_clocks
+            continue
+        }
+    }
+    dict lappend gaps $heading $item
 }
 close $stream
-if {[llength $gaps]} {
-    fail "constraints leave gaps, see $report/check_setup.txt:\n[join [lrange $gaps 0 20] \n]"
+dict for {heading items} $gaps {
+    if {[llength $items] || ![string match "*unclocked register*" $heading]} {
+        fail "constraints leave gaps, see $report/check_setup.txt: $heading\n[join [lrange $items 0 20] \n]"
+    }
 }
+puts "checks.tcl: $spare_clocks spare flip-flop clocks held by tie cells"
 puts "checks.tcl: $open_scan scan inputs wait for their chains"
 
 # Check that the macros are fixed, inside the core and apart

@@ -35,6 +35,13 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/mcc_part/scan_stitch.tcl
 
+# Spare clusters on a lattice of 26 um, placed once the logic is legalised,
+# so that every logic cell lies within 26 um of one. The limit is 30 um on
+# the final layout, and the rest is left for the tree's and repair's cells.
+export PRE_DETAIL_PLACE_TCL = flow/mcc_part/detail_place_pre.tcl
+export SPARE_RADIUS = 26
+export SPARE_STEP = 26
+
 # Clock tree from LVT buffers, with the memories hung on the register tree
 # and the constraints read again once it stands
 export PRE_CTS_TCL = flow/mcc_part/cts_pre.tcl
