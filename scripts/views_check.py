@@ -277,11 +277,20 @@ def check(args):
             bad.append(f"{name} differs")
     report.result(not bad, "manifest", f"{len(entries)} files" if not bad else ", ".join(bad))
 
-    # Copies of the final layout
+    # Copies of the final layout, and of the partition's views below their
+    # first line, which the copy's own header replaces
     for pair in args.copy:
         name, source = pair.split("=", 1)
-        same = name in hashes and hashes[name] == sha256(source)
-        report.result(same, f"copy {name}", f"{'same' if same else 'not the same'} checksum as {source}")
+        if name in hashes and hashes[name] == sha256(source):
+            report.result(True, f"copy {name}", f"same checksum as {source}")
+            continue
+        same = False
+        if name in hashes:
+            with open(os.path.join(folder, name)) as copy, open(source) as original:
+                copied = copy.read().partition("\n")
+                written = original.read().partition("\n")
+            same = copied[0].startswith(("# written by: ", "/* written by: ")) and copied[2] == written[2]
+        report.result(same, f"copy {name}", f"{'same below its header' if same else 'not the same'} as {source}")
 
     # Outline
     ports = netlist_ports(os.path.join(folder, f"{level}.v"), level)
@@ -330,11 +339,29 @@ def check(args):
     return 1 if report.failures else 0
 
 
+# First line of a written view
+
+def write_header(line, paths):
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        first, _, rest = text.partition("\n")
+        found = re.fullmatch(r"(#|/\*) generated-by: .*?( \*/)?", first)
+        if not found:
+            raise SystemExit(f"views_check: {path} does not begin with a generated-by line: {first[:80]}")
+        with open(path, "w") as handle:
+            handle.write(f"{found.group(1)} written by: {line}{found.group(2) or ''}\n{rest}")
+        print(f"views_check: header of {path}: {line}", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     manifest = commands.add_parser("manifest", help="write FOLDER/MANIFEST: file, size, sha256")
     manifest.add_argument("folder")
+    header = commands.add_parser("header", help="put the project's line at the head of written views")
+    header.add_argument("--line", required=True)
+    header.add_argument("paths", nargs="+")
     checking = commands.add_parser("check", help="check a level's views against its layout")
     checking.add_argument("--level", required=True)
     checking.add_argument("--views", required=True, help="folder of the views")
@@ -344,6 +371,9 @@ def main():
     args = parser.parse_args()
     if args.command == "manifest":
         write_manifest(args.folder)
+        return 0
+    if args.command == "header":
+        write_header(args.line, args.paths)
         return 0
     try:
         return check(args)
