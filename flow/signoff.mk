@@ -30,9 +30,21 @@ signoff_top: top_final $(VIEWS)/ammonite_mcc/MANIFEST
 	    --out $(SIGNOFF_OUT)/ammonite_mcc_shift || status=1; \
 	exit $$status
 
-# The project's own checks on the final layouts
+# The project's own checks on the final layouts, one after another, each
+# with its verdict and time in build/own_checks/verdicts.txt
+OWN_CHECKS = scan_shift_sim scan_shift_sim_top top_scan_check reset_xcheck mbist_netlist_sim column_clock_sim \
+    own_sdf_sim scan_sequence_sim own_flat_timing own_stagger own_shares own_ir_burst own_ir_shift \
+    top_port_paths own_spares converter_equivalence converter_equivalence_broken
+OWN_VERDICTS = build/own_checks/verdicts.txt
 own_checks: part_views top_final
-	$(MAKE) --no-print-directory -k own_sims own_timing own_ir top_port_paths own_spares converter_equivalence
+	@mkdir -p $(dir $(OWN_VERDICTS))
+	@rm -f $(OWN_VERDICTS)
+	@status=0; for check in $(OWN_CHECKS); do \
+	    started=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    echo "$$check $$verdict $$(($$(date +%s) - started)) s" >> $(OWN_VERDICTS); \
+	done; \
+	echo "own checks, verdict and seconds:"; cat $(OWN_VERDICTS); exit $$status
 
 # Committed hand-off copy of both levels' views, which the whole runs
 # compare with the ones just built, and of their sign-off reports, taken
