@@ -38,11 +38,18 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# The top's cells fill about a fifth of the channels, and at 0.55 they
-# gathered where the middle channel meets the spine, around the register
-# file, sequencer and crossing, until global routes there reached 130% of what
-# the detailed router could fill and it left 20 to 300 violations uncleared
-export PLACE_DENSITY = 0.45
+# The top's cells fill about a fifth of the channels. At 0.55 they gathered
+# where the middle channel meets the spine, around the register file,
+# sequencer and crossing, until global routes there reached 130% of what the
+# detailed router could fill, on an earlier netlist. At 0.45 the netlist of
+# run r25 spread the sequencer out of the full spine into the middle
+# channel's mouth, whose vertical tracks then overflowed by 591 and left 1,373
+# router violations. At 0.50 the sequencer stays in the spine, and a site of
+# padding on each side of every cell in legalisation leaves the pins at the
+# crossing room on M2 and M4, where the detailed router otherwise kept 30 to
+# 300 violations for ten rounds.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = flow/ammonite_mcc/global_place_pre.tcl

@@ -21,3 +21,15 @@ foreach layer {M2 M4 M6} {
 # buffers on 1,950 endpoints, which the extracted layout did not need and
 # which then cost 140 ps of setup that the ECO could not win back.
 set ::env(HOLD_SLACK_MARGIN) -1000
+
+# Keep a reserve on M2 to M5 where the middle channel crosses the spine, so
+# that routes that only pass through go round the crossing's cells
+set block [ord::get_db_block]
+set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+set left [expr {[[[$block findInst u_part1] getBBox] xMax] * $to_um - 14}]
+set right [expr {[[[$block findInst u_part2] getBBox] xMin] * $to_um + 14}]
+set bottom [expr {[[[$block findInst u_part5] getBBox] yMax] * $to_um - 12}]
+set top [expr {[[[$block findInst u_part1] getBBox] yMin] * $to_um + 12}]
+foreach layer {M2 M3 M4 M5} {
+    set_global_routing_region_adjustment [list $left $bottom $right $top] -layer $layer -adjustment 0.35
+}
