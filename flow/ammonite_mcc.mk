@@ -200,13 +200,17 @@ top_arrivals = mkdir -p $(2) && for mode in $(TOP_MODES); do \
 # Clock trunk, H-tree and trees, and repair behind them
 TOP_CTS_DIR = $(TOP)/cts
 TOP_CTS_SCRIPTS = $(addprefix flow/ammonite_mcc/,config.mk cts_pre.tcl cts_post.tcl test_hold.tcl export.tcl \
-    stage_report.tcl port_arrivals.tcl port_numbers.tcl)
+    stage_report.tcl port_arrivals.tcl port_numbers.tcl port_branches.tcl)
 TOP_TEST_HOLD_MARGIN = 10
+# coef_ready's hold counts 5 ps sooner behind the tree and in the routed
+# repair, since sign-off read it 4.4 to 4.6 ps below the repair's reading at
+# skid_valid and output_valid (run r24b)
+TOP_COEF_HOLD_ALLOWANCE = 5
 top_cts: $(TOP_CTS_DIR)/ammonite_mcc.def
 
 $(TOP_CTS_DIR)/inputs.sha: $(TOP_PLACE_DIR)/ammonite_mcc.def FORCE
 	$(call top_stamp,$(TOP_PLACE_DIR)/ammonite_mcc.odb $(TOP_PLACE_DIR)/ammonite_mcc.sdc $(TOP_SDC_FILES) \
-	    $(PART_LIB_FAST) $(TOP_CTS_SCRIPTS) tools/tools.mk,$(TOP_VT) $(TOP_TEST_HOLD_MARGIN))
+	    $(PART_LIB_FAST) $(TOP_CTS_SCRIPTS) tools/tools.mk,$(TOP_VT) $(TOP_TEST_HOLD_MARGIN) $(TOP_COEF_HOLD_ALLOWANCE))
 
 $(TOP_CTS_DIR)/ammonite_mcc.def: $(TOP_CTS_DIR)/inputs.sha
 	@echo "cts: ammonite_mcc"
@@ -219,6 +223,7 @@ $(TOP_CTS_DIR)/ammonite_mcc.def: $(TOP_CTS_DIR)/inputs.sha
 	cp $(TOP_BACKEND_RESULTS)/4_cts.sdc $(TOP_CTS_DIR)/ammonite_mcc.sdc
 	$(call top_arrivals,$(TOP_CTS_DIR)/ammonite_mcc.odb,$(TOP_CTS_DIR)/arrivals)
 	HOLD_DB=$(TOP_CTS_DIR)/ammonite_mcc.odb HOLD_MODES="$(TOP_MODES)" HOLD_MARGIN=$(TOP_TEST_HOLD_MARGIN) \
+	    PORT_COEF_HOLD_ALLOWANCE=$(TOP_COEF_HOLD_ALLOWANCE) \
 	    HOLD_ARRIVALS="$(TOP_MODES:%=$(TOP_CTS_DIR)/arrivals/%_slow.txt) $(TOP_MODES:%=$(TOP_CTS_DIR)/arrivals/%_fast.txt)" \
 	    HOLD_SLOW_LIBS="$(TOP_SLOW_LIBS)" HOLD_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	    HOLD_DONT_USE="$(TOP_DONT_USE)" HOLD_CELLS="$(TOP_HOLD_CELLS)" FLOW_HOME=$(FLOW_HOME) \
@@ -264,7 +269,7 @@ $(TOP_ROUTE_DIR)/ammonite_mcc.def: $(TOP_ROUTE_DIR)/inputs.sha
 # Repair of the last misses on the routed layout in every mode, and fill
 TOP_ECO_DIR = $(TOP)/eco
 TOP_ECO_SCRIPTS = $(addprefix flow/ammonite_mcc/,eco.tcl grt_pre.tcl export.tcl extract.tcl stage_report.tcl \
-    port_arrivals.tcl port_numbers.tcl) tools/layout_options.tcl
+    port_arrivals.tcl port_numbers.tcl port_branches.tcl) tools/layout_options.tcl
 # The routed repair keeps 10 ps of hold in hand, and the ingress, APB and
 # scan inputs' early arrival 5 ps more. Sign-off's reference register shares
 # a different part of the tree with each port register, and with no
@@ -279,13 +284,19 @@ TOP_ECO_HOLD_MARGIN = 10
 # function, where the hold pads had taken the slack (run r23a)
 TOP_ECO_SETUP_MARGIN = 4
 TOP_INPUT_HOLD_ALLOWANCE = 5
+# coef_ready's setup counts 12 ps later in the routed repair, since sign-off
+# read it 4.4 to 6.1 ps below the repair's reading (run r24b). The repair
+# then speeds the port's stem, and the ends that this leaves under the hold
+# margin are padded after it (port_branches.tcl).
+TOP_COEF_SETUP_ALLOWANCE = 12
 TOP_FILL_CELLS = $(foreach vt,$(TOP_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
     $(cell)_ASAP7_75t_$(vt)))
 top_eco: $(TOP_ECO_DIR)/ammonite_mcc.def
 
 $(TOP_ECO_DIR)/inputs.sha: $(TOP_ROUTE_DIR)/ammonite_mcc.def FORCE
 	$(call top_stamp,$(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_SDC_FILES) $(TOP_ECO_SCRIPTS) tools/tools.mk,$(TOP_VT) \
-	    $(TOP_MODES) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_INPUT_HOLD_ALLOWANCE) $(TOP_DONT_USE))
+	    $(TOP_MODES) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_INPUT_HOLD_ALLOWANCE) \
+	    $(TOP_COEF_HOLD_ALLOWANCE) $(TOP_COEF_SETUP_ALLOWANCE) $(TOP_DONT_USE))
 
 $(TOP_ECO_DIR)/ammonite_mcc.def: $(TOP_ECO_DIR)/inputs.sha
 	@echo "eco: ammonite_mcc"
@@ -295,8 +306,10 @@ $(TOP_ECO_DIR)/ammonite_mcc.def: $(TOP_ECO_DIR)/inputs.sha
 	ECO_DB=$(TOP_ECO_DIR)/ammonite_mcc.odb ECO_MODES="$(TOP_MODES)" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_ARRIVALS="$(TOP_MODES:%=$(TOP_ECO_DIR)/arrivals/%_slow.txt) $(TOP_MODES:%=$(TOP_ECO_DIR)/arrivals/%_fast.txt)" \
-	    PORT_HOLD_ALLOWANCE=$(TOP_INPUT_HOLD_ALLOWANCE) \
-	    ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	    PORT_HOLD_ALLOWANCE=$(TOP_INPUT_HOLD_ALLOWANCE) PORT_COEF_HOLD_ALLOWANCE=$(TOP_COEF_HOLD_ALLOWANCE) \
+	    PORT_COEF_SETUP_ALLOWANCE=$(TOP_COEF_SETUP_ALLOWANCE) \
+	    ECO_SPEF=$(TOP_ROUTE_DIR)/ammonite_mcc.spef \
+	    ECO_PAD_CELL=$(firstword $(TOP_HOLD_CELLS)) ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	    ECO_DONT_USE="$(TOP_DONT_USE)" ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT) flow/ammonite_mcc/eco.tcl 2>&1 | tee $(TOP_ECO_DIR)/eco.log
 	EXPORT_DB=$(TOP_ECO_DIR)/ammonite_mcc.odb EXPORT_DEF=$(TOP_ECO_DIR)/ammonite_mcc.def.new \

@@ -58,6 +58,10 @@ delete_clock -all
 set rules $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 
+# Time the wires as the route step extracted them, since this session's own
+# extraction reaches the timer only inside the repair
+read_spef $env(ECO_SPEF)
+
 # Report each scene's worst slacks
 proc report_scenes {label} {
     foreach name [concat {*}[lmap mode $::env(ECO_MODES) { list ${mode}_slow ${mode}_fast }]] {
@@ -73,8 +77,20 @@ report_scenes "before repair"
 # it found 42 ends under the margin and put in 3,797 pads, at whose ends
 # sign-off then read 20 to 40 ps of hold slack.
 remove_fillers
+source flow/ammonite_mcc/port_branches.tcl
+::port_branches::split $env(ECO_HOLD_MARGIN) $env(ECO_PAD_CELL)
 repair_routed_timing -rounds 3 -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $rules] -hold_args $::layout_options::hold_missed_only
+
+# Pad the logic ports' ends that the setup repair left under the hold
+# margin, and route the pads. A second repair round routed them but was
+# taken back as a whole for the setup that they cost, wires and all.
+global_route -start_incremental
+::port_branches::pad $env(ECO_HOLD_MARGIN) $env(ECO_SETUP_MARGIN) $env(ECO_PAD_CELL)
+detailed_placement
+global_route -end_incremental
+detailed_route
+::port_branches::release
 report_scenes "after repair"
 
 # Fill the rows again

@@ -12,6 +12,8 @@ namespace eval ::port_numbers {
     variable means [dict create]
     variable scene ""
     variable allowance [expr {[info exists ::env(PORT_HOLD_ALLOWANCE)] ? $::env(PORT_HOLD_ALLOWANCE) : 0.0}]
+    variable coef_hold [expr {[info exists ::env(PORT_COEF_HOLD_ALLOWANCE)] ? $::env(PORT_COEF_HOLD_ALLOWANCE) : 0.0}]
+    variable coef_setup [expr {[info exists ::env(PORT_COEF_SETUP_ALLOWANCE)] ? $::env(PORT_COEF_SETUP_ALLOWANCE) : 0.0}]
 }
 
 proc ::port_numbers::load {files} {
@@ -65,14 +67,24 @@ proc ::port_numbers::apply {command sign arguments} {
     # leaves to sign-off (run r24a).
     variable allowance
     set extra 0.0
+    set later 0.0
     set names [lmap port [lindex $arguments end] { get_full_name $port }]
     if {$sign > 0 && [llength $names] && [lsearch -not -regexp $names {^(in_|apb_|scan_in)}] < 0} {
         set extra $allowance
     }
+
+    # coef_ready gets allowances of its own on both sides, where its delays
+    # are set apart from the other inputs' (function)
+    variable coef_hold
+    variable coef_setup
+    if {$sign > 0 && $names eq "coef_ready"} {
+        set extra $coef_hold
+        set later $coef_setup
+    }
     if {"-min" in $arguments} {
         set arrival [expr {$early - $extra}]
     } elseif {"-max" in $arguments} {
-        set arrival $late
+        set arrival [expr {$late + $later}]
     } else {
         error "port_numbers.tcl: $command with neither -min nor -max: $arguments"
     }

@@ -52,8 +52,11 @@ proc report_scenes {label} {
 }
 report_scenes "before repair"
 
-# Repair hold only, in every scene at once
+# Repair hold only, in every scene at once, the logic ports' pads on their branches
+source flow/ammonite_mcc/port_branches.tcl
+::port_branches::split $env(HOLD_MARGIN) [lindex $env(HOLD_CELLS) 0]
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+::port_branches::release
 detailed_placement
 check_placement
 estimate_parasitics -placement
