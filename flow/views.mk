@@ -10,15 +10,18 @@ VIEWS_MODES = func shift capture
 VIEWS_CORNERS = ss tt ff
 
 # Every hand-off view begins with the make target, the layout run and the
-# newest commit of the layout's sources. That commit, not the checked-out one,
-# keeps the views of a later checkout with the same sources equal to the
-# committed ones. The partition's views that the top's flow reads keep the
-# layout tool's own line, so that a commit alone starts no new top layout.
+# newest commit of the level's layout sources. That commit, not the
+# checked-out one, keeps the views of a later checkout with the same sources
+# equal to the committed ones. The partition's views that the top's flow
+# reads keep the layout tool's own line, so that a commit alone starts no new
+# top layout.
 VIEWS_RUN ?= r25
-VIEWS_SOURCES = rtl constraints tools flow/spares.tcl flow/views.mk flow/mcc_part.mk flow/mcc_part \
+VIEWS_SOURCES_mcc_part = rtl/lib rtl/part rtl/models $(wildcard constraints/mcc_part.*) tools flow/spares.tcl \
+    flow/views.mk flow/mcc_part.mk flow/mcc_part scripts/mode_sdc.tcl scripts/views_check.py
+VIEWS_SOURCES_ammonite_mcc = rtl constraints tools flow/spares.tcl flow/views.mk flow/mcc_part.mk flow/mcc_part \
     flow/ammonite_mcc.mk flow/ammonite_mcc scripts/mode_sdc.tcl scripts/views_check.py
-VIEWS_COMMIT := $(or $(shell git log -1 --format=%h -- $(VIEWS_SOURCES) 2>/dev/null),unknown)
-view_header = python3 scripts/views_check.py header --line "make $(1), run $(VIEWS_RUN), commit $(VIEWS_COMMIT)"
+views_commit = $(or $(shell git log -1 --format=%h -- $(VIEWS_SOURCES_$(1)) 2>/dev/null),unknown)
+view_header = python3 scripts/views_check.py header --line "make $(1), run $(VIEWS_RUN), commit $(call views_commit,$(2))"
 
 # Final layouts the views come from. Point VIEWS_TOP_FINAL at a frozen copy
 # while the top is being rebuilt, so that a run does not mix two layouts.
@@ -60,13 +63,13 @@ $(VIEWS)/mcc_part/mcc_part.%.sdc: $(VIEWS_WORK)/mcc_part.sha
 	SDC_DB=$(VIEWS_PART_FINAL)/mcc_part.odb SDC_LIBS="$(SLOW_LIBS)" SDC_SPEF=$(VIEWS_PART_FINAL)/mcc_part_ss.spef \
 	    SDC_MODE=constraints/mcc_part.$*.sdc SDC_OUT=$@ \
 	    $(LAYOUT) scripts/mode_sdc.tcl 2>&1 | tee $(VIEWS_WORK)/mcc_part.$*.sdc.log
-	$(call view_header,views) $@
+	$(call view_header,views,mcc_part) $@
 
 $(VIEWS)/mcc_part/MANIFEST: $(VIEWS_WORK)/mcc_part.sha $(VIEWS_MODES:%=$(VIEWS)/mcc_part/mcc_part.%.sdc)
 	@echo "views: mcc_part copies and manifest"
 	cp $(addprefix $(VIEWS_PART_FINAL)/mcc_part,.gds .v $(VIEWS_CORNERS:%=_%.spef)) $(@D)/
 	cp $(PART_VIEWS)/mcc_part.lef $(VIEWS_CORNERS:%=$(PART_VIEWS)/mcc_part_%.lib) $(@D)/
-	$(call view_header,views) $(@D)/mcc_part.lef $(VIEWS_CORNERS:%=$(@D)/mcc_part_%.lib)
+	$(call view_header,views,mcc_part) $(@D)/mcc_part.lef $(VIEWS_CORNERS:%=$(@D)/mcc_part_%.lib)
 	python3 scripts/views_check.py manifest $(@D)
 
 # Top: timing views one corner a session, each with the partition's view of
@@ -90,7 +93,7 @@ $(VIEWS)/ammonite_mcc/ammonite_mcc.lef: $(VIEWS_WORK)/ammonite_mcc.sha
 	$(call views_top_lib,ss)
 	$(call views_top_lib,tt)
 	$(call views_top_lib,ff,VIEW_LEF=$@.new)
-	$(call view_header,views) $@.new $(VIEWS_CORNERS:%=$(@D)/ammonite_mcc_%.lib)
+	$(call view_header,views,ammonite_mcc) $@.new $(VIEWS_CORNERS:%=$(@D)/ammonite_mcc_%.lib)
 	mv $@.new $@
 
 # Each mode's constraints at SS, as for the partition
@@ -100,7 +103,7 @@ $(VIEWS)/ammonite_mcc/ammonite_mcc.%.sdc: $(VIEWS_WORK)/ammonite_mcc.sha
 	SDC_DB=$(VIEWS_TOP_FINAL)/ammonite_mcc.odb SDC_LIBS="$(TOP_SLOW_LIBS)" \
 	    SDC_SPEF=$(VIEWS_TOP_FINAL)/ammonite_mcc_ss.spef SDC_MODE=constraints/ammonite_mcc.$*.sdc SDC_OUT=$@ \
 	    $(LAYOUT) scripts/mode_sdc.tcl 2>&1 | tee $(VIEWS_WORK)/ammonite_mcc.$*.sdc.log
-	$(call view_header,views) $@
+	$(call view_header,views,ammonite_mcc) $@
 
 $(VIEWS)/ammonite_mcc/MANIFEST: $(VIEWS)/ammonite_mcc/ammonite_mcc.lef \
     $(VIEWS_MODES:%=$(VIEWS)/ammonite_mcc/ammonite_mcc.%.sdc)
