@@ -379,6 +379,52 @@ The RTL is frozen from commit 56efc75, the last change to it, which makes the co
 
 The outlines that the freeze fixes follow from the sizes above. The partition is 137.052 x 130.68 um: its core of 134.9 x 128.5 um holds the 8,821 um2 that placement reads at 51%, and with the tree, the hold repair and the scan flops the routed partition stands at 54.2%, inside the 53% plan's margin. The die is 600.264 x 301.5 um: four partitions across with three 12 um channels and 8 um side strips give ``4 * 137.052 + 3 * 12 + 2 * 8`` = 600.2 um, and two rows around the 20 um spine with a 12 um south strip and an 8 um north strip give ``2 * 130.68 + 20 + 12 + 8`` = 301.4 um, each rounded up to the placement grid. The routed top measures channels of 11.99 um, a 20.25 um spine and strips of 8.10 um north, 7.83 um east, 8.21 um west and 11.88 um south, the differences from the plan coming from the row and site grid.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a later functional fix can be made by a change to the metal and via layers alone. Every cluster holds the same 14 cells, all in the regular threshold flavour:
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use in a patch
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - A new register or a replacement for one, of the kind that every register of both levels uses, so that it times and scans like them
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - Polarity, and with a NAND2 or NOR2 an AND or OR of two signals
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - Repeating a patched net that runs far, or a hold delay
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - Two-input terms of a next-state function
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - Two-input terms of a next-state function
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - A select or a load enable in front of a register, with an inverter
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - A set or clear term
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - A compare or parity bit, or a conditional inversion
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - Hold every input of the cluster
+
+With two flip-flops and nine gates a patch can build a small next-state function beside any register, such as a register with a load enable and a clear, or a two-bit counter. The regular flavour is that of every register and of most of the logic, and it leaks less than the low one. A metal-only change cannot change a cell's flavour later, so no cluster holds a low-threshold cell. The sizes are the smallest that the flow maps to, because the ``xp`` sizes are kept out of both levels.
+
+The inputs of the NAND2s, the OAI21, the inverters and the flip-flops' D and SI pins sit on the cluster's tie-high cell, and those of the NOR2s, the AOI21, the XOR2 and the buffer, with the flip-flops' clock and scan enable, on its tie-low cell. No spare output toggles, the flip-flops are never clocked, and with their scan enable low they join no chain. Every output is left open. The gates and tie cells are marked dont_touch, so that no repair resizes or removes them, while the flip-flops are left free of it, because the tree builder stops on a dont_touch register. Spare cells are named ``spare_N_CELL`` and their tie nets ``spare_N_hi`` and ``spare_N_lo``.
+
+Every standard cell of a level's logic must lie within 30 um (Manhattan) of a cluster in the partition and within 40 um at the top, with about 1% of the level's standard cells in the clusters. The clusters are placed after global placement, once the logic has been legalised, on sites taken from a lattice of squares turned by 45 degrees, whose covering radius is its pitch. Each site is moved onto the nearest logic cell, and sites are taken in the order of the cells they reach until every logic cell lies within the covering radius. The partition's lattice and radius are 26 um, which leaves 4 um for the cells that the tree and hold repair add later. The top's logic stands in strips along the edges, the spine and the channels, none of them wider than 20 um, so its sites come from a lattice of 8 um and its covering radius is 34 um. A cluster there reaches about 60 um of strip, and the strips run about 3.2 mm in all, so the top needs more clusters than 1% of its cells would give.
+
 Budgets
 -------
 
