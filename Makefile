@@ -37,7 +37,10 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Layout pictures for the documents, scaled down from the final layouts'
+# Layout pictures for the documents, scaled down from the final layouts' and
+# the spare check's
 images:
 	convert build/ammonite_mcc/final/ammonite_mcc.png -resize 960x doc/images/layout.png
 	convert build/mcc_part/final/mcc_part.png -resize 600x doc/images/mcc_part.png
+	convert build/own_checks/spares/mcc_part.png -resize 600x doc/images/spares_mcc_part.png
+	convert build/own_checks/spares/ammonite_mcc.png -resize 960x doc/images/spares_ammonite_mcc.png
