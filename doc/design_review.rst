@@ -187,3 +187,37 @@ A review of release 1.0 read the landed repository and sign-off's committed repo
      - Sign-off's rtl check rested 282 compare points of the coefficient converter on random cycles.
      - Fixed: the converter is proved equal to its RTL alone, cut from the top's synthesized netlist, and in the whole top (``make converter_equivalence``, ``tools/excerpts/converter_equivalence.txt``); copies with one gate swapped fail.
      - ``make converter_equivalence`` and ``converter_equivalence_broken``.
+
+Review of run r24b
+------------------
+
+A review of run r24b read the landed repository, sign-off's committed reports and the record of release 1.1, before the base revision for metal-only changes. Each row names the run or check that covers the finding now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Finding
+     - Status
+     - Covered by
+   * - B1
+     - Neither level carries spare cells, so no fix can be made by a change to the metal and via layers alone on the released layouts.
+     - Fixed in run r25. Both levels carry clusters of two scan flip-flops and nine gates with their own tie cells, placed once the logic is legalised so that every logic cell lies within 30 um of one in the partition and within 40 um at the top (specification, section Spare cells). The partition holds 25 clusters (350 cells, 0.85% of its cells, worst 25.8 um) and the top 74 (1,036 cells, 2.61% of its cells, worst 39.1 um). The top needs more than 1% of its cells because its logic stands in strips no wider than 20 um, so a cluster reaches only about 60 um of strip.
+     - ``make own_spares`` on the final layouts, ``part_check`` and ``top_check`` on the placed ones in CI, and ``own_spares_broken``, which takes one cluster out and must fail; sign-off's structure, equivalence, LVS, DRC, power and drop checks with the spares in (run r25).
+   * - B2
+     - ``coef_ready``'s hold pads sit on the stem that feeds every clock-gate copy of the output stage, so the setup-critical gate enables pay 48 ps for a hold need of the registers behind them.
+     - Still open. Behind the tree only the ``u_icg_copy_east_1`` copy missed hold, because its group clocks late at FF (408.7 ps against 320.9 ps in flat timing), and hold repair padded the gate that drives all four copies; the routed repair then padded that stem again and the copy's own branch. The copy's own pads serve a real gating hold check, while the stem's 48 ps at SS served that copy alone. The routed top's hold repair now keeps each logic input's shared nets free of pads where they also lead to ends that meet the margin, and gives each end that misses a pad of its own (``flow/ammonite_mcc/port_branches.tcl``); on r24b's layout the flow's reading of ``coef_ready``'s least setup at SS rose from 6.8 to 14.6 ps (at ``skid_valid``) and its least hold at FF from 12.8 to 16.3 ps, with no pad of these inputs on a shared stem. The other inputs that meet logic before a register (``in_valid``, the APB and TAP inputs, ``rst_n`` and ``presetn``) were read the same way: one pad on ``rst_n``'s 21-end stem had no end that needed it and is gone. The top of run r25 was laid out before this change, and its whole sign-off reads ``coef_ready`` at +11.4 ps of setup at SS (the output gate's ``u_icg``) and +9.6 ps of hold at FF, while the ingress inputs keep +7.1 ps of hold at FF (``in_data[19]``). No layout with the change has been signed off yet, so the aim of +10 ps at every port is not shown.
+     - Sign-off's slack check on the next top layout; the flow's port reading in the routed repair's log.
+   * - B3
+     - Release 1.1's record gives no exit status for ``make signoff`` and leaves several own checks without a verdict, because it was written before make had ended.
+     - Still open. ``make signoff`` now runs the own checks one by one and writes each one's verdict and time to ``build/own_checks/verdicts.txt``, which it prints at the end, so a release record can give make's exit status and every check's verdict once make has ended. Release 1.2, whose record is to give them, is not made yet.
+     - ``build/own_checks/verdicts.txt`` of the release run; the release record in ``runs/``.
+   * - B4
+     - The README's targets table still takes the trunk, the partition's own tree, the top's cell count and the die area from run r22.
+     - Fixed for run r25: the trunk, the partition's own tree, the top's cell count after synthesis and the die area now come from r25's flat timing, synthesis and final layouts, as do the other rows that r25 measured. Release 1.2's run, not made yet, is to give every row again.
+     - The README's targets table.
+   * - B5
+     - The first line of every hand-off view named the layout tool, outside ``tools/``.
+     - Fixed: ``make views`` now heads every hand-off view with the make target, the layout run and the newest commit of the layout's sources, and the views check compares the copies with the partition's own views below that line.
+     - Sign-off's rebuilt check, which compares the committed views with the ones just built.

@@ -3,12 +3,12 @@ Integration notes
 
 AMMONITE-MCC reaches the chip as one hard block, ``ammonite_mcc``, in ASAP7 at 1.06 GHz (943 ps). It contains eight copies of the hardened partition ``mcc_part`` with 72 SRAM macros, and the top's own ingress pipeline, pilot sequencer, coefficient interpolation, APB register file, TAP and test control. Its function, ports and registers are described in the specification and in the interface description, and this page adds what you need to place, connect, time, power and test the block.
 
-The layouts described below are those of run r24b (commit 57e93a4). The top was laid out again from the synthesized netlist of run r22, whose RTL has not changed, with the placement and clock tree of run r23c, which hold each port's stage beside its pin, and a routed repair that pads hold only at ends that miss its margin. Its placement and clock tree are r23c's cell for cell, and it differs from r23c only in the hold pads and what the routed repair did around them, so a table that names run r23c gives a figure that was not measured again on r24b. The partition's layout is that of run r21 (commit 89fc633), because none of its inputs has changed since, so its own figures belong to r21. Each table names its run and its source.
+The layouts described below are those of run r25, which added clusters of spare cells to both levels for metal-only changes (see Spare cells and metal-only changes). The partition was laid out again from its unchanged netlist. The partition's new views gave the top a new synthesized netlist, which was placed, routed and repaired afresh. Tables that name run r23c or r24b give figures of the earlier top that were not measured again on run r25, and tables that name run r21 those of the earlier partition; the outline, the partitions' placement, the pins and the supply grid did not change. Each table names its run and its source.
 
-Status of run r24b
-------------------
+Status of run r25
+-----------------
 
-Both levels are signed off, and the timing and drop figures below are met. Release 1.1 (commit 1b38fa1) holds the top of run r23c, which also signs off in every mode with both workloads but whose hold pads take 8.72% of its cell area; the views in ``handoff/`` at that commit are r23c's, and the views at the current commit are r24b's. ``signoff/pending`` lists what the project still has open, and none of it changes what you do at the chip.
+The partition of run r25 is signed off. The top of run r25 is not: its whole sign-off leaves two checks open, listed in ``signoff/pending`` with the project's own items, and the work on them goes on. Release 1.1 (commit 1b38fa1) holds the signed-off top of run r23c and the partition of run r21 without spare cells, and the views in ``handoff/`` at the current commit are those of run r25.
 
 .. list-table:: Sign-off of the current layouts
    :header-rows: 1
@@ -18,13 +18,13 @@ Both levels are signed off, and the timing and drop figures below are met. Relea
      - Verdict
      - Open items
    * - ``mcc_part``
-     - SIGNOFF PASS in the whole run of r21 and in the release runs of releases 1.0 and 1.1, every check of all three modes at SS, TT and FF
+     - SIGNOFF PASS in the whole run of r25, 29 checks passing, every check of all three modes at SS, TT and FF, with the spare cells in
      - none
    * - ``ammonite_mcc``
-     - SIGNOFF PASS in the whole run of r24b (commit 57e93a4), 30 checks passing, slack, drop and port skew among them, every check of all three modes at SS, TT and FF
-     - none
+     - SIGNOFF FAIL in the whole run of r25, 28 checks passing, slack in every mode and corner, DRC, LVS, equivalence and the drop among them
+     - one pin over the slew limit at SS (334.8 ps against 320 ps), and the port registers' skew at FF in function (50.0 ps against 47.15 ps, ingress registers along the north strip)
 
-The project's own checks on the r24b layouts all pass. Flat timing of both levels meets setup and hold in every mode at SS, TT and FF (setup +18.1 ps at SS in function, hold +10.2 ps at FF), insertion and skew pass in every mode and corner, and the timed simulations of the test clock path and of a full scan load, capture and unload pass every check.
+Of the project's own checks on the r25 layouts, scan shift of every chain, the top's chain check, the four-state reset check, MBIST with and without planted faults, the column clock simulation, the cell shares, utilization and channels, the spare check and flat timing in function at SS and TT pass. The timed test clock and scan sequence simulations each fail one check, group 1's shift-clock step at SS (3.765 ns against at most 3.75 ns), and ``in_ready``'s port path is 189.2 um against 140 um.Flat timing of the other modes and corners, the stagger offsets in flat timing and the spread drop check had not finished when these notes were written.
 
 Outline and layers
 ------------------
@@ -549,7 +549,7 @@ The GDS, the final netlist and the SPEF are not committed. ``make views`` rebuil
 
 The partition's LEF and Liberty are those that its flow writes and that the top was laid out and signed off with. The partition's Liberty is written with ``test_mode`` and ``scan_en`` freed and timed like its other inputs, because the top also times its scan paths through that view. The top's Liberty of each corner is written with the partition's view of the same corner, and its LEF comes from the FF session. The kit has one set of RC rules, so the three SPEF files of a level hold the same extraction and the corners differ in their cells only.
 
-On the views built from the r24b top and the r21 partition the checks pass on both levels (809 pins on the top, 317 on the partition), the committed files match their ``MANIFEST`` entries, and the top's whole sign-off run of r24b found the committed views equal to the rebuilt ones. A release carries the sources, the constraints of each mode (``constraints/``) and the committed views.
+On the views built from the r25 layouts the checks pass on both levels (809 pins on the top, 317 on the partition), the committed files match their ``MANIFEST`` entries, and both levels' whole sign-off runs of r25 found the committed views equal to the rebuilt ones. Every view's first line names the make target, the layout run and the newest commit of the layout's sources that wrote it. A release carries the sources, the constraints of each mode (``constraints/``) and the committed views.
 
 Test access port
 ----------------
@@ -793,6 +793,42 @@ The four-state reset check of run r23c applies exactly these minimums to the fin
 The specification sets no order between the three. Each may be asserted alone, and its table in Resets gives what the other domains see. One order that meets these rules is to hold all three low while the clocks start, release ``trst_n`` with ``tms`` high, and then release ``rst_n`` and ``presetn``.
 
 Note that while ``rst_n`` is low, APB writes and status reads wait with ``apb_pready`` low, so an access issued before the core leaves reset completes only after it. A ``START`` whose write has not ended when ``rst_n`` falls starts one run after the reset. If ``rst_n`` falls within five ``pclk`` cycles after the write has ended, the run may start again after the reset, so leave that gap after a ``START`` before you reset the core. ``in_ready`` and ``coef_valid`` fall within two core periods of ``rst_n`` falling, through a gate behind their registers. After a core reset the first pilot strobe waits for the hold-off (``HOLDOFF``, 1,024 cycles at its reset value).
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare cells, so that a later fix can be made by a change to the metal and via layers alone. Each cluster holds two scan flip-flops (``SDFHx1``), two inverters (``INVx2``), a buffer (``BUFx2``), two NAND2 and two NOR2, an AOI21, an OAI21 and an XOR2 (all ``x1``), every one in the regular threshold flavour, and a tie-high and a tie-low cell. The specification gives the reasons for this mix (section Spare cells).
+
+.. list-table:: Spare clusters of the final layouts of run r25 (scripts/spare_check.py on the final DEFs)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``mcc_part``
+     - ``ammonite_mcc``
+   * - Clusters
+     - 25
+     - 74
+   * - Spare cells, share of the level's standard cells
+     - 350, 0.85%
+     - 1,036, 2.61%
+   * - Cell area of the spares
+     - 44.1 um2
+     - 130.6 um2
+   * - Lattice of candidate sites, covering radius
+     - 26 um, 26 um
+     - 8 um, 34 um
+   * - Worst distance from a logic cell to a cluster's centre, limit
+     - 25.8 um, 30 um
+     - 39.1 um, 40 um
+
+At the top the spares are 2.6% of the standard cells rather than about 1%, because its logic stands in strips along the edges, the spine and the channels, none wider than 20 um, and a cluster reaches only about 60 um of strip. ``doc/images/spares_mcc_part.png`` and ``doc/images/spares_ammonite_mcc.png`` mark each cluster in red and the 30 um or 40 um reach around it.
+
+Every input of a cluster sits on one of its two tie cells: the NAND2s, the OAI21, the inverters and the flip-flops' D and SI on ``spare_N_hi``, the NOR2s, the AOI21, the XOR2, the buffer and the flip-flops' CLK and SE on ``spare_N_lo``. No input reaches a rail directly, every output is open, and the flip-flops are never clocked and are on no scan chain. The gates and tie cells are dont_touch. The project's own checks count the spares as ordinary cells in the utilization, cell area and threshold-flavour shares, never as hold buffers, and the scan checks count the held spare flip-flops apart from the chains.
+
+A metal-only change keeps every cell, tap, filler and decap where it stands, with the cells' own M1 shapes, the rails and the supply grid. It may change signal wires and vias from V1 up to M6 in the partition and up to M7 at the top. A change inside the partition changes all eight copies, since they are one hardened block, and leaves its abstract as it is as long as no pin changes.
+
+No such stage has been run yet. The flow would take a patch as a stage of its own on a copy of the level's final database, so that the base layout and its scripts stay as they are. The patch would be a script in ``eco/`` with the RTL change as a patch to a copy of the RTL. It picks the clusters nearest the changed logic, moves the chosen spares' inputs from their tie nets to the functional nets, connects their outputs in place of the logic they replace, and leaves that logic in place with its outputs unloaded. The stage then routes incrementally, with the wires of every touched net removed first and no placement step, extracts the new layout, and writes its netlist and GDS. A spare flip-flop that is used is hung on the nearest leaf net of the clock tree and given its scan connections, which adds a sink to the tree. The patched level has a sign-off configuration of its own with the same limits, whose frozen check compares it with the base layout (base layers, pins and outline kept, a changed clock tree listed with its reason), and whose equivalence check compares it with the patched RTL.
 
 Limits
 ------

@@ -296,6 +296,33 @@ Each row is one run of a level's flow. Slack is at the slow corner (SS, 0.63 V, 
      - 0
      - 0
      - 38,415 cells, hold buffers 4.66%, SLVT 9.3%
+   * - r25
+     - ``mcc_part``
+     - whole sign-off, SIGNOFF PASS
+     - +37.5
+     - 0
+     - +9.7
+     - 1 (reserve only)
+     - 0
+     - 41,034 cells, 54.1%, hold buffers 6.12%, 350 spare cells
+   * - r25
+     - ``ammonite_mcc``
+     - detailed routing at density 0.45, stopped
+     - -8.0
+     - not run
+     - +10.0
+     - 591
+     - 1,373
+     - 38,961 cells after the tree, 994 spare cells
+   * - r25
+     - ``ammonite_mcc``
+     - whole sign-off, SIGNOFF FAIL (clocks, electrical)
+     - 0 (a borrowing lockup latch; +11.4 otherwise)
+     - 0
+     - +6.2
+     - 12,884 (reserve only)
+     - 0
+     - 39,750 cells, hold buffers 5.09%, SLVT 6.6% of area, 1,036 spare cells
 
 Records
 -------
@@ -304,6 +331,11 @@ Records
    :glob:
 
    r*
+
+Run r25
+-------
+
+Run r25 laid out both levels again with clusters of spare cells for metal-only changes. The partition's whole run gave SIGNOFF PASS and is recorded in ``signoff.csv``. The top's new netlist, from the partition's new views, did not route at the spine crossing with r24b's settings; placement density 0.50, a site of padding in legalisation and a reserve over the crossing closed it. The top's whole run gave SIGNOFF FAIL on one pin's slew and the port registers' skew at FF, both listed. See ``r25_spares.rst``.
 
 Run r23
 -------
