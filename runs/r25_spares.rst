@@ -117,6 +117,9 @@ With those settings the top was laid out from synthesis to its final database at
    * - Drop at the burst workload (sign-off)
      - 1.751% VDD, 1.780% VSS at 573.1 mW
      - 1.752% VDD, 1.783% VSS at 573.4 mW
+   * - Drop in shift (sign-off)
+     - 0.222% VDD, 0.225% VSS at 72.34 mW
+     - 0.222% VDD, 0.225% VSS at 72.33 mW
    * - Timed shift-clock step of group 1 at SS
      - 3.517 ns
      - 3.765 ns (limit 3.75 ns)
@@ -166,4 +169,4 @@ The own checks that ran on the r25 layouts found three more misses. Both timed s
 What was not run
 ----------------
 
-Flat timing of the other modes and of FF, the stagger offsets in flat timing and the spread drop check (``make own_ir``, which needs the top's shift power run) had not finished when this record was written. The top's shift power and drop run of sign-off was still running too. The routed repair that puts each logic input's hold pads on its own branches (commit 4779454) came after this layout and has not been run on it.
+Flat timing of the other modes and of FF, the stagger offsets in flat timing and the spread drop check (``make own_ir``, which needs the top's shift power run) had not finished when this record was written. The routed repair that puts each logic input's hold pads on its own branches (commit 4779454) came after this layout and has not been run on it.
