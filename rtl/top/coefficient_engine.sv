@@ -114,6 +114,7 @@ module coefficient_engine (
   logic [7:0]  valid_seen;
   logic [7:0][63:0] data_seen;
   logic [63:0] returned_word;
+  logic [63:0] host_word;
 
   logic        word_valid;
   logic        word_direct;
@@ -237,16 +238,17 @@ module coefficient_engine (
     end
   end
 
-  // Hold a host readback until the stream leaves a cycle free. The request
+  // Hold a host readback while the stream reads its partition. The request
   // that the register file now holds is the current one: a request that the
   // host withdrew, or replaced by another address, as a presetn and a new
   // RB_ADDR write do, ends without an answer, so that the answer always
-  // belongs to the last RB_ADDR write.
+  // belongs to the last RB_ADDR write. A read is not issued in the cycle
+  // that takes a new request, so its partition stands until it returns.
   assign host_current = readback_request && readback_address == host_request;
   assign host_begin   = config_update && readback_request && !host_in_flight
                      && (readback_address != host_request || !(host_pending || readback_ack));
-  assign host_issue   = host_pending && !host_in_flight && !stream_issue && !weight_issue
-                     && ready_seen[host_partition];
+  assign host_issue   = host_pending && !host_in_flight && !host_begin && ready_seen[host_partition]
+                     && !(stream_read && partition == host_partition);
 
   always_ff @(posedge clk) begin
     if (!engine_rst_n) begin
@@ -295,7 +297,7 @@ module coefficient_engine (
                                              : {readback_address[10:8], readback_address[6:0]};
     end
     if (arrival.host && valid_seen[host_partition] && host_current) begin
-      readback_data <= returned_word;
+      readback_data <= host_word;
     end
   end
 
@@ -313,8 +315,8 @@ module coefficient_engine (
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 8; index++) begin
-      rd_sel[index]  <= host_issue ? host_sel : 1'b1;
-      rd_addr[index] <= host_issue ? host_address : address;
+      rd_sel[index]  <= host_issue && 3'(index) == host_partition ? host_sel : 1'b1;
+      rd_addr[index] <= host_issue && 3'(index) == host_partition ? host_address : address;
     end
   end
 
@@ -353,9 +355,19 @@ module coefficient_engine (
     end
   end
 
-  // One partition at most returns in a cycle, so an OR selects its word
-  assign returned_word = data_seen[0] | data_seen[1] | data_seen[2] | data_seen[3]
-                       | data_seen[4] | data_seen[5] | data_seen[6] | data_seen[7];
+  // The host's word comes from its own partition. The stream reads one
+  // partition at most in a cycle, never the host's, so an OR of the others
+  // selects its word.
+  assign host_word = data_seen[host_partition];
+
+  always_comb begin
+    returned_word = '0;
+    for (int index = 0; index < 8; index++) begin
+      if (!(arrival.host && 3'(index) == host_partition)) begin
+        returned_word = returned_word | data_seen[index];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!engine_rst_n) begin

@@ -116,6 +116,7 @@ module pilot_sequencer (
   logic           interval_due;
   logic           strobe_fire;
   logic           strobe_issued;
+  logic           numbering_open;
   logic [5:0]     strobe_symbol;
   logic           strobe_mode;
   logic [6:0]     symbol_count;
@@ -353,8 +354,19 @@ module pilot_sequencer (
     pilot_index    <= strobe_symbol;
   end
 
-  // Number the symbols from the first strobe on
-  assign beat_accept = beat_valid && (beat_first ? strobe_count != 7'd0 && !symbol_count[6]
+  // Number the symbols from the first strobe on. A beat reaches the
+  // sequencer an edge after the pin, and the pin's strobe rises two edges
+  // after the count, so the window opens an edge after the count does and a
+  // first beat that transfers with the rising strobe is symbol 0.
+  always_ff @(posedge clk) begin
+    if (!sequencer_rst_n || state == CLEAR) begin
+      numbering_open <= 1'b0;
+    end else begin
+      numbering_open <= strobe_count != 7'd0;
+    end
+  end
+
+  assign beat_accept = beat_valid && (beat_first ? numbering_open && !symbol_count[6]
                                                  : symbol_active && !beat_index[7]);
 
   always_ff @(posedge clk) begin

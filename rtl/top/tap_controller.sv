@@ -65,26 +65,33 @@ module tap_controller #(
     endcase
   end
 
-  // Clear the controller and its decoded bits without a TCK edge, as test
-  // mode must fall on trst_n alone
+  // Clear the controller without a TCK edge, as test mode must fall on
+  // trst_n alone
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      state       <= TEST_LOGIC_RESET;
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Update the instruction and the data register's output on the falling
+  // edge in Update-IR and Update-DR, and clear them on the falling edge in
+  // Test-Logic-Reset, as IEEE 1149.1 gives
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= CODE_IDCODE;
       test_mode   <= 1'b0;
       mbist_start <= 1'b0;
-    end else begin
-      state <= state_next;
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= CODE_IDCODE;
-        test_mode   <= 1'b0;
-        mbist_start <= 1'b0;
-      end else if (state == UPDATE_IR) begin
-        instruction <= instruction_shift;
-        test_mode   <= (instruction_shift == CODE_SCAN);
-      end else if (state == UPDATE_DR && instruction == CODE_MBIST) begin
-        mbist_start <= data_shift[0];
-      end
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= CODE_IDCODE;
+      test_mode   <= 1'b0;
+      mbist_start <= 1'b0;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
+      test_mode   <= (instruction_shift == CODE_SCAN);
+    end else if (state == UPDATE_DR && instruction == CODE_MBIST) begin
+      mbist_start <= data_shift[0];
     end
   end
 
