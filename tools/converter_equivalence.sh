@@ -58,8 +58,8 @@ if [[ $status != 0 ]]; then
 fi
 grep -h "standard cells" "$synth/synth.log"
 
-# Copy a netlist with the gate before one register's D pin swapped for
-# another, so that the proof must fail
+# Copy a netlist with the nearest swappable gate before one register's D pin
+# turned into another, so that the proof must fail
 break_netlist() {
     python3 - "$1" "$2" "$3" <<'PYTHON'
 import re
@@ -67,23 +67,42 @@ import sys
 
 source, target, register = sys.argv[1:]
 text = open(source).read()
-swaps = {'INVx1': 'BUFx2', 'BUFx2': 'INVx1', 'AND2x2': 'OR2x2', 'OR2x2': 'AND2x2',
-         'XOR2x2': 'XNOR2x2', 'XNOR2x2': 'XOR2x2', 'OA21x2': 'AO21x2', 'AO21x2': 'OA21x2'}
+swaps = {'INVx1': 'BUFx2', 'INVxp67': 'BUFx2', 'INVxp33': 'BUFx2', 'BUFx2': 'INVx1',
+         'AND2x2': 'OR2x2', 'OR2x2': 'AND2x2', 'NAND2xp5': 'NOR2xp33', 'NOR2xp33': 'NAND2xp5',
+         'NAND2xp33': 'NOR2xp33', 'NOR2xp67': 'NAND2xp67', 'NAND2xp67': 'NOR2xp67',
+         'XOR2x2': 'XNOR2x2', 'XNOR2x2': 'XOR2x2', 'XOR2xp5': 'XNOR2xp5', 'XNOR2xp5': 'XOR2xp5',
+         'OA21x2': 'AO21x2', 'AO21x2': 'OA21x2'}
 flop = re.search(r'\\' + re.escape(register) + r'\$\S*\s*\((.*?)\);', text, re.S)
 if flop is None:
     sys.exit(f'converter_equivalence.sh: no register {register} in {source}')
 data = re.search(r'\.D\((\S+?)\s*\)', flop.group(1)).group(1)
-for cell in re.finditer(r'(\w+?)_ASAP7_75t_([RL])\s+(\S+)\s*\(([^;]*?)\);', text, re.S):
-    if re.search(r'\.Y\(' + re.escape(data) + r'\s*\)', cell.group(4)):
+
+# Index the gates by the nets they drive, and walk back from the D pin
+gates = {}
+for cell in re.finditer(r'(\w+?)_ASAP7_75t_(R|L|SL)\s+(\S+)\s*\(([^;]*?)\);', text, re.S):
+    pins = dict(re.findall(r'\.(\w+)\(([^()]*?)\s*\)', cell.group(4)))
+    for pin in ('Y', 'CON', 'SN'):
+        if pins.get(pin):
+            gates[pins[pin]] = (cell, pins)
+queue = [data]
+seen = set()
+chosen = None
+while queue and chosen is None:
+    net = queue.pop(0)
+    if net in seen or net not in gates:
+        continue
+    seen.add(net)
+    cell, pins = gates[net]
+    if cell.group(1) in swaps:
+        chosen = cell
         break
-else:
-    sys.exit(f'converter_equivalence.sh: no gate drives {data} through Y')
-master, flavor, name = cell.group(1), cell.group(2), cell.group(3)
-if master not in swaps:
-    sys.exit(f'converter_equivalence.sh: no swap for {master}')
+    queue += [value for pin, value in sorted(pins.items()) if pin not in ('Y', 'CON', 'SN')]
+if chosen is None:
+    sys.exit(f'converter_equivalence.sh: no swappable gate before {register} ({len(seen)} gates searched)')
+master, flavor, name = chosen.group(1), chosen.group(2), chosen.group(3)
 print(f'converter_equivalence.sh: broken copy turns {name} ({master}, before {register}) into {swaps[master]}')
 swapped = f'{swaps[master]}_ASAP7_75t_{flavor}'
-open(target, 'w').write(text[:cell.start()] + swapped + text[cell.start(2) + 1:])
+open(target, 'w').write(text[:chosen.start()] + swapped + text[chosen.start(2) + 1:])
 PYTHON
 }
 
