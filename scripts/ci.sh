@@ -21,8 +21,8 @@ check() {
     fi
 }
 
-# Sign-off of the sources, then the partition's flow and the early checks
-SIGNOFF_SOURCES=${SIGNOFF_SOURCES:-lock,design,bench,mutants}
+# Sign-off of the sources, coverage included, then the partition's flow and the early checks
+SIGNOFF_SOURCES=${SIGNOFF_SOURCES:-lock,design,bench,coverage,mutants}
 check model python3 model/test_model.py
 check vectors make --no-print-directory vectors_check
 check signoff_part signoff run signoff/mcc_part.toml --only "$SIGNOFF_SOURCES" --out build/ci/signoff_part -j 8
