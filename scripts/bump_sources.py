@@ -4,8 +4,8 @@ import argparse
 import re
 import sys
 
-# Feed each bump's strap at three points, since its 16 um pad covers that
-# much of the strap and one point alone overstates the drop
+# Feed each strap under a bump's pad at three points, since its 16 um pad
+# covers that much of the strap and one point alone overstates the drop
 PAD_POINTS = (-6.0, 0.0, 6.0)
 
 parser = argparse.ArgumentParser()
@@ -48,63 +48,86 @@ with open(args.def_file) as handle:
 if units is None:
     sys.exit("bump_sources: no UNITS line in " + args.def_file)
 
-# Keep the straps that stand on a rail's bump pitch, counted from the first
-# rail's first strap, each further rail half a pitch on. A strap pitch that
-# divides the bump pitch only to the nanometre drifts by a few nanometres
-# over the die, which the tolerance takes up.
-TOLERANCE_UM = 0.05
-
-
-def on_pitch(straps, axis, origin):
-    step = int(round(args.pitch * units))
-    tolerance = TOLERANCE_UM * units
-    return [s for s in straps if abs((s[axis] - origin + step // 2) % step - step // 2) <= tolerance]
-
-# Centre the bump array on the die along an axis: of the first rail's straps
-# within one pitch of its first, take the one from which the bumps of both
-# rails, half a pitch apart, leave the most even margins at the two edges,
-# each bump's 16 um pad inside the die
+# One bump array over the die at the bump pitch, the rails alternating in
+# x and in y. A bump's pad reaches every strap of its rail that lies wholly
+# under it, and the array's phase is chosen so that each bump, of either
+# rail, covers the same number of its rail's straps.
 PAD_HALF_UM = 8.0
+STEP_UM = 0.001
 
-
-def centred_origin(positions, low, high):
-    step = int(round(args.pitch * units))
-    half = step // 2
-    pad = int(PAD_HALF_UM * units)
-    best = None
-    for candidate in sorted(p for p in positions if p < min(positions) + step):
-        first = candidate - ((candidate - low - pad) // half) * half
-        last = first + ((high - pad - first) // half) * half
-        margin = max(first - low, high - last)
-        if best is None or margin < best[0]:
-            best = (margin, candidate)
-    return best[1]
-
-
-# Put a bump at each crossing of a rail's M8 and M9 straps on its pitch
-lines = ["# Bump feed points of the top's grid, written by scripts/bump_sources.py",
-         "# from the final layout; do not edit", "[power]"]
 if die is None:
     sys.exit("bump_sources: no DIEAREA line in " + args.def_file)
-first = args.nets[0]
-origin_y = centred_origin([s[1] for s in straps[first]["M8"] if s[1] == s[3]], die[1], die[3])
-origin_x = centred_origin([s[0] for s in straps[first]["M9"] if s[0] == s[2]], die[0], die[2])
-print("bump_sources: first rail's bumps from x %.3f y %.3f um" % (origin_x / units, origin_y / units), flush=True)
-for index, net in enumerate(args.nets):
-    shift = int(round(index * args.pitch / 2 * units))
-    rows = on_pitch([s for s in straps[net]["M8"] if s[1] == s[3]], 1, origin_y + shift)
-    columns = on_pitch([s for s in straps[net]["M9"] if s[0] == s[2]], 0, origin_x + shift)
-    if not rows or not columns:
-        sys.exit("bump_sources: %s has %d M8 and %d M9 straps" % (net, len(rows), len(columns)))
+low_x, low_y, high_x, high_y = (v / units for v in die)
+columns = int((high_x - low_x - 2 * PAD_HALF_UM) // args.pitch) + 1
+rows = int((high_y - low_y - 2 * PAD_HALF_UM) // args.pitch) + 1
+centre_x = (low_x + high_x - (columns - 1) * args.pitch) / 2
+centre_y = (low_y + high_y - (rows - 1) * args.pitch) / 2
+upright = {net: [(s[0] / units, min(s[1], s[3]) / units, max(s[1], s[3]) / units)
+                 for s in straps[net]["M9"] if s[0] == s[2]] for net in args.nets}
+for net in args.nets:
+    if not upright[net]:
+        sys.exit("bump_sources: %s has no upright M9 straps" % net)
+half_width = {}
+widths = {}
+net = None
+in_special = False
+with open(args.def_file) as handle:
+    for line in handle:
+        if line.startswith("SPECIALNETS"):
+            in_special = True
+        elif line.startswith("END SPECIALNETS"):
+            in_special = False
+        elif in_special:
+            name = re.match(r"\s*- (\S+)", line)
+            if name:
+                net = name.group(1)
+            found = stripe.search(line)
+            if found and net in straps and found.group(1) == "M9":
+                widths.setdefault(net, set()).add(int(found.group(2)) / units)
+for net in args.nets:
+    if len(widths.get(net, ())) != 1:
+        sys.exit("bump_sources: %s M9 straps of widths %s" % (net, sorted(widths.get(net, ()))))
+    half_width[net] = widths[net].pop() / 2
+
+
+def rail(column, row):
+    return args.nets[(column + row) % len(args.nets)]
+
+
+def covered(net, x, y):
+    return [s for s in upright[net]
+            if abs(s[0] - x) + half_width[net] <= PAD_HALF_UM and s[1] <= y - PAD_HALF_UM and y + PAD_HALF_UM <= s[2]]
+
+
+def fewest(offset):
+    return min(len(covered(rail(c, r), centre_x + offset + c * args.pitch, centre_y + r * args.pitch))
+               for c in range(columns) for r in range(rows))
+
+# Try phases within half a strap pitch of the centred array, most straps
+# under the worst bump first, then nearest the centre
+pitch_um = min(b[0] - a[0] for a, b in zip(sorted(upright[args.nets[0]]), sorted(upright[args.nets[0]])[1:]))
+offsets = [k * STEP_UM for k in range(-int(pitch_um / 2 / STEP_UM), int(pitch_um / 2 / STEP_UM) + 1)]
+best = max(offsets, key=lambda offset: (fewest(offset), -abs(offset)))
+origin_x = centre_x + best
+print("bump_sources: %d x %d bumps from x %.3f y %.3f um, at least %d straps a pad"
+      % (columns, rows, origin_x, centre_y, fewest(best)), flush=True)
+
+# Feed each covered strap at three points along the pad
+lines = ["# Bump feed points of the top's grid, written by scripts/bump_sources.py",
+         "# from the final layout; do not edit", "[power]"]
+for net in args.nets:
     points = []
-    for x1, y, x2, _ in sorted(rows, key=lambda s: s[1]):
-        for x, y1, _, y2 in sorted(columns, key=lambda s: s[0]):
-            if min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2):
-                for step in PAD_POINTS:
-                    point = y / units + step
-                    if min(y1, y2) / units <= point <= max(y1, y2) / units:
-                        points.append((x / units, point))
-    print("bump_sources: %s %d bumps, %d points" % (net, len(rows) * len(columns), len(points)), flush=True)
+    bumps = 0
+    for column in range(columns):
+        for row in range(rows):
+            if rail(column, row) != net:
+                continue
+            bumps += 1
+            x = origin_x + column * args.pitch
+            y = centre_y + row * args.pitch
+            for strap in sorted(covered(net, x, y)):
+                points += [(strap[0], y + step) for step in PAD_POINTS]
+    print("bump_sources: %s %d bumps, %d points" % (net, bumps, len(points)), flush=True)
     lines.append("sources.%s = [" % net)
     lines += ['    ["M9", %.3f, %.3f],' % point for point in points]
     lines.append("]")
