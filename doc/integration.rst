@@ -792,7 +792,7 @@ The four-state reset check of run r23c applies exactly these minimums to the fin
 
 The specification sets no order between the three. Each may be asserted alone, and its table in Resets gives what the other domains see. One order that meets these rules is to hold all three low while the clocks start, release ``trst_n`` with ``tms`` high, and then release ``rst_n`` and ``presetn``.
 
-Note that while ``rst_n`` is low, APB writes and status reads wait with ``apb_pready`` low, so an access issued before the core leaves reset completes only after it. A ``START`` whose write has not ended when ``rst_n`` falls starts one run after the reset. If ``rst_n`` falls within five ``pclk`` cycles after the write has ended, the run may start again after the reset, so leave that gap after a ``START`` before you reset the core. ``in_ready`` and ``coef_valid`` fall within two core periods of ``rst_n`` falling, through a gate behind their registers. After a core reset the first pilot strobe waits for the hold-off (``HOLDOFF``, 1,024 cycles at its reset value).
+Note that while ``rst_n`` is low, APB writes and status reads wait with ``apb_pready`` low, so an access issued before the core leaves reset completes only after it. A ``START`` whose write has not ended when ``rst_n`` falls starts one run after the reset. If ``rst_n`` falls within five ``pclk`` cycles after the write has ended, the run may start again after the reset, so leave that gap after a ``START`` before you reset the core. ``in_ready`` and ``coef_valid`` fall as soon as ``rst_n`` falls, through a gate behind their registers. After a core reset the first pilot strobe waits for the hold-off (``HOLDOFF``, 1,024 cycles at its reset value).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -836,7 +836,7 @@ Limits
 Function
 ~~~~~~~~
 
-* The coefficient stream sends one beat every eight cycles at most.
+* The coefficient stream forms about one beat every eight cycles, and beats that waited leave as fast as ``coef_ready`` takes them.
 * The solver starts each chain at t = r = 1, and at the reset value of 2 iterations it converges slowly when the phases of r/t spread widely (about 28% off at a 0.3 rad spread, about 2% after 15 iterations).
 * MBIST reports one done and one fail bit per partition. It names no failing macro or address.
 

@@ -418,7 +418,7 @@ A run is a measurement, a solve and a coefficient stream, strictly in that order
 #. The copy is checked. In Hadamard mode every group must have exactly eight members and no group may hold two neighbours, or ``ERR_TABLE`` is set. ``PRB_POS`` must increase strictly and stay below ``PRB_COUNT``, and ``PRB_COUNT`` must be at least 1, or ``ERR_PRB`` is set. A run with either error ends at once, with no strobe and no stream. A good start clears both bits.
 #. The partitions are cleared and 64 pilot strobes are issued. The first waits until the hold-off after a core reset has passed.
 #. Incoming symbols are numbered in order of arrival from the first strobe on. A beat outside a measurement, a symbol whose ``in_first`` beat arrives before the first strobe, and a 65th symbol are accepted and discarded.
-#. The measurement ends 8 cycles after the last beat of symbol 63 enters the partitions and every partition reports ``sts_idle``. The solvers then start, and when all have finished the coefficient stream is sent.
+#. The measurement ends once the 64th strobe has been issued, 8 cycles after the last beat of symbol 63 enters the partitions, and every partition reports ``sts_idle``. The solvers then start, and when all have finished the coefficient stream is sent.
 
 Where requests meet
 -------------------

@@ -180,7 +180,7 @@ Calibration subcarrier ``k`` sits at PRB ``P_k`` (``PRB_POS[k]``). The coefficie
 * ``w = ratio((n - P_k, 0), P_(k+1) - P_k)``, real, from 0 up to just below 16384
 * each component is ``sat16(c_k + (((c_(k+1) - c_k) * w) >>> 14))``.
 
-The top forms one coefficient every two cycles with one shared ratio unit, which also computes each PRB's weight in a slot of its own, so a beat leaves at most every eight cycles. Coefficient throughput is not a target, and a 273-PRB stream takes about 44,000 cycles.
+The top forms one coefficient every two cycles with one shared ratio unit, which also computes each PRB's weight in a slot of its own. The stream therefore forms about one beat every eight cycles, and beats that waited leave as fast as ``coef_ready`` takes them. Coefficient throughput is not a target, and a 273-PRB stream takes about 35,200 cycles.
 
 Pilot sequencer
 ---------------
