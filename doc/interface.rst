@@ -362,17 +362,17 @@ The register file is on ``pclk``, at the byte addresses below. An address outsid
      - ``STROBE_INTERVAL``
      - RW
      - 128
-     - [15:0] cycles between pilot strobes; a value below 128 is taken as 128
+     - [15:0] cycles between pilot strobes. A value below 128 is taken as 128 and reads back as written
    * - 0x018
      - ``HOLDOFF``
      - RW
      - 1024
-     - [15:0] cycles after a core reset before the first pilot strobe
+     - [15:0] cycles from the rise of ``rst_n`` before the first pilot strobe, which leaves ``HOLDOFF`` + 6 cycles after it at the earliest. A new value, also one restored by ``presetn``, applies at once, and a value above the cycles already counted brings the hold-off back
    * - 0x01C
      - ``RB_ADDR``
      - RW
      - 0
-     - [7:0] word, [10:8] bank, [11] ``SEL`` (0 spectra, 1 results), [14:12] partition. A write starts a readback
+     - [7:0] word, [10:8] bank, [11] ``SEL`` (0 spectra, 1 results), [14:12] partition. A write starts a readback. A spectra read ignores word bit 7, and a result read ignores the bank field
    * - 0x020
      - ``RB_STATUS``
      - RO
@@ -401,21 +401,21 @@ The register file is on ``pclk``, at the byte addresses below. An address outsid
 
 The reset group table puts antenna ``a`` (row ``y``, column ``x``) in group ``(x + 3y) mod 8``. Every group then has eight members and no two neighbours share a group.
 
-``STATUS.BUSY`` is high while a run measures, solves or streams, or a start is pending. ``ERR_TABLE`` and ``ERR_PRB`` describe the last start request, and ``OVERFLOW`` the last measurement. ``RUN_COUNT`` counts finished streams and wraps. The status fields are core state, cleared by ``rst_n`` and kept through ``presetn``. Since ``PRB_POS`` must increase strictly below ``PRB_COUNT``, a legal start needs ``PRB_COUNT`` of 32 or more.
+``STATUS.BUSY`` is high while a run measures, solves or streams, or a start is pending. ``HOLDOFF`` is high until the hold-off has passed. ``ERR_TABLE`` and ``ERR_PRB`` describe the last start request, and ``OVERFLOW`` the last measurement. ``RUN_COUNT`` counts finished streams and wraps. The status fields are core state, cleared by ``rst_n`` and kept through ``presetn``. Since ``PRB_POS`` must increase strictly below ``PRB_COUNT``, a legal start needs ``PRB_COUNT`` of 32 or more.
 
 Register writes and reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write completes (``apb_pready`` high) once ``clk_core`` has taken the new value, so a status read after it reflects the write. A read returns the pclk copy of a configuration register at once, and ``STATUS`` and ``RB_*`` from a snapshot of the core taken after the read began. While ``rst_n`` holds the core in reset, writes and status reads wait.
+A write completes (``apb_pready`` high) once ``clk_core`` has taken the new value, so a status read after it reflects the write. A read returns the pclk copy of a configuration register with two wait states, and ``STATUS`` and ``RB_*`` from a snapshot of the core taken after the read began. While ``rst_n`` holds the core in reset, writes and status reads wait, and a configuration read still ends after two wait states.
 
 Runs
 ----
 
 A run is a measurement, a solve and a coefficient stream, strictly in that order. Writing ``CTRL.START`` requests a run.
 
-#. If no run is active, the run begins at once. Otherwise the request is held (``START_PENDING``) and the run begins with the first configuration transfer after the active run's ``coef_last`` has transferred, within about 100 ns. Further start requests while one is pending are merged into it.
+#. If no run is active, the run begins at once, and its first strobe leaves within 64 cycles of the end of the ``START`` write, unless it waits for the hold-off. Otherwise the request is held (``START_PENDING``) and the run begins with the first configuration transfer after the active run's ``coef_last`` has transferred. Its first strobe then leaves within 150 cycles of the edge at which ``coef_last`` transferred, unless it waits for the hold-off or for the end of a ``presetn``. Further start requests while one is pending are merged into it.
 #. When a run begins, the configuration (``MODE``, the group table, ``SOLVER``, ``PRB_COUNT``, ``PRB_POS``, ``STROBE_INTERVAL``) is copied from that transfer. The run uses only that copy, so later writes apply to the next run.
-#. The copy is checked. In Hadamard mode every group must have exactly eight members and no group may hold two neighbours, or ``ERR_TABLE`` is set. ``PRB_POS`` must increase strictly and stay below ``PRB_COUNT``, and ``PRB_COUNT`` must be at least 1, or ``ERR_PRB`` is set. A run with either error ends at once, with no strobe and no stream. A good start clears both bits.
+#. The copy is checked. In Hadamard mode every group must have exactly eight members and no group may hold two neighbours, or ``ERR_TABLE`` is set. ``PRB_POS`` must increase strictly and stay below ``PRB_COUNT``, and ``PRB_COUNT`` must be at least 1, or ``ERR_PRB`` is set. The check takes 66 cycles, during which ``STATUS`` shows ``MEASURING``. A run with either error ends at once, with no strobe and no stream. A good start clears both bits.
 #. The partitions are cleared and 64 pilot strobes are issued. The first waits until the hold-off after a core reset has passed.
 #. Incoming symbols are numbered in order of arrival from the first strobe on. A beat outside a measurement, a symbol whose ``in_first`` beat arrives before the first strobe, and a 65th symbol are accepted and discarded.
 #. The measurement ends once the 64th strobe has been issued, 8 cycles after the last beat of symbol 63 enters the partitions, and every partition reports ``sts_idle``. The solvers then start, and when all have finished the coefficient stream is sent.
@@ -432,7 +432,7 @@ Where requests meet
    * - Readback of pair spectra against accumulation at a bank's read port
      - The readback takes the port, and the bank's queue waits one cycle. The word returned is the one in memory at the read, without updates still in the read-modify-write pipeline, so the order between a readback and an update of the same word is free.
    * - Readback of spectra or results against the solver
-     - ``rd_ready`` is low while the solver runs, so a readback waits until the solve has finished. A readback already taken completes before the solver's first read.
+     - ``rd_ready`` is low while the solver runs, so a readback waits until the solve has finished. A readback already taken completes before the solver's first access.
    * - Top reads of results against the solver
      - The coefficient stream begins only after every solver has finished, so they never meet.
    * - Host readback against the coefficient stream at a partition's read port
