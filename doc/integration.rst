@@ -740,7 +740,7 @@ Each partition runs March C- over its nine macros, and all 72 macros are tested 
      - Meaning
    * - [0]
      - start
-     - Written at Update-DR. A rising edge starts BIST in every partition
+     - Written at Update-DR, and Capture-DR loads its current value. A rising edge, or the end of a core reset while it is high, starts BIST in every partition
    * - [8:1]
      - done
      - Captured at Capture-DR. Bit ``1+p`` is 1 when partition ``p`` has finished

@@ -284,12 +284,12 @@ Each of ``rst_n``, ``presetn`` and ``trst_n`` is asserted asynchronously and rel
      - What the other domains see
    * - ``rst_n``
      - 16 ``clk_core`` cycles
-     - Sequencer idle, a run in progress or pending is abandoned, ingress, FIFOs, queues and pipelines empty, every valid bit cleared, solvers idle, ``coef_valid`` and ``in_ready`` low. The hold-off restarts.
+     - Sequencer idle, a run in progress or pending is abandoned, ingress, FIFOs, queues and pipelines empty, every valid bit cleared, solvers idle, ``coef_valid`` and ``in_ready`` low. The hold-off restarts. A BIST in progress is abandoned, and while the MBIST start bit is high the test runs again from its start when the core leaves reset.
      - APB writes and status reads wait until the core is out of reset, except a write whose transfer the core acknowledged before the reset, which ends at once. A ``START`` whose write had not completed when ``rst_n`` fell starts one run after the reset. One whose write had completed starts none if ``rst_n`` falls five or more ``pclk`` cycles after the write's end; within those five cycles it may start one, never two (see the register crossing).
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Every register to its reset value, an APB transfer in progress is abandoned.
-     - A run in progress continues with its copy of the configuration. No start or readback is issued.
+     - A run in progress continues with its copy of the configuration. A start already held in the core is kept, and its run copies the configuration of that moment. The reset itself issues no start or readback.
    * - ``trst_n``
      - 40 ns
      - TAP in Test-Logic-Reset, IDCODE selected, test mode and the MBIST start bit cleared at once, with no ``tck`` needed.
@@ -334,7 +334,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1111
      - 1 bit; every unused code also selects BYPASS
 
-The IDCODE value is the top's parameter ``IDCODE``, 0x10000001 by default. The MBIST start bit is updated at Update-DR and crosses to ``clk_core`` through a ``sync_bit``. Done and fail cross back to ``tck`` the same way and are captured at Capture-DR.
+The IDCODE value is the top's parameter ``IDCODE``, 0x10000001 by default. The MBIST start bit is written at Update-DR and crosses to ``clk_core`` through a ``sync_bit``. Done and fail cross back to ``tck`` the same way, and Capture-DR loads them with the start bit's current value. Test-Logic-Reset, through ``trst_n`` or ``tms``, selects IDCODE and clears test mode and the MBIST start bit.
 
 Memory BIST
 ~~~~~~~~~~~
