@@ -837,7 +837,7 @@ Function
 ~~~~~~~~
 
 * The coefficient stream forms about one beat every eight cycles, and beats that waited leave as fast as ``coef_ready`` takes them.
-* The solver starts each chain at t = r = 1, and at the reset value of 2 iterations it converges slowly when the phases of r/t spread widely (about 28% off at a 0.3 rad spread, about 2% after 15 iterations).
+* The solver starts each chain at t = r = 1 and converges slowly when the phases of r/t spread widely. On the reference model's test channel, with a 0.3 rad spread, the worst coefficient over all chains and subcarriers is 17% off r/t at the reset value of 2 iterations and 1.6% after 15 iterations, once the one complex factor a subcarrier that reciprocal calibration leaves free has been removed.
 * MBIST reports one done and one fail bit per partition. It names no failing macro or address.
 
 Test
