@@ -417,7 +417,7 @@ A run is a measurement, a solve and a coefficient stream, strictly in that order
 #. When a run begins, the configuration (``MODE``, the group table, ``SOLVER``, ``PRB_COUNT``, ``PRB_POS``, ``STROBE_INTERVAL``) is copied from that transfer. The run uses only that copy, so later writes apply to the next run.
 #. The copy is checked. In Hadamard mode every group must have exactly eight members and no group may hold two neighbours, or ``ERR_TABLE`` is set. ``PRB_POS`` must increase strictly and stay below ``PRB_COUNT``, and ``PRB_COUNT`` must be at least 1, or ``ERR_PRB`` is set. The check takes 66 cycles, during which ``STATUS`` shows ``MEASURING``. A run with either error ends at once, with no strobe and no stream. A good start clears both bits.
 #. The partitions are cleared and 64 pilot strobes are issued. The first waits until the hold-off after a core reset has passed.
-#. Incoming symbols are numbered in order of arrival from the first strobe on. A beat outside a measurement, a symbol whose ``in_first`` beat arrives before the first strobe, and a 65th symbol are accepted and discarded.
+#. Incoming symbols are numbered in order of arrival from the first strobe on. A beat outside a measurement, a symbol whose ``in_first`` beat arrives before the first strobe, and a 65th symbol are accepted and discarded. An ``in_first`` beat that transfers at the ``clk_core`` edge at which ``pilot_strobe`` rises for the first strobe is counted as symbol 0, and one that transfers at any earlier edge is discarded.
 #. The measurement ends once the 64th strobe has been issued, 8 cycles after the last beat of symbol 63 enters the partitions, and every partition reports ``sts_idle``. The solvers then start, and when all have finished the coefficient stream is sent.
 
 Where requests meet
@@ -436,7 +436,7 @@ Where requests meet
    * - Top reads of results against the solver
      - The coefficient stream begins only after every solver has finished, so they never meet.
    * - Host readback against the coefficient stream at a partition's read port
-     - The stream's reads go first. A host readback is issued in a cycle that the stream leaves free, so it may wait but never changes the stream.
+     - The stream's reads go first. A host readback is issued in a cycle that the stream leaves free, so it may wait but never changes the stream. It waits only for a cycle in which the stream does not read that partition, so during a stream it completes within a few cycles of its time at idle.
    * - BIST against function
      - BIST begins at once, or when the solver finishes if it is running, and then holds every memory port of the partition. Accumulation and readback wait until it ends. It leaves every word zero and every accumulator empty, so spectra and results of an interrupted run are lost, and that run still completes.
    * - ``ctl_solve`` during BIST

@@ -334,7 +334,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1111
      - 1 bit; every unused code also selects BYPASS
 
-The IDCODE value is the top's parameter ``IDCODE``, 0x10000001 by default. The MBIST start bit is written at Update-DR and crosses to ``clk_core`` through a ``sync_bit``. Done and fail cross back to ``tck`` the same way, and Capture-DR loads them with the start bit's current value. Test-Logic-Reset, through ``trst_n`` or ``tms``, selects IDCODE and clears test mode and the MBIST start bit.
+The IDCODE value is the top's parameter ``IDCODE``, 0x10000001 by default. The instruction, with the test mode that it decodes, is applied on the falling edge of ``tck`` in Update-IR, and the MBIST start bit is written on the falling edge in Update-DR, as IEEE 1149.1 gives. The start bit crosses to ``clk_core`` through a ``sync_bit``. Done and fail cross back to ``tck`` the same way, and Capture-DR loads them with the start bit's current value. Test-Logic-Reset, through ``trst_n`` or ``tms``, selects IDCODE and clears test mode and the MBIST start bit.
 
 Memory BIST
 ~~~~~~~~~~~
