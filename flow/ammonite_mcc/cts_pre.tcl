@@ -632,6 +632,27 @@ foreach lockup [$block getInsts] {
 }
 puts "cts_pre.tcl: $moved lockups moved from the top's tree to [$lockup_net getName]"
 
+# Remove the clock gate copies that the move left with nothing to clock. An
+# idle copy of the coefficient output gate stood in the spine, 450 um of
+# wire from coef_ready, and its enable check alone missed setup by 59 ps.
+set idle 0
+foreach inst [$block getInsts] {
+    if {![regexp {_copy_[a-z]+(_[0-9]+)+$} [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL" && [llength [lsearch -all -inline -not [lmap iterm [$gated getITerms] {$iterm isInputSignal}] 0]]} {
+        continue
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    if {$gated ne "NULL"} {
+        odb::dbNet_destroy $gated
+    }
+    incr idle
+}
+puts "cts_pre.tcl: $idle idle clock gate copies removed"
+
 # Stand every lockup of column 0 in the spine, beside the partition pin that
 # it feeds or the head flip-flop that feeds it. Placed beside the top's
 # registers across the die, they spread column 0's lockup tree over 1.5 mm

@@ -61,9 +61,11 @@ proc port_stage {bterm} {
 # stand beside the ports' outputs, as the reset's design asks. Left to the
 # placer, the coefficient port's stood beside the other synchronizers near
 # the south edge, and its path to coef_valid ran 695 um through 13 buffers.
+# in_ready's register sits behind the closing gate, which the stage walk
+# stops at, so it is named too; left free it stood 100 um into the spine.
 set ::port_resets {
-    coef_valid u_test_control.u_coefficient_reset.*
-    in_ready u_test_control.u_ingress_reset.*
+    coef_valid {u_test_control.u_coefficient_reset.*}
+    in_ready {u_test_control.u_ingress_reset.* u_ingress.ready_register*}
 }
 
 proc place_port_stages {status} {
@@ -83,12 +85,14 @@ proc place_port_stages {status} {
         }
         set cells [port_stage $bterm]
         if {[dict exists $::port_resets [$bterm getName]]} {
-            set pattern [dict get $::port_resets [$bterm getName]]
-            set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
-            if {![llength $found]} {
-                error "port_stage.tcl: no instance matches $pattern"
+            set names [lmap inst [$block getInsts] {$inst getName}]
+            foreach pattern [dict get $::port_resets [$bterm getName]] {
+                set found [lsearch -all -inline -glob $names $pattern]
+                if {![llength $found]} {
+                    error "port_stage.tcl: no instance matches $pattern"
+                }
+                lappend cells {*}[lmap name $found {$block findInst $name}]
             }
-            lappend cells {*}[lmap name $found {$block findInst $name}]
         }
         foreach inst $cells {
             if {$status eq "FIRM" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
