@@ -1929,10 +1929,18 @@ module ammonite_mcc_tb;
   // Set once scan_out moves, which only stitched chains make it do
   bit chains_stitched = 0;
 
+  // Rising edges of the first and last pulse of the latest shift_pulses call
+  realtime pulse_first_ns;
+  realtime pulse_last_ns;
+
   task automatic shift_pulses(input int count);
     for (int i = 0; i < count; i++) begin
       core_pulses = 1;
       @(negedge clk_core);
+      pulse_last_ns = $realtime - core_high_ns;
+      if (i == 0) begin
+        pulse_first_ns = pulse_last_ns;
+      end
       scan_in = $urandom;
       if (scan_out !== 32'd0) begin
         chains_stitched = 1;
@@ -1969,6 +1977,8 @@ module ammonite_mcc_tb;
   // that trst_n and the resets cannot clear, and that a calibration afterwards matches the model.
   task automatic test_shift();
     real quiet;
+    realtime shift_start_ns;
+    realtime shift_end_ns;
     load_run(0, "shift", "");
     presetn_in_test_mode();
     tap_idle(1);
@@ -2010,6 +2020,7 @@ module ammonite_mcc_tb;
     scan_en = 1'b1;
     #(quiet);
     shift_pulses(3000);
+    shift_start_ns = pulse_first_ns;
     #(quiet);
     scan_en = 1'b0;
     #(quiet);
@@ -2029,10 +2040,13 @@ module ammonite_mcc_tb;
     scan_en = 1'b1;
     #(quiet);
     shift_pulses(500);
+    shift_end_ns = pulse_last_ns;
     #(quiet);
     scan_en = 1'b0;
     #(quiet);
     note("3500 shift cycles done, leaving test mode");
+    $display("FIGURE shift_start_ns %0d", int'(shift_start_ns));
+    $display("FIGURE shift_end_ns %0d", int'(shift_end_ns));
 
     stop_tck();
     trst_n = 1'b0;

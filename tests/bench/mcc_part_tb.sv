@@ -1118,22 +1118,33 @@ module mcc_part_tb;
   // shift the random data through every register, so the readback and
   // status checks wait for the reset.
   task automatic test_shift();
+    realtime shift_start_ns;
+    realtime shift_end_ns;
     repeat (4) @(posedge clk_core);
     scan_dirty = 1'b1;
     test_mode = 1'b1;
     repeat (2) @(posedge clk_core);
     scan_en = 1'b1;
     scan_fill = 1'b1;
-    repeat (3000) @(posedge clk_core);
+
+    // Time the edges that surely shift. scan_en changes at a clock edge, so
+    // take the edge after its rise and the edge before its fall.
+    @(posedge clk_core);
+    shift_start_ns = $realtime;
+    repeat (2999) @(posedge clk_core);
     scan_en = 1'b0;
     @(posedge clk_core);
     scan_en = 1'b1;
-    repeat (500) @(posedge clk_core);
+    repeat (499) @(posedge clk_core);
+    shift_end_ns = $realtime;
+    @(posedge clk_core);
     scan_fill = 1'b0;
     scan_en = 1'b0;
     repeat (2) @(posedge clk_core);
     test_mode = 1'b0;
     $display("3500 shift cycles done, leaving test mode");
+    $display("FIGURE shift_start_ns %0d", int'(shift_start_ns));
+    $display("FIGURE shift_end_ns %0d", int'(shift_end_ns));
     reset_partition(16);
     scan_dirty = 1'b0;
     clear_partition();
