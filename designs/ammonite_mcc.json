@@ -93,7 +93,8 @@
       "+test=shift",
       "+test=stray_symbol",
       "+test=illegal_config",
-      "+test=solve_readback"
+      "+test=solve_readback",
+      "+test=readback_stream"
     ]
   },
   "spec": "doc/spec.rst",

@@ -126,6 +126,10 @@ Other requirements
      - Every instruction load shifts out the value captured in Capture-IR, whose two least significant bits must be 01.
      - ``+test=tap`` and every run that loads an instruction
      - ``instruction register captured %b, expected xx01``
+   * - Host readback against the coefficient stream
+     - The sustained case's coefficients are streamed at 96 PRBs with calibration point ``k`` at PRB ``3k+1``, so the stream reads the same two partitions for three PRBs at a time. The bench interpolates the expected stream itself, once its interpolation has given the case's own stream. Readbacks at idle are timed first. From beat 20 of the stream on, a result word and a spectra word of a partition that the stream is reading, and of one that it is not, must each show ``DONE`` within the idle time plus 64 cycles. A second ``RB_ADDR`` write behind a pending one must end within that time too. Every stream beat must match, and every word must equal the same word read at idle after the run.
+     - ``+test=readback_stream``
+     - ``... was not done %0d cycles after the RB_ADDR write, and RB_STATUS showed DONE after %0d cycles``, ``an RB_ADDR write behind a pending readback held apb_pready low for %0d cycles``, ``coefficient stream differs from the model``
 
 Open items
 ----------

@@ -2336,6 +2336,306 @@ module ammonite_mcc_tb;
     capture_mode_readbacks();
   endtask
 
+  // Wait for every expected stream to end, reading STATUS meanwhile
+  task automatic wait_streams();
+    while (stream_index < streams_expected) begin
+      poll_status();
+    end
+    run_active = 0;
+    start_pending = 0;
+  endtask
+
+  // Interpolation as the specification gives it, so that a case's
+  // coefficients can be streamed at other PRB positions
+  logic [31:0] point_coef [0:31][0:63];
+  int          point_prb [0:31];
+
+  function automatic logic [15:0] sat16(input longint value);
+    if (value > 32767) begin
+      return 16'h7FFF;
+    end
+    if (value < -32768) begin
+      return 16'h8000;
+    end
+    return 16'(value);
+  endfunction
+
+  function automatic longint prb_weight(input int numerator, input int denominator);
+    longint scaled;
+    longint reciprocal;
+    int z;
+    scaled = longint'(denominator);
+    z = 0;
+    while (scaled < 64'sd2147483648) begin
+      scaled = scaled <<< 1;
+      z++;
+    end
+    reciprocal = 64'sd2147483648 / (scaled >>> 16);
+    return longint'(signed'(sat16((longint'(numerator) * reciprocal) >>> (33 - z))));
+  endfunction
+
+  function automatic logic [15:0] blend(input logic [15:0] low, input logic [15:0] high, input longint weight);
+    longint difference;
+    difference = longint'(signed'(high)) - longint'(signed'(low));
+    return sat16(longint'(signed'(low)) + ((difference * weight) >>> 14));
+  endfunction
+
+  // Beat m of PRB n with the calibration points at point_prb
+  function automatic logic [127:0] interpolated_beat(input int n, input int m);
+    logic [127:0] beat;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint weight;
+    int k;
+    k = 0;
+    for (int i = 0; i < 31; i++) begin
+      if (point_prb[i] <= n) begin
+        k = i;
+      end
+    end
+    weight = n > point_prb[0] && n < point_prb[31] ? prb_weight(n - point_prb[k], point_prb[k+1] - point_prb[k]) : 0;
+    if (n >= point_prb[31]) begin
+      k = 31;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      low = point_coef[k][4*m + lane];
+      high = point_coef[k < 31 ? k + 1 : 31][4*m + lane];
+      beat[32*lane +: 32] = {blend(low[31:16], high[31:16], weight), blend(low[15:0], high[15:0], weight)};
+    end
+    return beat;
+  endfunction
+
+  // Take the calibration points from a loaded case, and check that the
+  // bench's interpolation gives the case's whole stream
+  task automatic take_points(input int slot, input string name);
+    int prb_count;
+    logic [11:0] address;
+    prb_count = 273;
+    for (int k = 0; k < 32; k++) begin
+      point_prb[k] = 8 * k + 4;
+    end
+    for (int i = 0; i < case_write_count[slot]; i++) begin
+      address = case_writes[64*slot+i][43:32];
+      if (address == ADDR_PRB_COUNT) begin
+        prb_count = int'(case_writes[64*slot+i][8:0]);
+      end
+      if (address >= ADDR_PRB_POS) begin
+        point_prb[(address - ADDR_PRB_POS) / 4] = int'(case_writes[64*slot+i][8:0]);
+      end
+    end
+    if (16 * prb_count != run_beats[slot]) begin
+      fail($sformatf("case %s writes PRB_COUNT %0d for a stream of %0d beats", name, prb_count, run_beats[slot]));
+    end
+    for (int k = 0; k < 32; k++) begin
+      for (int chain = 0; chain < 64; chain++) begin
+        point_coef[k][chain] = expected_coef[slot*MAX_STREAM + 16*point_prb[k] + chain/4][32*(chain%4) +: 32];
+      end
+    end
+    for (int beat = 0; beat < run_beats[slot]; beat++) begin
+      if (interpolated_beat(beat / 16, beat % 16) !== expected_coef[slot*MAX_STREAM + beat]) begin
+        fail($sformatf("the bench's interpolation gives %h for beat %0d of case %s, whose vectors hold %h",
+                       interpolated_beat(beat / 16, beat % 16), beat, name, expected_coef[slot*MAX_STREAM + beat]));
+      end
+    end
+    note($sformatf("the bench's interpolation gives all %0d beats of case %s", run_beats[slot], name));
+  endtask
+
+  // PRB_POS puts calibration point k at PRB 3k+1 of 96, so each segment
+  // spans three PRBs, and the two partitions that the stream reads are known
+  // from the beat at the port for some 400 cycles at a time
+  localparam int STREAM_PRB_COUNT = 96;
+  localparam int SEGMENT_PRBS = 3;
+  localparam int READBACK_MARGIN = 64;
+  localparam int STREAM_READBACKS = 5;
+
+  function automatic int stream_segment();
+    int prb;
+    prb = beat_index / 16;
+    if (prb < 1) begin
+      return 0;
+    end
+    return (prb - 1) / SEGMENT_PRBS < 31 ? (prb - 1) / SEGMENT_PRBS : 31;
+  endfunction
+
+  // A result word, or a word of bank p in half 1, of partition p. Chain
+  // 18 + 9 * step is inside the array, so its spectra words take updates.
+  function automatic logic [15:0] stream_word_address(input int part, input bit results, input int step);
+    if (results) begin
+      return {1'b0, 3'(part), 1'b1, 3'd0, 8'(37 + part + 8 * step)};
+    end
+    return {1'b0, 3'(part), 1'b0, 3'(part), 2'b01, 6'(18 + 9 * step)};
+  endfunction
+
+  // Write RB_ADDR, then poll RB_STATUS until DONE. The cycles count from the
+  // write's first pclk edge to the end of the read that shows DONE.
+  task automatic timed_readback(input logic [15:0] address, output int cycles);
+    longint start;
+    logic [31:0] status;
+    fork
+      apb_write(ADDR_RB_ADDR, {17'd0, address[14:0]});
+      begin
+        @(posedge pclk);
+        start = core_cycle;
+      end
+    join
+    status = '0;
+    while (!status[0]) begin
+      apb_read(ADDR_RB_STATUS, status);
+    end
+    cycles = int'(core_cycle - start);
+  endtask
+
+  // Read RB_STATUS once, limit cycles after the RB_ADDR write began. The
+  // read's snapshot is taken after it begins, so a readback that took no
+  // longer than limit shows DONE.
+  function automatic string stream_phase();
+    if (stream_index > 0) begin
+      return "after coef_last";
+    end
+    return "during the stream";
+  endfunction
+
+  task automatic expect_done_by(input longint start, input int limit, input string what, output logic [63:0] word);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    while (core_cycle - start < longint'(limit)) begin
+      @(posedge clk_core);
+    end
+    apb_read(ADDR_RB_STATUS, status);
+    if (!status[0]) begin
+      while (!status[0]) begin
+        apb_read(ADDR_RB_STATUS, status);
+      end
+      fail($sformatf("%s was not done %0d cycles after the RB_ADDR write, and RB_STATUS showed DONE after %0d cycles, %s",
+                     what, limit, core_cycle - start, stream_phase()));
+    end
+    apb_read(ADDR_RB_DATA_LO, low);
+    apb_read(ADDR_RB_DATA_HI, high);
+    word = {high, low};
+  endtask
+
+  task automatic test_readback_stream();
+    logic [15:0] address [0:STREAM_READBACKS-1];
+    logic [63:0] answer [0:STREAM_READBACKS-1];
+    logic [15:0] first_address;
+    string what;
+    longint start;
+    longint second_start;
+    longint second_end;
+    int cycles;
+    int idle;
+    int limit;
+    int segment;
+    int reading;
+    int unread;
+    load_run(0, "sustained", "");
+    take_points(0, "sustained");
+    for (int k = 0; k < 32; k++) begin
+      point_prb[k] = SEGMENT_PRBS * k + 1;
+    end
+    run_beats[0] = 16 * STREAM_PRB_COUNT;
+    for (int beat = 0; beat < run_beats[0]; beat++) begin
+      expected_coef[beat] = interpolated_beat(beat / 16, beat % 16);
+    end
+    frontend.gap_percent = 0;
+
+    // Write the case's settings but its PRB_POS, then the new positions
+    for (int i = 0; i < case_write_count[0]; i++) begin
+      if (case_writes[i][43:32] < ADDR_PRB_POS) begin
+        apb_write(case_writes[i][43:32], case_writes[i][31:0]);
+      end
+    end
+    apb_write(ADDR_PRB_COUNT, 32'(STREAM_PRB_COUNT));
+    for (int k = 0; k < 32; k++) begin
+      apb_write(ADDR_PRB_POS + 12'(4 * k), 32'(point_prb[k]));
+    end
+    note($sformatf("the case's coefficients with %0d PRBs and a calibration point every third PRB", STREAM_PRB_COUNT));
+
+    // Time readbacks of both memories at idle
+    idle = 0;
+    for (int part = 0; part < 8; part += 3) begin
+      for (int results = 0; results < 2; results++) begin
+        timed_readback(stream_word_address(part, 1'(results), 0), cycles);
+        idle = cycles > idle ? cycles : idle;
+      end
+    end
+    limit = idle + READBACK_MARGIN;
+    note($sformatf("readbacks at idle take up to %0d cycles, so each one in the stream must be done within %0d", idle,
+                   limit));
+
+    // Read back from the 20th beat of the stream on
+    begin_group(1);
+    start_run(0);
+    while (!(stream_index == 0 && beat_index >= 20)) begin
+      @(posedge clk_core);
+    end
+
+    // Results and spectra words of a partition that the stream reads and of one that it does not
+    segment = stream_segment();
+    for (int i = 0; i < STREAM_READBACKS - 1; i++) begin
+      if (i > 0) begin
+        while (stream_index == 0 && stream_segment() < segment + 2) begin
+          @(posedge clk_core);
+        end
+        segment = stream_segment();
+      end
+      reading = (segment + 1) % 8;
+      unread = (segment + 4) % 8;
+      address[i] = stream_word_address(i < 2 ? reading : unread, i % 2 == 0, i);
+      what = $sformatf("readback of %s at stream beat %0d, with partitions %0d and %0d read by the stream",
+                       describe_address(address[i]), beat_index, segment % 8, reading);
+      note(what);
+      fork
+        apb_write(ADDR_RB_ADDR, {17'd0, address[i][14:0]});
+        begin
+          @(posedge pclk);
+          start = core_cycle;
+        end
+      join
+      expect_done_by(start, limit, what, answer[i]);
+    end
+
+    // A second RB_ADDR write behind one that the stream holds
+    while (stream_index == 0 && stream_segment() < segment + 2) begin
+      @(posedge clk_core);
+    end
+    segment = stream_segment();
+    first_address = stream_word_address((segment + 1) % 8, 1'b1, STREAM_READBACKS - 1);
+    address[STREAM_READBACKS-1] = stream_word_address((segment + 4) % 8, 1'b0, STREAM_READBACKS - 1);
+    note($sformatf("RB_ADDR %s, then at once %s, at stream beat %0d", describe_address(first_address),
+                   describe_address(address[STREAM_READBACKS-1]), beat_index));
+    apb_write(ADDR_RB_ADDR, {17'd0, first_address[14:0]});
+    fork
+      apb_write(ADDR_RB_ADDR, {17'd0, address[STREAM_READBACKS-1][14:0]});
+      begin
+        @(posedge pclk);
+        second_start = core_cycle;
+      end
+    join
+    second_end = core_cycle;
+    if (second_end - second_start > longint'(limit)) begin
+      fail($sformatf("an RB_ADDR write behind a pending readback held apb_pready low for %0d cycles, longer than a readback takes at idle (%0d), and ended %s",
+                     second_end - second_start, idle, stream_phase()));
+    end
+    note($sformatf("the second RB_ADDR write took %0d cycles", second_end - second_start));
+    expect_done_by(second_end, limit, "the readback of the second RB_ADDR write", answer[STREAM_READBACKS-1]);
+    if (stream_index > 0) begin
+      fail("the stream ended before the readbacks were done");
+    end
+    wait_streams();
+    expect_idle(1, "after the run with readbacks");
+
+    // Each word read during the stream must be the one that the memory holds
+    for (int i = 0; i < STREAM_READBACKS; i++) begin
+      if (answer[i] === 64'd0) begin
+        fail($sformatf("readback of %s during the stream gave zero, which shows nothing", describe_address(address[i])));
+      end
+      readback_expect({address[i], answer[i]}, "word read during the stream, again at idle");
+    end
+    note($sformatf("%0d words read during the stream matched the same words at idle", STREAM_READBACKS));
+  endtask
+
   // Watchdog
   real watchdog_us;
 
@@ -2397,6 +2697,7 @@ module ammonite_mcc_tb;
       "stray_symbol":   test_stray_symbol();
       "illegal_config": test_illegal_config();
       "solve_readback": test_solve_readback();
+      "readback_stream": test_readback_stream();
       default:          fail({"unknown test ", test_name});
     endcase
 
