@@ -94,7 +94,8 @@
       "+test=stray_symbol",
       "+test=illegal_config",
       "+test=solve_readback",
-      "+test=readback_stream"
+      "+test=readback_stream",
+      "+test=early_symbol"
     ]
   },
   "spec": "doc/spec.rst",

@@ -130,6 +130,10 @@ Other requirements
      - The sustained case's coefficients are streamed at 96 PRBs with calibration point ``k`` at PRB ``3k+1``, so the stream reads the same two partitions for three PRBs at a time. The bench interpolates the expected stream itself, once its interpolation has given the case's own stream. Readbacks at idle are timed first. From beat 20 of the stream on, a result word and a spectra word of a partition that the stream is reading, and of one that it is not, must each show ``DONE`` within the idle time plus 64 cycles. A second ``RB_ADDR`` write behind a pending one must end within that time too. Every stream beat must match, and every word must equal the same word read at idle after the run.
      - ``+test=readback_stream``
      - ``... was not done %0d cycles after the RB_ADDR write, and RB_STATUS showed DONE after %0d cycles``, ``an RB_ADDR write behind a pending readback held apb_pready low for %0d cycles``, ``coefficient stream differs from the model``
+   * - A symbol whose ``in_first`` beat comes before the first strobe
+     - A first pass finds the ``clk_core`` edge E at which ``pilot_strobe`` rises for the first strobe after a 16-cycle core reset, with ``HOLDOFF`` 600 in single-antenna mode. Each later pass repeats the reset and sends a symbol whose ``in_first`` beat transfers at edge E-2, E-1 or E, with the run's 64 symbols back to back behind it. A symbol before E must be discarded, and the one at E is symbol 0. The pass at E-1 checks every readback word and the whole stream against the model, and the other two passes the first two words that are final after symbol 31.
+     - ``+test=early_symbol``
+     - ``during the measurement: readback of ... gave ..., expected ...``, ``coefficient stream differs from the model``, ``the first pilot strobe rose %0d edges after the release, and %0d in the first pass``
 
 Open items
 ----------

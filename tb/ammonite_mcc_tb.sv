@@ -2636,6 +2636,118 @@ module ammonite_mcc_tb;
     note($sformatf("%0d words read during the stream matched the same words at idle", STREAM_READBACKS));
   endtask
 
+  // The first pilot strobe after a core reset rises at a fixed clk_core edge
+  // after the release. A first pass finds that edge, and each later pass
+  // offers a symbol whose in_first beat transfers at an offset from it, with
+  // the run's 64 symbols back to back behind it.
+  localparam int FIRST_STROBE_LIMIT = 5000;
+  localparam int EARLY_STROBE = 17;
+
+  longint release_edge;
+
+  // Release rst_n at the same phase of clk_core in every pass, so that the
+  // first strobe keeps its distance from the release
+  task automatic reset_for_pass();
+    @(posedge clk_core);
+    #(core_period_ns * 0.25);
+    rst_n = 1'b0;
+    frontend.flush();
+    #(core_period_ns * 8);
+    abandon_group();
+    #(core_period_ns * 8);
+    rst_n = 1'b1;
+    @(negedge clk_core);
+    release_edge = frontend.cycle;
+  endtask
+
+  task automatic wait_first_strobe(output longint edge_number);
+    while (pilot_strobe !== 1'b1) begin
+      if (frontend.cycle - release_edge > FIRST_STROBE_LIMIT) begin
+        fail($sformatf("no pilot strobe within %0d cycles of the core reset", FIRST_STROBE_LIMIT));
+      end
+      @(negedge clk_core);
+    end
+    edge_number = frontend.cycle;
+  endtask
+
+  // A whole pass checks the stream. A short one checks the first two words
+  // that are final after symbol 31 and leaves the run to the next core reset.
+  localparam int SHORT_PASS_WORDS = 2;
+
+  task automatic early_symbol_pass(input int offset, input longint strobe_delay, input bit whole);
+    longint strobe_edge;
+    longint seen;
+    longint due;
+    reset_for_pass();
+    begin_group(1);
+    frontend.enabled = 0;
+    frontend.stray_first_cycle = -1;
+    strobe_edge = release_edge + strobe_delay;
+
+    // Each symbol is presented after its due edge and transfers at the next
+    due = strobe_edge + longint'(offset) - 1;
+    if (offset < 0) begin
+      frontend.inject_after(int'(frontend.symbol_map[EARLY_STROBE]), due);
+    end
+    for (int k = 0; k < 64; k++) begin
+      frontend.push(int'(frontend.symbol_map[k]), k, due);
+    end
+    start_run(0);
+    wait_first_strobe(seen);
+    if (seen != strobe_edge) begin
+      fail($sformatf("the first pilot strobe rose %0d edges after the release, and %0d in the first pass",
+                     seen - release_edge, strobe_delay));
+    end
+    if (offset < 0 && frontend.stray_first_cycle != strobe_edge + offset) begin
+      fail($sformatf("the early in_first beat transferred at edge %0d, not at %0d", frontend.stray_first_cycle,
+                     strobe_edge + offset));
+    end
+    if (offset == 0 && frontend.first_beat_cycle[0] != strobe_edge) begin
+      fail($sformatf("the in_first beat of symbol 0 transferred at edge %0d, not at %0d", frontend.first_beat_cycle[0],
+                     strobe_edge));
+    end
+    if (offset < 0) begin
+      note($sformatf("in_first beat taken %0d edges before the strobe's, 64 symbols behind it", -offset));
+    end else begin
+      note("in_first beat of symbol 0 taken at the edge at which the strobe rose");
+    end
+    if (whole) begin
+      wait_group(0, 0, readback_count[0]);
+      expect_idle(1, $sformatf("after the pass at offset %0d", offset));
+      return;
+    end
+    while (frontend.last_beat_cycle[early_symbol[0]] < 0 || frontend.cycle - frontend.last_beat_cycle[early_symbol[0]] < 64) begin
+      @(posedge clk_core);
+    end
+    check_readback_words(0, 0, SHORT_PASS_WORDS, "during the measurement");
+  endtask
+
+  task automatic test_early_symbol();
+    longint strobe_edge;
+    longint strobe_delay;
+    int offsets [0:2];
+    offsets = '{-2, -1, 0};
+    load_run(0, "resets", "");
+    frontend.gap_percent = 0;
+    write_run_registers(0);
+
+    note("finding the first pilot strobe's edge after a core reset");
+    reset_for_pass();
+    begin_group(1);
+    frontend.enabled = 0;
+    start_run(0);
+    wait_first_strobe(strobe_edge);
+    strobe_delay = strobe_edge - release_edge;
+    note($sformatf("the first pilot strobe rises %0d edges after the release", strobe_delay));
+
+    foreach (offsets[i]) begin
+      note($sformatf("symbol with its in_first beat at strobe edge %0d", offsets[i]));
+      early_symbol_pass(offsets[i], strobe_delay, offsets[i] == -1);
+    end
+    reset_for_pass();
+    expect_idle(0, "after the last pass");
+  endtask
+
   // Watchdog
   real watchdog_us;
 
@@ -2698,6 +2810,7 @@ module ammonite_mcc_tb;
       "illegal_config": test_illegal_config();
       "solve_readback": test_solve_readback();
       "readback_stream": test_readback_stream();
+      "early_symbol":   test_early_symbol();
       default:          fail({"unknown test ", test_name});
     endcase
 

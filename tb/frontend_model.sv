@@ -13,7 +13,7 @@ module frontend_model (
 
   localparam int BEATS = 128;
   localparam int SET_SYMBOLS = 64;
-  localparam int QUEUE = 64;
+  localparam int QUEUE = 128;
   localparam int UNNUMBERED = -1;
 
   // Sample sets, Hadamard at symbols 0 to 63 and single-antenna at 64 to 127
@@ -42,6 +42,7 @@ module frontend_model (
   bit     presenting = 0;
   longint first_beat_cycle [0:255];
   longint last_beat_cycle [0:255];
+  longint stray_first_cycle = -1;
   int     stray_done = 0;
   int     stalled_cycles = 0;
 
@@ -128,9 +129,20 @@ module frontend_model (
     return {16'(7 * in_phase), in_phase};
   endfunction
 
+  // Drop every queued symbol, and the rest of the one being sent
+  task automatic flush();
+    queue_head = queue_tail;
+    presenting = 0;
+    beat = 0;
+  endtask
+
   // Send a symbol that no strobe asked for
   task automatic inject(input int symbol);
     push(symbol, UNNUMBERED, cycle);
+  endtask
+
+  task automatic inject_after(input int symbol, input longint due);
+    push(symbol, UNNUMBERED, due);
   endtask
 
   function automatic bit idle();
@@ -144,6 +156,8 @@ module frontend_model (
     if (in_valid && in_ready) begin
       if (beat == 0 && queue_number[queue_head] >= 0) begin
         first_beat_cycle[queue_number[queue_head]] = cycle;
+      end else if (beat == 0) begin
+        stray_first_cycle = cycle;
       end
       beat = beat + 1;
       presenting = 0;
