@@ -95,7 +95,8 @@
       "+test=illegal_config",
       "+test=solve_readback",
       "+test=readback_stream",
-      "+test=early_symbol"
+      "+test=early_symbol",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/spec.rst",

@@ -134,6 +134,10 @@ Other requirements
      - A first pass finds the ``clk_core`` edge E at which ``pilot_strobe`` rises for the first strobe after a 16-cycle core reset, with ``HOLDOFF`` 600 in single-antenna mode. Each later pass repeats the reset and sends a symbol whose ``in_first`` beat transfers at edge E-2, E-1 or E, with the run's 64 symbols back to back behind it. A symbol before E must be discarded, and the one at E is symbol 0. The pass at E-1 checks every readback word and the whole stream against the model, and the other two passes the first two words that are final after symbol 31.
      - ``+test=early_symbol``
      - ``during the measurement: readback of ... gave ..., expected ...``, ``coefficient stream differs from the model``, ``the first pilot strobe rose %0d edges after the release, and %0d in the first pass``
+   * - Updates of the TAP on the falling edge of ``tck``
+     - The MBIST start bit is shifted in with ``trst_n`` 8 ns and 18 ns after the falling edge in Update-DR, and once with ``tck`` stopped low after that edge. Each time a readback must wait for March C-, so it ends 2,560 cycles or more after the edge. SCAN is shifted in with ``tck`` stopped low after the falling edge in Update-IR, and with ``clk_core`` stopped ``rst_n`` must then leave ``in_ready`` high, as test mode gives. Test-Logic-Reset reached through TMS must clear the start and done bits and end test mode.
+     - ``+test=tap_update``
+     - ``a readback after trst_n ended %0d cycles after the falling edge in Update-DR, before March C- could end, so no test ran``, ``rst_n took in_ready low with tck stopped after the falling edge in Update-IR, so SCAN's test mode was not applied there``, ``MBIST register captured %05h after Test-Logic-Reset through TMS, expected start and done clear``
 
 Open items
 ----------

@@ -2748,6 +2748,146 @@ module ammonite_mcc_tb;
     expect_idle(0, "after the last pass");
   endtask
 
+  // Falling edges of tck from the start of a shift in Run-Test/Idle to the
+  // one in Update-DR of the 17-bit MBIST register, and to the one in Update-IR
+  localparam int UPDATE_DR_FALL = 22;
+  localparam int UPDATE_IR_FALL = 10;
+
+  // The start bit is set at the falling edge in Update-DR, so trst_n 8 ns or
+  // more after it finds the start already in the core, and the test runs
+  // to its end. A readback waits for the test. It takes a spectra word,
+  // which reads zero from reset on.
+  task automatic start_then_trst(input real delay_ns);
+    logic [63:0] out;
+    logic [63:0] word;
+    longint fall_cycle;
+    note($sformatf("MBIST start, trst_n %0.1f ns after the falling edge in Update-DR", delay_ns));
+    tap_load(IR_MBIST);
+    fork
+      tap_shift_dr(17, 64'd1, out);
+      begin
+        repeat (UPDATE_DR_FALL) @(negedge tck);
+        fall_cycle = core_cycle;
+        #(delay_ns);
+        trst_n = 1'b0;
+        #40.0;
+        trst_n = 1'b1;
+      end
+    join
+    fork
+      begin
+        readback(16'h0000, word);
+        if (core_cycle - fall_cycle < MARCH_CYCLES) begin
+          fail($sformatf("a readback after trst_n ended %0d cycles after the falling edge in Update-DR, before March C- could end, so no test ran",
+                         core_cycle - fall_cycle));
+        end
+        note($sformatf("a readback after trst_n waited for the test, %0d cycles from the falling edge", core_cycle - fall_cycle));
+      end
+      begin
+        tap_idle(1);
+        tap_load(IR_MBIST);
+        tap_shift_dr(17, 64'd0, out);
+        if (out[8:0] !== 9'd0) begin
+          fail($sformatf("MBIST register captured %05h after trst_n, expected start and done clear", out[16:0]));
+        end
+      end
+    join
+  endtask
+
+  task automatic test_tap_update();
+    logic [63:0] out;
+    logic [63:0] word;
+    logic [3:0] captured;
+    longint fall_cycle;
+    tap_idle(1);
+    start_then_trst(8.0);
+    start_then_trst(18.0);
+
+    // With tck stopped after the falling edge in Update-DR, the start must already act
+    note("MBIST start with tck stopped low after the falling edge in Update-DR");
+    fork
+      tap_shift_dr(17, 64'd1, out);
+      begin
+        repeat (UPDATE_DR_FALL - 1) @(posedge tck);
+        tck_running = 0;
+        @(negedge tck);
+        fall_cycle = core_cycle;
+
+        // Give the start time to act before the readback
+        wait_core(100);
+        readback(16'h0000, word);
+        if (core_cycle - fall_cycle < MARCH_CYCLES) begin
+          fail($sformatf("with tck stopped after Update-DR, a readback ended %0d cycles after the falling edge, before March C- could end, so no test ran",
+                         core_cycle - fall_cycle));
+        end
+        note("the test ran with tck stopped");
+        tck_running = 1;
+      end
+    join
+    tap_shift_dr(17, 64'd1, out);
+    if (out[16:0] !== {planted_fail, 8'hFF, 1'b1}) begin
+      fail($sformatf("MBIST register captured %05h after the test, expected start, every done bit and fail bits %02h",
+                     out[16:0], planted_fail));
+    end
+
+    // Test-Logic-Reset through TMS clears the start, and the done bits fall with it
+    tap_reset_by_tms();
+    tap_expect_idcode("after Test-Logic-Reset through TMS");
+    tap_load(IR_MBIST);
+    tap_shift_dr(17, 64'd0, out);
+    if (out[8:0] !== 9'd0) begin
+      fail($sformatf("MBIST register captured %05h after Test-Logic-Reset through TMS, expected start and done clear",
+                     out[16:0]));
+    end
+    note("Test-Logic-Reset through TMS cleared the start bit");
+
+    // Test mode holds the reset gate behind in_ready open, so with clk_core
+    // stopped rst_n shows whether SCAN is the current instruction
+    note("SCAN with tck stopped low after the falling edge in Update-IR");
+    stop_core();
+    checks_armed = 0;
+    fork
+      tap_shift_ir(IR_SCAN, captured);
+      begin
+        repeat (UPDATE_IR_FALL - 1) @(posedge tck);
+        tck_running = 0;
+        @(negedge tck);
+        #20.0;
+        if (in_ready !== 1'b1) begin
+          fail("in_ready low with the core idle");
+        end
+        rst_n = 1'b0;
+        #20.0;
+        if (in_ready !== 1'b1) begin
+          fail("rst_n took in_ready low with tck stopped after the falling edge in Update-IR, so SCAN's test mode was not applied there");
+        end
+        rst_n = 1'b1;
+        #20.0;
+        tck_running = 1;
+      end
+    join
+    if (captured[1:0] !== 2'b01) begin
+      fail($sformatf("instruction register captured %b, expected xx01", captured));
+    end
+    note("test mode was applied at the falling edge in Update-IR");
+
+    // Test-Logic-Reset through TMS ends test mode, so rst_n closes in_ready again
+    tap_reset_by_tms();
+    rst_n = 1'b0;
+    #20.0;
+    if (in_ready !== 1'b0) begin
+      fail("in_ready stayed high through rst_n after Test-Logic-Reset through TMS, so test mode was still set");
+    end
+    note("Test-Logic-Reset through TMS ended test mode");
+    core_free = 1;
+    wait_core(16);
+    rst_n = 1'b1;
+    wait_core(20);
+    checks_armed = 1;
+    tap_expect_idcode("after the update checks");
+    expect_idle(0, "after the update checks");
+  endtask
+
   // Watchdog
   real watchdog_us;
 
@@ -2811,6 +2951,7 @@ module ammonite_mcc_tb;
       "solve_readback": test_solve_readback();
       "readback_stream": test_readback_stream();
       "early_symbol":   test_early_symbol();
+      "tap_update":     test_tap_update();
       default:          fail({"unknown test ", test_name});
     endcase
 
