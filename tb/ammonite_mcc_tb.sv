@@ -1579,11 +1579,16 @@ module ammonite_mcc_tb;
     note("MBIST start with rst_n in each clk_core cycle of its crossing");
     tap_idle(1);
     tap_load(IR_MBIST);
-    tap_shift_dr(17, 64'd1, out);
-    for (int offset = 0; offset < START_CROSSING; offset++) begin
-      wait_core(offset);
-      core_reset_minimum();
-    end
+    fork
+      tap_shift_dr(17, 64'd1, out);
+      begin
+        repeat (UPDATE_DR_FALL) @(negedge tck);
+        for (int offset = 0; offset < START_CROSSING; offset++) begin
+          wait_core(offset);
+          core_reset_minimum();
+        end
+      end
+    join
     start_ns = $realtime;
     start_cycle = core_cycle;
 
@@ -1751,9 +1756,16 @@ module ammonite_mcc_tb;
     wait_core(24);
     stalled_before = frontend.stalled_cycles;
     note("MBIST started between symbols 11 and 12");
-    tap_shift_dr(17, 64'd1, out);
-    start_ns = $realtime;
-    frontend.paused = 0;
+
+    // Release symbol 12 as the start applies, on the falling edge in Update-DR
+    fork
+      tap_shift_dr(17, 64'd1, out);
+      begin
+        repeat (UPDATE_DR_FALL) @(negedge tck);
+        start_ns = $realtime;
+        frontend.paused = 0;
+      end
+    join
     fork
       wait_mbist(start_ns);
       begin
@@ -1827,9 +1839,10 @@ module ammonite_mcc_tb;
     fork
       tap_shift_dr(17, 64'd1, out);
       begin
+        // Enter Update-DR, whose falling edge applies the start half a period later
         @(negedge tck);
         repeat (21) @(posedge tck);
-        update_ns = $realtime + 40.0;
+        update_ns = $realtime + 20.0;
         forever begin
           @(posedge clk_core);
           if ($realtime + (lead + 1) * (core_high_ns + core_low_ns) > update_ns) begin
