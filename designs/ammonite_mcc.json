@@ -93,7 +93,10 @@
       "+test=shift",
       "+test=stray_symbol",
       "+test=illegal_config",
-      "+test=solve_readback"
+      "+test=solve_readback",
+      "+test=readback_stream",
+      "+test=early_symbol",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/spec.rst",

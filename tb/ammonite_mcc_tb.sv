@@ -1579,11 +1579,16 @@ module ammonite_mcc_tb;
     note("MBIST start with rst_n in each clk_core cycle of its crossing");
     tap_idle(1);
     tap_load(IR_MBIST);
-    tap_shift_dr(17, 64'd1, out);
-    for (int offset = 0; offset < START_CROSSING; offset++) begin
-      wait_core(offset);
-      core_reset_minimum();
-    end
+    fork
+      tap_shift_dr(17, 64'd1, out);
+      begin
+        repeat (UPDATE_DR_FALL) @(negedge tck);
+        for (int offset = 0; offset < START_CROSSING; offset++) begin
+          wait_core(offset);
+          core_reset_minimum();
+        end
+      end
+    join
     start_ns = $realtime;
     start_cycle = core_cycle;
 
@@ -1751,9 +1756,16 @@ module ammonite_mcc_tb;
     wait_core(24);
     stalled_before = frontend.stalled_cycles;
     note("MBIST started between symbols 11 and 12");
-    tap_shift_dr(17, 64'd1, out);
-    start_ns = $realtime;
-    frontend.paused = 0;
+
+    // Release symbol 12 as the start applies, on the falling edge in Update-DR
+    fork
+      tap_shift_dr(17, 64'd1, out);
+      begin
+        repeat (UPDATE_DR_FALL) @(negedge tck);
+        start_ns = $realtime;
+        frontend.paused = 0;
+      end
+    join
     fork
       wait_mbist(start_ns);
       begin
@@ -1827,9 +1839,10 @@ module ammonite_mcc_tb;
     fork
       tap_shift_dr(17, 64'd1, out);
       begin
+        // Enter Update-DR, whose falling edge applies the start half a period later
         @(negedge tck);
         repeat (21) @(posedge tck);
-        update_ns = $realtime + 40.0;
+        update_ns = $realtime + 20.0;
         forever begin
           @(posedge clk_core);
           if ($realtime + (lead + 1) * (core_high_ns + core_low_ns) > update_ns) begin
@@ -1929,10 +1942,18 @@ module ammonite_mcc_tb;
   // Set once scan_out moves, which only stitched chains make it do
   bit chains_stitched = 0;
 
+  // Rising edges of the first and last pulse of the latest shift_pulses call
+  realtime pulse_first_ns;
+  realtime pulse_last_ns;
+
   task automatic shift_pulses(input int count);
     for (int i = 0; i < count; i++) begin
       core_pulses = 1;
       @(negedge clk_core);
+      pulse_last_ns = $realtime - core_high_ns;
+      if (i == 0) begin
+        pulse_first_ns = pulse_last_ns;
+      end
       scan_in = $urandom;
       if (scan_out !== 32'd0) begin
         chains_stitched = 1;
@@ -1969,6 +1990,8 @@ module ammonite_mcc_tb;
   // that trst_n and the resets cannot clear, and that a calibration afterwards matches the model.
   task automatic test_shift();
     real quiet;
+    realtime shift_start_ns;
+    realtime shift_end_ns;
     load_run(0, "shift", "");
     presetn_in_test_mode();
     tap_idle(1);
@@ -2010,6 +2033,7 @@ module ammonite_mcc_tb;
     scan_en = 1'b1;
     #(quiet);
     shift_pulses(3000);
+    shift_start_ns = pulse_first_ns;
     #(quiet);
     scan_en = 1'b0;
     #(quiet);
@@ -2029,10 +2053,13 @@ module ammonite_mcc_tb;
     scan_en = 1'b1;
     #(quiet);
     shift_pulses(500);
+    shift_end_ns = pulse_last_ns;
     #(quiet);
     scan_en = 1'b0;
     #(quiet);
     note("3500 shift cycles done, leaving test mode");
+    $display("FIGURE shift_start_ns %0d", int'(shift_start_ns));
+    $display("FIGURE shift_end_ns %0d", int'(shift_end_ns));
 
     stop_tck();
     trst_n = 1'b0;
@@ -2322,6 +2349,558 @@ module ammonite_mcc_tb;
     capture_mode_readbacks();
   endtask
 
+  // Wait for every expected stream to end, reading STATUS meanwhile
+  task automatic wait_streams();
+    while (stream_index < streams_expected) begin
+      poll_status();
+    end
+    run_active = 0;
+    start_pending = 0;
+  endtask
+
+  // Interpolation as the specification gives it, so that a case's
+  // coefficients can be streamed at other PRB positions
+  logic [31:0] point_coef [0:31][0:63];
+  int          point_prb [0:31];
+
+  function automatic logic [15:0] sat16(input longint value);
+    if (value > 32767) begin
+      return 16'h7FFF;
+    end
+    if (value < -32768) begin
+      return 16'h8000;
+    end
+    return 16'(value);
+  endfunction
+
+  function automatic longint prb_weight(input int numerator, input int denominator);
+    longint scaled;
+    longint reciprocal;
+    int z;
+    scaled = longint'(denominator);
+    z = 0;
+    while (scaled < 64'sd2147483648) begin
+      scaled = scaled <<< 1;
+      z++;
+    end
+    reciprocal = 64'sd2147483648 / (scaled >>> 16);
+    return longint'(signed'(sat16((longint'(numerator) * reciprocal) >>> (33 - z))));
+  endfunction
+
+  function automatic logic [15:0] blend(input logic [15:0] low, input logic [15:0] high, input longint weight);
+    longint difference;
+    difference = longint'(signed'(high)) - longint'(signed'(low));
+    return sat16(longint'(signed'(low)) + ((difference * weight) >>> 14));
+  endfunction
+
+  // Beat m of PRB n with the calibration points at point_prb
+  function automatic logic [127:0] interpolated_beat(input int n, input int m);
+    logic [127:0] beat;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint weight;
+    int k;
+    k = 0;
+    for (int i = 0; i < 31; i++) begin
+      if (point_prb[i] <= n) begin
+        k = i;
+      end
+    end
+    weight = n > point_prb[0] && n < point_prb[31] ? prb_weight(n - point_prb[k], point_prb[k+1] - point_prb[k]) : 0;
+    if (n >= point_prb[31]) begin
+      k = 31;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      low = point_coef[k][4*m + lane];
+      high = point_coef[k < 31 ? k + 1 : 31][4*m + lane];
+      beat[32*lane +: 32] = {blend(low[31:16], high[31:16], weight), blend(low[15:0], high[15:0], weight)};
+    end
+    return beat;
+  endfunction
+
+  // Take the calibration points from a loaded case, and check that the
+  // bench's interpolation gives the case's whole stream
+  task automatic take_points(input int slot, input string name);
+    int prb_count;
+    logic [11:0] address;
+    prb_count = 273;
+    for (int k = 0; k < 32; k++) begin
+      point_prb[k] = 8 * k + 4;
+    end
+    for (int i = 0; i < case_write_count[slot]; i++) begin
+      address = case_writes[64*slot+i][43:32];
+      if (address == ADDR_PRB_COUNT) begin
+        prb_count = int'(case_writes[64*slot+i][8:0]);
+      end
+      if (address >= ADDR_PRB_POS) begin
+        point_prb[(address - ADDR_PRB_POS) / 4] = int'(case_writes[64*slot+i][8:0]);
+      end
+    end
+    if (16 * prb_count != run_beats[slot]) begin
+      fail($sformatf("case %s writes PRB_COUNT %0d for a stream of %0d beats", name, prb_count, run_beats[slot]));
+    end
+    for (int k = 0; k < 32; k++) begin
+      for (int chain = 0; chain < 64; chain++) begin
+        point_coef[k][chain] = expected_coef[slot*MAX_STREAM + 16*point_prb[k] + chain/4][32*(chain%4) +: 32];
+      end
+    end
+    for (int beat = 0; beat < run_beats[slot]; beat++) begin
+      if (interpolated_beat(beat / 16, beat % 16) !== expected_coef[slot*MAX_STREAM + beat]) begin
+        fail($sformatf("the bench's interpolation gives %h for beat %0d of case %s, whose vectors hold %h",
+                       interpolated_beat(beat / 16, beat % 16), beat, name, expected_coef[slot*MAX_STREAM + beat]));
+      end
+    end
+    note($sformatf("the bench's interpolation gives all %0d beats of case %s", run_beats[slot], name));
+  endtask
+
+  // PRB_POS puts calibration point k at PRB 3k+1 of 96, so each segment
+  // spans three PRBs, and the two partitions that the stream reads are known
+  // from the beat at the port for some 400 cycles at a time
+  localparam int STREAM_PRB_COUNT = 96;
+  localparam int SEGMENT_PRBS = 3;
+  localparam int READBACK_MARGIN = 64;
+  localparam int STREAM_READBACKS = 5;
+
+  function automatic int stream_segment();
+    int prb;
+    prb = beat_index / 16;
+    if (prb < 1) begin
+      return 0;
+    end
+    return (prb - 1) / SEGMENT_PRBS < 31 ? (prb - 1) / SEGMENT_PRBS : 31;
+  endfunction
+
+  // A result word, or a word of bank p in half 1, of partition p. Chain
+  // 18 + 9 * step is inside the array, so its spectra words take updates.
+  function automatic logic [15:0] stream_word_address(input int part, input bit results, input int step);
+    if (results) begin
+      return {1'b0, 3'(part), 1'b1, 3'd0, 8'(37 + part + 8 * step)};
+    end
+    return {1'b0, 3'(part), 1'b0, 3'(part), 2'b01, 6'(18 + 9 * step)};
+  endfunction
+
+  // Write RB_ADDR, then poll RB_STATUS until DONE. The cycles count from the
+  // write's first pclk edge to the end of the read that shows DONE.
+  task automatic timed_readback(input logic [15:0] address, output int cycles);
+    longint start;
+    logic [31:0] status;
+    fork
+      apb_write(ADDR_RB_ADDR, {17'd0, address[14:0]});
+      begin
+        @(posedge pclk);
+        start = core_cycle;
+      end
+    join
+    status = '0;
+    while (!status[0]) begin
+      apb_read(ADDR_RB_STATUS, status);
+    end
+    cycles = int'(core_cycle - start);
+  endtask
+
+  // Read RB_STATUS once, limit cycles after the RB_ADDR write began. The
+  // read's snapshot is taken after it begins, so a readback that took no
+  // longer than limit shows DONE.
+  function automatic string stream_phase();
+    if (stream_index > 0) begin
+      return "after coef_last";
+    end
+    return "during the stream";
+  endfunction
+
+  task automatic expect_done_by(input longint start, input int limit, input string what, output logic [63:0] word);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    while (core_cycle - start < longint'(limit)) begin
+      @(posedge clk_core);
+    end
+    apb_read(ADDR_RB_STATUS, status);
+    if (!status[0]) begin
+      while (!status[0]) begin
+        apb_read(ADDR_RB_STATUS, status);
+      end
+      fail($sformatf("%s was not done %0d cycles after the RB_ADDR write, and RB_STATUS showed DONE after %0d cycles, %s",
+                     what, limit, core_cycle - start, stream_phase()));
+    end
+    apb_read(ADDR_RB_DATA_LO, low);
+    apb_read(ADDR_RB_DATA_HI, high);
+    word = {high, low};
+  endtask
+
+  task automatic test_readback_stream();
+    logic [15:0] address [0:STREAM_READBACKS-1];
+    logic [63:0] answer [0:STREAM_READBACKS-1];
+    logic [15:0] first_address;
+    string what;
+    longint start;
+    longint second_start;
+    longint second_end;
+    int cycles;
+    int idle;
+    int limit;
+    int segment;
+    int reading;
+    int unread;
+    load_run(0, "sustained", "");
+    take_points(0, "sustained");
+    for (int k = 0; k < 32; k++) begin
+      point_prb[k] = SEGMENT_PRBS * k + 1;
+    end
+    run_beats[0] = 16 * STREAM_PRB_COUNT;
+    for (int beat = 0; beat < run_beats[0]; beat++) begin
+      expected_coef[beat] = interpolated_beat(beat / 16, beat % 16);
+    end
+    frontend.gap_percent = 0;
+
+    // Write the case's settings but its PRB_POS, then the new positions
+    for (int i = 0; i < case_write_count[0]; i++) begin
+      if (case_writes[i][43:32] < ADDR_PRB_POS) begin
+        apb_write(case_writes[i][43:32], case_writes[i][31:0]);
+      end
+    end
+    apb_write(ADDR_PRB_COUNT, 32'(STREAM_PRB_COUNT));
+    for (int k = 0; k < 32; k++) begin
+      apb_write(ADDR_PRB_POS + 12'(4 * k), 32'(point_prb[k]));
+    end
+    note($sformatf("the case's coefficients with %0d PRBs and a calibration point every third PRB", STREAM_PRB_COUNT));
+
+    // Time readbacks of both memories at idle
+    idle = 0;
+    for (int part = 0; part < 8; part += 3) begin
+      for (int results = 0; results < 2; results++) begin
+        timed_readback(stream_word_address(part, 1'(results), 0), cycles);
+        idle = cycles > idle ? cycles : idle;
+      end
+    end
+    limit = idle + READBACK_MARGIN;
+    note($sformatf("readbacks at idle take up to %0d cycles, so each one in the stream must be done within %0d", idle,
+                   limit));
+
+    // Read back from the 20th beat of the stream on
+    begin_group(1);
+    start_run(0);
+    while (!(stream_index == 0 && beat_index >= 20)) begin
+      @(posedge clk_core);
+    end
+
+    // Results and spectra words of a partition that the stream reads and of one that it does not
+    segment = stream_segment();
+    for (int i = 0; i < STREAM_READBACKS - 1; i++) begin
+      if (i > 0) begin
+        while (stream_index == 0 && stream_segment() < segment + 2) begin
+          @(posedge clk_core);
+        end
+        segment = stream_segment();
+      end
+      reading = (segment + 1) % 8;
+      unread = (segment + 4) % 8;
+      address[i] = stream_word_address(i < 2 ? reading : unread, i % 2 == 0, i);
+      what = $sformatf("readback of %s at stream beat %0d, with partitions %0d and %0d read by the stream",
+                       describe_address(address[i]), beat_index, segment % 8, reading);
+      note(what);
+      fork
+        apb_write(ADDR_RB_ADDR, {17'd0, address[i][14:0]});
+        begin
+          @(posedge pclk);
+          start = core_cycle;
+        end
+      join
+      expect_done_by(start, limit, what, answer[i]);
+    end
+
+    // A second RB_ADDR write behind one that the stream holds
+    while (stream_index == 0 && stream_segment() < segment + 2) begin
+      @(posedge clk_core);
+    end
+    segment = stream_segment();
+    first_address = stream_word_address((segment + 1) % 8, 1'b1, STREAM_READBACKS - 1);
+    address[STREAM_READBACKS-1] = stream_word_address((segment + 4) % 8, 1'b0, STREAM_READBACKS - 1);
+    note($sformatf("RB_ADDR %s, then at once %s, at stream beat %0d", describe_address(first_address),
+                   describe_address(address[STREAM_READBACKS-1]), beat_index));
+    apb_write(ADDR_RB_ADDR, {17'd0, first_address[14:0]});
+    fork
+      apb_write(ADDR_RB_ADDR, {17'd0, address[STREAM_READBACKS-1][14:0]});
+      begin
+        @(posedge pclk);
+        second_start = core_cycle;
+      end
+    join
+    second_end = core_cycle;
+    if (second_end - second_start > longint'(limit)) begin
+      fail($sformatf("an RB_ADDR write behind a pending readback held apb_pready low for %0d cycles, longer than a readback takes at idle (%0d), and ended %s",
+                     second_end - second_start, idle, stream_phase()));
+    end
+    note($sformatf("the second RB_ADDR write took %0d cycles", second_end - second_start));
+    expect_done_by(second_end, limit, "the readback of the second RB_ADDR write", answer[STREAM_READBACKS-1]);
+    if (stream_index > 0) begin
+      fail("the stream ended before the readbacks were done");
+    end
+    wait_streams();
+    expect_idle(1, "after the run with readbacks");
+
+    // Each word read during the stream must be the one that the memory holds
+    for (int i = 0; i < STREAM_READBACKS; i++) begin
+      if (answer[i] === 64'd0) begin
+        fail($sformatf("readback of %s during the stream gave zero, which shows nothing", describe_address(address[i])));
+      end
+      readback_expect({address[i], answer[i]}, "word read during the stream, again at idle");
+    end
+    note($sformatf("%0d words read during the stream matched the same words at idle", STREAM_READBACKS));
+  endtask
+
+  // The first pilot strobe after a core reset rises at a fixed clk_core edge
+  // after the release. A first pass finds that edge, and each later pass
+  // offers a symbol whose in_first beat transfers at an offset from it, with
+  // the run's 64 symbols back to back behind it.
+  localparam int FIRST_STROBE_LIMIT = 5000;
+  localparam int EARLY_STROBE = 17;
+
+  longint release_edge;
+
+  // Release rst_n at the same phase of clk_core in every pass, so that the
+  // first strobe keeps its distance from the release
+  task automatic reset_for_pass();
+    @(posedge clk_core);
+    #(core_period_ns * 0.25);
+    rst_n = 1'b0;
+    frontend.flush();
+    #(core_period_ns * 8);
+    abandon_group();
+    #(core_period_ns * 8);
+    rst_n = 1'b1;
+    @(negedge clk_core);
+    release_edge = frontend.cycle;
+  endtask
+
+  task automatic wait_first_strobe(output longint edge_number);
+    while (pilot_strobe !== 1'b1) begin
+      if (frontend.cycle - release_edge > FIRST_STROBE_LIMIT) begin
+        fail($sformatf("no pilot strobe within %0d cycles of the core reset", FIRST_STROBE_LIMIT));
+      end
+      @(negedge clk_core);
+    end
+    edge_number = frontend.cycle;
+  endtask
+
+  // A whole pass checks the stream. A short one checks the first two words
+  // that are final after symbol 31 and leaves the run to the next core reset.
+  localparam int SHORT_PASS_WORDS = 2;
+
+  task automatic early_symbol_pass(input int offset, input longint strobe_delay, input bit whole);
+    longint strobe_edge;
+    longint seen;
+    longint due;
+    reset_for_pass();
+    begin_group(1);
+    frontend.enabled = 0;
+    frontend.stray_first_cycle = -1;
+    strobe_edge = release_edge + strobe_delay;
+
+    // Each symbol is presented after its due edge and transfers at the next
+    due = strobe_edge + longint'(offset) - 1;
+    if (offset < 0) begin
+      frontend.inject_after(int'(frontend.symbol_map[EARLY_STROBE]), due);
+    end
+    for (int k = 0; k < 64; k++) begin
+      frontend.push(int'(frontend.symbol_map[k]), k, due);
+    end
+    start_run(0);
+    wait_first_strobe(seen);
+    if (seen != strobe_edge) begin
+      fail($sformatf("the first pilot strobe rose %0d edges after the release, and %0d in the first pass",
+                     seen - release_edge, strobe_delay));
+    end
+    if (offset < 0 && frontend.stray_first_cycle != strobe_edge + offset) begin
+      fail($sformatf("the early in_first beat transferred at edge %0d, not at %0d", frontend.stray_first_cycle,
+                     strobe_edge + offset));
+    end
+    if (offset == 0 && frontend.first_beat_cycle[0] != strobe_edge) begin
+      fail($sformatf("the in_first beat of symbol 0 transferred at edge %0d, not at %0d", frontend.first_beat_cycle[0],
+                     strobe_edge));
+    end
+    if (offset < 0) begin
+      note($sformatf("in_first beat taken %0d edges before the strobe's, 64 symbols behind it", -offset));
+    end else begin
+      note("in_first beat of symbol 0 taken at the edge at which the strobe rose");
+    end
+    if (whole) begin
+      wait_group(0, 0, readback_count[0]);
+      expect_idle(1, $sformatf("after the pass at offset %0d", offset));
+      return;
+    end
+    while (frontend.last_beat_cycle[early_symbol[0]] < 0 || frontend.cycle - frontend.last_beat_cycle[early_symbol[0]] < 64) begin
+      @(posedge clk_core);
+    end
+    check_readback_words(0, 0, SHORT_PASS_WORDS, "during the measurement");
+  endtask
+
+  task automatic test_early_symbol();
+    longint strobe_edge;
+    longint strobe_delay;
+    int offsets [0:2];
+    offsets = '{-2, -1, 0};
+    load_run(0, "resets", "");
+    frontend.gap_percent = 0;
+    write_run_registers(0);
+
+    note("finding the first pilot strobe's edge after a core reset");
+    reset_for_pass();
+    begin_group(1);
+    frontend.enabled = 0;
+    start_run(0);
+    wait_first_strobe(strobe_edge);
+    strobe_delay = strobe_edge - release_edge;
+    note($sformatf("the first pilot strobe rises %0d edges after the release", strobe_delay));
+
+    foreach (offsets[i]) begin
+      note($sformatf("symbol with its in_first beat at strobe edge %0d", offsets[i]));
+      early_symbol_pass(offsets[i], strobe_delay, offsets[i] == -1);
+    end
+    reset_for_pass();
+    expect_idle(0, "after the last pass");
+  endtask
+
+  // Falling edges of tck from the start of a shift in Run-Test/Idle to the
+  // one in Update-DR of the 17-bit MBIST register, and to the one in Update-IR
+  localparam int UPDATE_DR_FALL = 22;
+  localparam int UPDATE_IR_FALL = 10;
+
+  // The start bit is set at the falling edge in Update-DR, so trst_n 8 ns or
+  // more after it finds the start already in the core, and the test runs
+  // to its end. A readback waits for the test. It takes a spectra word,
+  // which reads zero from reset on.
+  task automatic start_then_trst(input real delay_ns);
+    logic [63:0] out;
+    logic [63:0] word;
+    longint fall_cycle;
+    note($sformatf("MBIST start, trst_n %0.1f ns after the falling edge in Update-DR", delay_ns));
+    tap_load(IR_MBIST);
+    fork
+      tap_shift_dr(17, 64'd1, out);
+      begin
+        repeat (UPDATE_DR_FALL) @(negedge tck);
+        fall_cycle = core_cycle;
+        #(delay_ns);
+        trst_n = 1'b0;
+        #40.0;
+        trst_n = 1'b1;
+      end
+    join
+    fork
+      begin
+        readback(16'h0000, word);
+        if (core_cycle - fall_cycle < MARCH_CYCLES) begin
+          fail($sformatf("a readback after trst_n ended %0d cycles after the falling edge in Update-DR, before March C- could end, so no test ran",
+                         core_cycle - fall_cycle));
+        end
+        note($sformatf("a readback after trst_n waited for the test, %0d cycles from the falling edge", core_cycle - fall_cycle));
+      end
+      begin
+        tap_idle(1);
+        tap_load(IR_MBIST);
+        tap_shift_dr(17, 64'd0, out);
+        if (out[8:0] !== 9'd0) begin
+          fail($sformatf("MBIST register captured %05h after trst_n, expected start and done clear", out[16:0]));
+        end
+      end
+    join
+  endtask
+
+  task automatic test_tap_update();
+    logic [63:0] out;
+    logic [63:0] word;
+    logic [3:0] captured;
+    longint fall_cycle;
+    tap_idle(1);
+    start_then_trst(8.0);
+    start_then_trst(18.0);
+
+    // With tck stopped after the falling edge in Update-DR, the start must already act
+    note("MBIST start with tck stopped low after the falling edge in Update-DR");
+    fork
+      tap_shift_dr(17, 64'd1, out);
+      begin
+        repeat (UPDATE_DR_FALL - 1) @(posedge tck);
+        tck_running = 0;
+        @(negedge tck);
+        fall_cycle = core_cycle;
+
+        // Give the start time to act before the readback
+        wait_core(100);
+        readback(16'h0000, word);
+        if (core_cycle - fall_cycle < MARCH_CYCLES) begin
+          fail($sformatf("with tck stopped after Update-DR, a readback ended %0d cycles after the falling edge, before March C- could end, so no test ran",
+                         core_cycle - fall_cycle));
+        end
+        note("the test ran with tck stopped");
+        tck_running = 1;
+      end
+    join
+    tap_shift_dr(17, 64'd1, out);
+    if (out[16:0] !== {planted_fail, 8'hFF, 1'b1}) begin
+      fail($sformatf("MBIST register captured %05h after the test, expected start, every done bit and fail bits %02h",
+                     out[16:0], planted_fail));
+    end
+
+    // Test-Logic-Reset through TMS clears the start, and the done bits fall with it
+    tap_reset_by_tms();
+    tap_expect_idcode("after Test-Logic-Reset through TMS");
+    tap_load(IR_MBIST);
+    tap_shift_dr(17, 64'd0, out);
+    if (out[8:0] !== 9'd0) begin
+      fail($sformatf("MBIST register captured %05h after Test-Logic-Reset through TMS, expected start and done clear",
+                     out[16:0]));
+    end
+    note("Test-Logic-Reset through TMS cleared the start bit");
+
+    // Test mode holds the reset gate behind in_ready open, so with clk_core
+    // stopped rst_n shows whether SCAN is the current instruction
+    note("SCAN with tck stopped low after the falling edge in Update-IR");
+    stop_core();
+    checks_armed = 0;
+    fork
+      tap_shift_ir(IR_SCAN, captured);
+      begin
+        repeat (UPDATE_IR_FALL - 1) @(posedge tck);
+        tck_running = 0;
+        @(negedge tck);
+        #20.0;
+        if (in_ready !== 1'b1) begin
+          fail("in_ready low with the core idle");
+        end
+        rst_n = 1'b0;
+        #20.0;
+        if (in_ready !== 1'b1) begin
+          fail("rst_n took in_ready low with tck stopped after the falling edge in Update-IR, so SCAN's test mode was not applied there");
+        end
+        rst_n = 1'b1;
+        #20.0;
+        tck_running = 1;
+      end
+    join
+    if (captured[1:0] !== 2'b01) begin
+      fail($sformatf("instruction register captured %b, expected xx01", captured));
+    end
+    note("test mode was applied at the falling edge in Update-IR");
+
+    // Test-Logic-Reset through TMS ends test mode, so rst_n closes in_ready again
+    tap_reset_by_tms();
+    rst_n = 1'b0;
+    #20.0;
+    if (in_ready !== 1'b0) begin
+      fail("in_ready stayed high through rst_n after Test-Logic-Reset through TMS, so test mode was still set");
+    end
+    note("Test-Logic-Reset through TMS ended test mode");
+    core_free = 1;
+    wait_core(16);
+    rst_n = 1'b1;
+    wait_core(20);
+    checks_armed = 1;
+    tap_expect_idcode("after the update checks");
+    expect_idle(0, "after the update checks");
+  endtask
+
   // Watchdog
   real watchdog_us;
 
@@ -2383,6 +2962,9 @@ module ammonite_mcc_tb;
       "stray_symbol":   test_stray_symbol();
       "illegal_config": test_illegal_config();
       "solve_readback": test_solve_readback();
+      "readback_stream": test_readback_stream();
+      "early_symbol":   test_early_symbol();
+      "tap_update":     test_tap_update();
       default:          fail({"unknown test ", test_name});
     endcase
 
