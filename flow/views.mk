@@ -15,7 +15,7 @@ VIEWS_CORNERS = ss tt ff
 # equal to the committed ones. The partition's views that the top's flow
 # reads keep the layout tool's own line, so that a commit alone starts no new
 # top layout.
-VIEWS_RUN ?= r25
+VIEWS_RUN ?= r26
 VIEWS_SOURCES_mcc_part = rtl/lib rtl/part rtl/models $(wildcard constraints/mcc_part.*) tools flow/spares.tcl \
     flow/views.mk flow/mcc_part.mk flow/mcc_part scripts/mode_sdc.tcl scripts/views_check.py
 VIEWS_SOURCES_ammonite_mcc = rtl constraints tools flow/spares.tcl flow/views.mk flow/mcc_part.mk flow/mcc_part \
