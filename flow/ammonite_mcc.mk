@@ -289,6 +289,8 @@ TOP_INPUT_HOLD_ALLOWANCE = 5
 # then speeds the port's stem, and the ends that this leaves under the hold
 # margin are padded after it (port_branches.tcl).
 TOP_COEF_SETUP_ALLOWANCE = 12
+# A light pad for an end that a delay cell would take past setup
+TOP_LIGHT_PAD_CELL = BUFx2_ASAP7_75t_SL
 TOP_FILL_CELLS = $(foreach vt,$(TOP_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
     $(cell)_ASAP7_75t_$(vt)))
 top_eco: $(TOP_ECO_DIR)/ammonite_mcc.def
@@ -296,7 +298,7 @@ top_eco: $(TOP_ECO_DIR)/ammonite_mcc.def
 $(TOP_ECO_DIR)/inputs.sha: $(TOP_ROUTE_DIR)/ammonite_mcc.def FORCE
 	$(call top_stamp,$(TOP_ROUTE_DIR)/ammonite_mcc.odb $(TOP_SDC_FILES) $(TOP_ECO_SCRIPTS) tools/tools.mk,$(TOP_VT) \
 	    $(TOP_MODES) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_INPUT_HOLD_ALLOWANCE) \
-	    $(TOP_COEF_HOLD_ALLOWANCE) $(TOP_COEF_SETUP_ALLOWANCE) $(TOP_DONT_USE))
+	    $(TOP_COEF_HOLD_ALLOWANCE) $(TOP_COEF_SETUP_ALLOWANCE) $(TOP_LIGHT_PAD_CELL) $(TOP_DONT_USE))
 
 $(TOP_ECO_DIR)/ammonite_mcc.def: $(TOP_ECO_DIR)/inputs.sha
 	@echo "eco: ammonite_mcc"
@@ -309,7 +311,7 @@ $(TOP_ECO_DIR)/ammonite_mcc.def: $(TOP_ECO_DIR)/inputs.sha
 	    PORT_HOLD_ALLOWANCE=$(TOP_INPUT_HOLD_ALLOWANCE) PORT_COEF_HOLD_ALLOWANCE=$(TOP_COEF_HOLD_ALLOWANCE) \
 	    PORT_COEF_SETUP_ALLOWANCE=$(TOP_COEF_SETUP_ALLOWANCE) \
 	    ECO_SPEF=$(TOP_ROUTE_DIR)/ammonite_mcc.spef \
-	    ECO_PAD_CELL=$(firstword $(TOP_HOLD_CELLS)) ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	    ECO_PAD_CELL=$(firstword $(TOP_HOLD_CELLS)) ECO_LIGHT_PAD_CELL=$(TOP_LIGHT_PAD_CELL) ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	    ECO_DONT_USE="$(TOP_DONT_USE)" ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT) flow/ammonite_mcc/eco.tcl 2>&1 | tee $(TOP_ECO_DIR)/eco.log
 	EXPORT_DB=$(TOP_ECO_DIR)/ammonite_mcc.odb EXPORT_DEF=$(TOP_ECO_DIR)/ammonite_mcc.def.new \

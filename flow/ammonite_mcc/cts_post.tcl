@@ -152,8 +152,31 @@ foreach net [$block getNets] {
         lappend groups [$net getName]
     }
 }
+# The strips along the north and east edges hold the port registers, and
+# their far groups come late on the long roads, later still at FF, where
+# the ingress registers spread past the port skew limit. Bring the strips'
+# groups to within a step of the latest of them, so that the port registers
+# keep together at every corner.
+set strip_latest $target
+foreach name $groups {
+    if {![regexp {^clock_group_(north|east)_} $name]} {
+        continue
+    }
+    set times [lmap pin [tree_sinks [$block findNet $name]] {core_arrival $pin}]
+    set times [lsearch -all -inline -not $times {}]
+    if {[llength $times] && [mean $times] > $strip_latest} {
+        set strip_latest [mean $times]
+    }
+}
+set strip_target [expr {max($target, $strip_latest - 12.0)}]
+puts [format "cts_post.tcl: strip groups aimed at %.1f ps, %.1f ps after the partitions" \
+    $strip_target [expr {$strip_target - $target}]]
 foreach name [lsort $groups] {
-    delay_tree $name $target
+    if {[regexp {^clock_group_(north|east)_} $name]} {
+        delay_tree $name $strip_target
+    } else {
+        delay_tree $name $target
+    }
 }
 foreach column {0 1 2 3} {
     if {[$block findNet clock_scan$column] ne "NULL"} {
