@@ -2,438 +2,438 @@
 # from the final layout; do not edit
 [power]
 sources.VDD = [
-    ["M9", 39.223, 33.223],
-    ["M9", 39.223, 39.223],
-    ["M9", 39.223, 45.223],
-    ["M9", 89.224, 33.223],
-    ["M9", 89.224, 39.223],
-    ["M9", 89.224, 45.223],
-    ["M9", 139.225, 33.223],
-    ["M9", 139.225, 39.223],
-    ["M9", 139.225, 45.223],
-    ["M9", 189.226, 33.223],
-    ["M9", 189.226, 39.223],
-    ["M9", 189.226, 45.223],
-    ["M9", 239.227, 33.223],
-    ["M9", 239.227, 39.223],
-    ["M9", 239.227, 45.223],
-    ["M9", 289.228, 33.223],
-    ["M9", 289.228, 39.223],
-    ["M9", 289.228, 45.223],
-    ["M9", 339.229, 33.223],
-    ["M9", 339.229, 39.223],
-    ["M9", 339.229, 45.223],
-    ["M9", 389.230, 33.223],
-    ["M9", 389.230, 39.223],
-    ["M9", 389.230, 45.223],
-    ["M9", 439.231, 33.223],
-    ["M9", 439.231, 39.223],
-    ["M9", 439.231, 45.223],
-    ["M9", 489.232, 33.223],
-    ["M9", 489.232, 39.223],
-    ["M9", 489.232, 45.223],
-    ["M9", 539.233, 33.223],
-    ["M9", 539.233, 39.223],
-    ["M9", 539.233, 45.223],
-    ["M9", 589.234, 33.223],
-    ["M9", 589.234, 39.223],
-    ["M9", 589.234, 45.223],
-    ["M9", 39.223, 83.224],
-    ["M9", 39.223, 89.224],
-    ["M9", 39.223, 95.224],
-    ["M9", 89.224, 83.224],
-    ["M9", 89.224, 89.224],
-    ["M9", 89.224, 95.224],
-    ["M9", 139.225, 83.224],
-    ["M9", 139.225, 89.224],
-    ["M9", 139.225, 95.224],
-    ["M9", 189.226, 83.224],
-    ["M9", 189.226, 89.224],
-    ["M9", 189.226, 95.224],
-    ["M9", 239.227, 83.224],
-    ["M9", 239.227, 89.224],
-    ["M9", 239.227, 95.224],
-    ["M9", 289.228, 83.224],
-    ["M9", 289.228, 89.224],
-    ["M9", 289.228, 95.224],
-    ["M9", 339.229, 83.224],
-    ["M9", 339.229, 89.224],
-    ["M9", 339.229, 95.224],
-    ["M9", 389.230, 83.224],
-    ["M9", 389.230, 89.224],
-    ["M9", 389.230, 95.224],
-    ["M9", 439.231, 83.224],
-    ["M9", 439.231, 89.224],
-    ["M9", 439.231, 95.224],
-    ["M9", 489.232, 83.224],
-    ["M9", 489.232, 89.224],
-    ["M9", 489.232, 95.224],
-    ["M9", 539.233, 83.224],
-    ["M9", 539.233, 89.224],
-    ["M9", 539.233, 95.224],
-    ["M9", 589.234, 83.224],
-    ["M9", 589.234, 89.224],
-    ["M9", 589.234, 95.224],
-    ["M9", 39.223, 133.225],
-    ["M9", 39.223, 139.225],
-    ["M9", 39.223, 145.225],
-    ["M9", 89.224, 133.225],
-    ["M9", 89.224, 139.225],
-    ["M9", 89.224, 145.225],
-    ["M9", 139.225, 133.225],
-    ["M9", 139.225, 139.225],
-    ["M9", 139.225, 145.225],
-    ["M9", 189.226, 133.225],
-    ["M9", 189.226, 139.225],
-    ["M9", 189.226, 145.225],
-    ["M9", 239.227, 133.225],
-    ["M9", 239.227, 139.225],
-    ["M9", 239.227, 145.225],
-    ["M9", 289.228, 133.225],
-    ["M9", 289.228, 139.225],
-    ["M9", 289.228, 145.225],
-    ["M9", 339.229, 133.225],
-    ["M9", 339.229, 139.225],
-    ["M9", 339.229, 145.225],
-    ["M9", 389.230, 133.225],
-    ["M9", 389.230, 139.225],
-    ["M9", 389.230, 145.225],
-    ["M9", 439.231, 133.225],
-    ["M9", 439.231, 139.225],
-    ["M9", 439.231, 145.225],
-    ["M9", 489.232, 133.225],
-    ["M9", 489.232, 139.225],
-    ["M9", 489.232, 145.225],
-    ["M9", 539.233, 133.225],
-    ["M9", 539.233, 139.225],
-    ["M9", 539.233, 145.225],
-    ["M9", 589.234, 133.225],
-    ["M9", 589.234, 139.225],
-    ["M9", 589.234, 145.225],
-    ["M9", 39.223, 183.226],
-    ["M9", 39.223, 189.226],
-    ["M9", 39.223, 195.226],
-    ["M9", 89.224, 183.226],
-    ["M9", 89.224, 189.226],
-    ["M9", 89.224, 195.226],
-    ["M9", 139.225, 183.226],
-    ["M9", 139.225, 189.226],
-    ["M9", 139.225, 195.226],
-    ["M9", 189.226, 183.226],
-    ["M9", 189.226, 189.226],
-    ["M9", 189.226, 195.226],
-    ["M9", 239.227, 183.226],
-    ["M9", 239.227, 189.226],
-    ["M9", 239.227, 195.226],
-    ["M9", 289.228, 183.226],
-    ["M9", 289.228, 189.226],
-    ["M9", 289.228, 195.226],
-    ["M9", 339.229, 183.226],
-    ["M9", 339.229, 189.226],
-    ["M9", 339.229, 195.226],
-    ["M9", 389.230, 183.226],
-    ["M9", 389.230, 189.226],
-    ["M9", 389.230, 195.226],
-    ["M9", 439.231, 183.226],
-    ["M9", 439.231, 189.226],
-    ["M9", 439.231, 195.226],
-    ["M9", 489.232, 183.226],
-    ["M9", 489.232, 189.226],
-    ["M9", 489.232, 195.226],
-    ["M9", 539.233, 183.226],
-    ["M9", 539.233, 189.226],
-    ["M9", 539.233, 195.226],
-    ["M9", 589.234, 183.226],
-    ["M9", 589.234, 189.226],
-    ["M9", 589.234, 195.226],
-    ["M9", 39.223, 233.227],
-    ["M9", 39.223, 239.227],
-    ["M9", 39.223, 245.227],
-    ["M9", 89.224, 233.227],
-    ["M9", 89.224, 239.227],
-    ["M9", 89.224, 245.227],
-    ["M9", 139.225, 233.227],
-    ["M9", 139.225, 239.227],
-    ["M9", 139.225, 245.227],
-    ["M9", 189.226, 233.227],
-    ["M9", 189.226, 239.227],
-    ["M9", 189.226, 245.227],
-    ["M9", 239.227, 233.227],
-    ["M9", 239.227, 239.227],
-    ["M9", 239.227, 245.227],
-    ["M9", 289.228, 233.227],
-    ["M9", 289.228, 239.227],
-    ["M9", 289.228, 245.227],
-    ["M9", 339.229, 233.227],
-    ["M9", 339.229, 239.227],
-    ["M9", 339.229, 245.227],
-    ["M9", 389.230, 233.227],
-    ["M9", 389.230, 239.227],
-    ["M9", 389.230, 245.227],
-    ["M9", 439.231, 233.227],
-    ["M9", 439.231, 239.227],
-    ["M9", 439.231, 245.227],
-    ["M9", 489.232, 233.227],
-    ["M9", 489.232, 239.227],
-    ["M9", 489.232, 245.227],
-    ["M9", 539.233, 233.227],
-    ["M9", 539.233, 239.227],
-    ["M9", 539.233, 245.227],
-    ["M9", 589.234, 233.227],
-    ["M9", 589.234, 239.227],
-    ["M9", 589.234, 245.227],
-    ["M9", 39.223, 283.228],
-    ["M9", 39.223, 289.228],
-    ["M9", 39.223, 295.228],
-    ["M9", 89.224, 283.228],
-    ["M9", 89.224, 289.228],
-    ["M9", 89.224, 295.228],
-    ["M9", 139.225, 283.228],
-    ["M9", 139.225, 289.228],
-    ["M9", 139.225, 295.228],
-    ["M9", 189.226, 283.228],
-    ["M9", 189.226, 289.228],
-    ["M9", 189.226, 295.228],
-    ["M9", 239.227, 283.228],
-    ["M9", 239.227, 289.228],
-    ["M9", 239.227, 295.228],
-    ["M9", 289.228, 283.228],
-    ["M9", 289.228, 289.228],
-    ["M9", 289.228, 295.228],
-    ["M9", 339.229, 283.228],
-    ["M9", 339.229, 289.228],
-    ["M9", 339.229, 295.228],
-    ["M9", 389.230, 283.228],
-    ["M9", 389.230, 289.228],
-    ["M9", 389.230, 295.228],
-    ["M9", 439.231, 283.228],
-    ["M9", 439.231, 289.228],
-    ["M9", 439.231, 295.228],
-    ["M9", 489.232, 283.228],
-    ["M9", 489.232, 289.228],
-    ["M9", 489.232, 295.228],
-    ["M9", 539.233, 283.228],
-    ["M9", 539.233, 289.228],
-    ["M9", 539.233, 295.228],
-    ["M9", 589.234, 283.228],
-    ["M9", 589.234, 289.228],
-    ["M9", 589.234, 295.228],
+    ["M9", 24.937, 19.795],
+    ["M9", 24.937, 25.795],
+    ["M9", 24.937, 31.795],
+    ["M9", 32.080, 19.795],
+    ["M9", 32.080, 25.795],
+    ["M9", 32.080, 31.795],
+    ["M9", 24.937, 119.795],
+    ["M9", 24.937, 125.795],
+    ["M9", 24.937, 131.795],
+    ["M9", 32.080, 119.795],
+    ["M9", 32.080, 125.795],
+    ["M9", 32.080, 131.795],
+    ["M9", 24.937, 219.795],
+    ["M9", 24.937, 225.795],
+    ["M9", 24.937, 231.795],
+    ["M9", 32.080, 219.795],
+    ["M9", 32.080, 225.795],
+    ["M9", 32.080, 231.795],
+    ["M9", 74.938, 69.795],
+    ["M9", 74.938, 75.795],
+    ["M9", 74.938, 81.795],
+    ["M9", 82.081, 69.795],
+    ["M9", 82.081, 75.795],
+    ["M9", 82.081, 81.795],
+    ["M9", 74.938, 169.795],
+    ["M9", 74.938, 175.795],
+    ["M9", 74.938, 181.795],
+    ["M9", 82.081, 169.795],
+    ["M9", 82.081, 175.795],
+    ["M9", 82.081, 181.795],
+    ["M9", 74.938, 269.795],
+    ["M9", 74.938, 275.795],
+    ["M9", 74.938, 281.795],
+    ["M9", 82.081, 269.795],
+    ["M9", 82.081, 275.795],
+    ["M9", 82.081, 281.795],
+    ["M9", 124.939, 19.795],
+    ["M9", 124.939, 25.795],
+    ["M9", 124.939, 31.795],
+    ["M9", 132.082, 19.795],
+    ["M9", 132.082, 25.795],
+    ["M9", 132.082, 31.795],
+    ["M9", 124.939, 119.795],
+    ["M9", 124.939, 125.795],
+    ["M9", 124.939, 131.795],
+    ["M9", 132.082, 119.795],
+    ["M9", 132.082, 125.795],
+    ["M9", 132.082, 131.795],
+    ["M9", 124.939, 219.795],
+    ["M9", 124.939, 225.795],
+    ["M9", 124.939, 231.795],
+    ["M9", 132.082, 219.795],
+    ["M9", 132.082, 225.795],
+    ["M9", 132.082, 231.795],
+    ["M9", 174.940, 69.795],
+    ["M9", 174.940, 75.795],
+    ["M9", 174.940, 81.795],
+    ["M9", 182.083, 69.795],
+    ["M9", 182.083, 75.795],
+    ["M9", 182.083, 81.795],
+    ["M9", 174.940, 169.795],
+    ["M9", 174.940, 175.795],
+    ["M9", 174.940, 181.795],
+    ["M9", 182.083, 169.795],
+    ["M9", 182.083, 175.795],
+    ["M9", 182.083, 181.795],
+    ["M9", 174.940, 269.795],
+    ["M9", 174.940, 275.795],
+    ["M9", 174.940, 281.795],
+    ["M9", 182.083, 269.795],
+    ["M9", 182.083, 275.795],
+    ["M9", 182.083, 281.795],
+    ["M9", 224.941, 19.795],
+    ["M9", 224.941, 25.795],
+    ["M9", 224.941, 31.795],
+    ["M9", 232.084, 19.795],
+    ["M9", 232.084, 25.795],
+    ["M9", 232.084, 31.795],
+    ["M9", 224.941, 119.795],
+    ["M9", 224.941, 125.795],
+    ["M9", 224.941, 131.795],
+    ["M9", 232.084, 119.795],
+    ["M9", 232.084, 125.795],
+    ["M9", 232.084, 131.795],
+    ["M9", 224.941, 219.795],
+    ["M9", 224.941, 225.795],
+    ["M9", 224.941, 231.795],
+    ["M9", 232.084, 219.795],
+    ["M9", 232.084, 225.795],
+    ["M9", 232.084, 231.795],
+    ["M9", 274.942, 69.795],
+    ["M9", 274.942, 75.795],
+    ["M9", 274.942, 81.795],
+    ["M9", 282.085, 69.795],
+    ["M9", 282.085, 75.795],
+    ["M9", 282.085, 81.795],
+    ["M9", 274.942, 169.795],
+    ["M9", 274.942, 175.795],
+    ["M9", 274.942, 181.795],
+    ["M9", 282.085, 169.795],
+    ["M9", 282.085, 175.795],
+    ["M9", 282.085, 181.795],
+    ["M9", 274.942, 269.795],
+    ["M9", 274.942, 275.795],
+    ["M9", 274.942, 281.795],
+    ["M9", 282.085, 269.795],
+    ["M9", 282.085, 275.795],
+    ["M9", 282.085, 281.795],
+    ["M9", 324.943, 19.795],
+    ["M9", 324.943, 25.795],
+    ["M9", 324.943, 31.795],
+    ["M9", 332.086, 19.795],
+    ["M9", 332.086, 25.795],
+    ["M9", 332.086, 31.795],
+    ["M9", 324.943, 119.795],
+    ["M9", 324.943, 125.795],
+    ["M9", 324.943, 131.795],
+    ["M9", 332.086, 119.795],
+    ["M9", 332.086, 125.795],
+    ["M9", 332.086, 131.795],
+    ["M9", 324.943, 219.795],
+    ["M9", 324.943, 225.795],
+    ["M9", 324.943, 231.795],
+    ["M9", 332.086, 219.795],
+    ["M9", 332.086, 225.795],
+    ["M9", 332.086, 231.795],
+    ["M9", 374.944, 69.795],
+    ["M9", 374.944, 75.795],
+    ["M9", 374.944, 81.795],
+    ["M9", 382.087, 69.795],
+    ["M9", 382.087, 75.795],
+    ["M9", 382.087, 81.795],
+    ["M9", 374.944, 169.795],
+    ["M9", 374.944, 175.795],
+    ["M9", 374.944, 181.795],
+    ["M9", 382.087, 169.795],
+    ["M9", 382.087, 175.795],
+    ["M9", 382.087, 181.795],
+    ["M9", 374.944, 269.795],
+    ["M9", 374.944, 275.795],
+    ["M9", 374.944, 281.795],
+    ["M9", 382.087, 269.795],
+    ["M9", 382.087, 275.795],
+    ["M9", 382.087, 281.795],
+    ["M9", 424.945, 19.795],
+    ["M9", 424.945, 25.795],
+    ["M9", 424.945, 31.795],
+    ["M9", 432.088, 19.795],
+    ["M9", 432.088, 25.795],
+    ["M9", 432.088, 31.795],
+    ["M9", 424.945, 119.795],
+    ["M9", 424.945, 125.795],
+    ["M9", 424.945, 131.795],
+    ["M9", 432.088, 119.795],
+    ["M9", 432.088, 125.795],
+    ["M9", 432.088, 131.795],
+    ["M9", 424.945, 219.795],
+    ["M9", 424.945, 225.795],
+    ["M9", 424.945, 231.795],
+    ["M9", 432.088, 219.795],
+    ["M9", 432.088, 225.795],
+    ["M9", 432.088, 231.795],
+    ["M9", 474.946, 69.795],
+    ["M9", 474.946, 75.795],
+    ["M9", 474.946, 81.795],
+    ["M9", 482.089, 69.795],
+    ["M9", 482.089, 75.795],
+    ["M9", 482.089, 81.795],
+    ["M9", 474.946, 169.795],
+    ["M9", 474.946, 175.795],
+    ["M9", 474.946, 181.795],
+    ["M9", 482.089, 169.795],
+    ["M9", 482.089, 175.795],
+    ["M9", 482.089, 181.795],
+    ["M9", 474.946, 269.795],
+    ["M9", 474.946, 275.795],
+    ["M9", 474.946, 281.795],
+    ["M9", 482.089, 269.795],
+    ["M9", 482.089, 275.795],
+    ["M9", 482.089, 281.795],
+    ["M9", 524.947, 19.795],
+    ["M9", 524.947, 25.795],
+    ["M9", 524.947, 31.795],
+    ["M9", 532.090, 19.795],
+    ["M9", 532.090, 25.795],
+    ["M9", 532.090, 31.795],
+    ["M9", 524.947, 119.795],
+    ["M9", 524.947, 125.795],
+    ["M9", 524.947, 131.795],
+    ["M9", 532.090, 119.795],
+    ["M9", 532.090, 125.795],
+    ["M9", 532.090, 131.795],
+    ["M9", 524.947, 219.795],
+    ["M9", 524.947, 225.795],
+    ["M9", 524.947, 231.795],
+    ["M9", 532.090, 219.795],
+    ["M9", 532.090, 225.795],
+    ["M9", 532.090, 231.795],
+    ["M9", 574.948, 69.795],
+    ["M9", 574.948, 75.795],
+    ["M9", 574.948, 81.795],
+    ["M9", 582.091, 69.795],
+    ["M9", 582.091, 75.795],
+    ["M9", 582.091, 81.795],
+    ["M9", 574.948, 169.795],
+    ["M9", 574.948, 175.795],
+    ["M9", 574.948, 181.795],
+    ["M9", 582.091, 169.795],
+    ["M9", 582.091, 175.795],
+    ["M9", 582.091, 181.795],
+    ["M9", 574.948, 269.795],
+    ["M9", 574.948, 275.795],
+    ["M9", 574.948, 281.795],
+    ["M9", 582.091, 269.795],
+    ["M9", 582.091, 275.795],
+    ["M9", 582.091, 281.795],
 ]
 sources.VSS = [
-    ["M9", 14.223, 8.223],
-    ["M9", 14.223, 14.223],
-    ["M9", 14.223, 20.223],
-    ["M9", 64.224, 8.223],
-    ["M9", 64.224, 14.223],
-    ["M9", 64.224, 20.223],
-    ["M9", 114.225, 8.223],
-    ["M9", 114.225, 14.223],
-    ["M9", 114.225, 20.223],
-    ["M9", 164.226, 8.223],
-    ["M9", 164.226, 14.223],
-    ["M9", 164.226, 20.223],
-    ["M9", 214.227, 8.223],
-    ["M9", 214.227, 14.223],
-    ["M9", 214.227, 20.223],
-    ["M9", 264.228, 8.223],
-    ["M9", 264.228, 14.223],
-    ["M9", 264.228, 20.223],
-    ["M9", 314.229, 8.223],
-    ["M9", 314.229, 14.223],
-    ["M9", 314.229, 20.223],
-    ["M9", 364.230, 8.223],
-    ["M9", 364.230, 14.223],
-    ["M9", 364.230, 20.223],
-    ["M9", 414.231, 8.223],
-    ["M9", 414.231, 14.223],
-    ["M9", 414.231, 20.223],
-    ["M9", 464.232, 8.223],
-    ["M9", 464.232, 14.223],
-    ["M9", 464.232, 20.223],
-    ["M9", 514.233, 8.223],
-    ["M9", 514.233, 14.223],
-    ["M9", 514.233, 20.223],
-    ["M9", 564.234, 8.223],
-    ["M9", 564.234, 14.223],
-    ["M9", 564.234, 20.223],
-    ["M9", 14.223, 58.224],
-    ["M9", 14.223, 64.224],
-    ["M9", 14.223, 70.224],
-    ["M9", 64.224, 58.224],
-    ["M9", 64.224, 64.224],
-    ["M9", 64.224, 70.224],
-    ["M9", 114.225, 58.224],
-    ["M9", 114.225, 64.224],
-    ["M9", 114.225, 70.224],
-    ["M9", 164.226, 58.224],
-    ["M9", 164.226, 64.224],
-    ["M9", 164.226, 70.224],
-    ["M9", 214.227, 58.224],
-    ["M9", 214.227, 64.224],
-    ["M9", 214.227, 70.224],
-    ["M9", 264.228, 58.224],
-    ["M9", 264.228, 64.224],
-    ["M9", 264.228, 70.224],
-    ["M9", 314.229, 58.224],
-    ["M9", 314.229, 64.224],
-    ["M9", 314.229, 70.224],
-    ["M9", 364.230, 58.224],
-    ["M9", 364.230, 64.224],
-    ["M9", 364.230, 70.224],
-    ["M9", 414.231, 58.224],
-    ["M9", 414.231, 64.224],
-    ["M9", 414.231, 70.224],
-    ["M9", 464.232, 58.224],
-    ["M9", 464.232, 64.224],
-    ["M9", 464.232, 70.224],
-    ["M9", 514.233, 58.224],
-    ["M9", 514.233, 64.224],
-    ["M9", 514.233, 70.224],
-    ["M9", 564.234, 58.224],
-    ["M9", 564.234, 64.224],
-    ["M9", 564.234, 70.224],
-    ["M9", 14.223, 108.225],
-    ["M9", 14.223, 114.225],
-    ["M9", 14.223, 120.225],
-    ["M9", 64.224, 108.225],
-    ["M9", 64.224, 114.225],
-    ["M9", 64.224, 120.225],
-    ["M9", 114.225, 108.225],
-    ["M9", 114.225, 114.225],
-    ["M9", 114.225, 120.225],
-    ["M9", 164.226, 108.225],
-    ["M9", 164.226, 114.225],
-    ["M9", 164.226, 120.225],
-    ["M9", 214.227, 108.225],
-    ["M9", 214.227, 114.225],
-    ["M9", 214.227, 120.225],
-    ["M9", 264.228, 108.225],
-    ["M9", 264.228, 114.225],
-    ["M9", 264.228, 120.225],
-    ["M9", 314.229, 108.225],
-    ["M9", 314.229, 114.225],
-    ["M9", 314.229, 120.225],
-    ["M9", 364.230, 108.225],
-    ["M9", 364.230, 114.225],
-    ["M9", 364.230, 120.225],
-    ["M9", 414.231, 108.225],
-    ["M9", 414.231, 114.225],
-    ["M9", 414.231, 120.225],
-    ["M9", 464.232, 108.225],
-    ["M9", 464.232, 114.225],
-    ["M9", 464.232, 120.225],
-    ["M9", 514.233, 108.225],
-    ["M9", 514.233, 114.225],
-    ["M9", 514.233, 120.225],
-    ["M9", 564.234, 108.225],
-    ["M9", 564.234, 114.225],
-    ["M9", 564.234, 120.225],
-    ["M9", 14.223, 158.226],
-    ["M9", 14.223, 164.226],
-    ["M9", 14.223, 170.226],
-    ["M9", 64.224, 158.226],
-    ["M9", 64.224, 164.226],
-    ["M9", 64.224, 170.226],
-    ["M9", 114.225, 158.226],
-    ["M9", 114.225, 164.226],
-    ["M9", 114.225, 170.226],
-    ["M9", 164.226, 158.226],
-    ["M9", 164.226, 164.226],
-    ["M9", 164.226, 170.226],
-    ["M9", 214.227, 158.226],
-    ["M9", 214.227, 164.226],
-    ["M9", 214.227, 170.226],
-    ["M9", 264.228, 158.226],
-    ["M9", 264.228, 164.226],
-    ["M9", 264.228, 170.226],
-    ["M9", 314.229, 158.226],
-    ["M9", 314.229, 164.226],
-    ["M9", 314.229, 170.226],
-    ["M9", 364.230, 158.226],
-    ["M9", 364.230, 164.226],
-    ["M9", 364.230, 170.226],
-    ["M9", 414.231, 158.226],
-    ["M9", 414.231, 164.226],
-    ["M9", 414.231, 170.226],
-    ["M9", 464.232, 158.226],
-    ["M9", 464.232, 164.226],
-    ["M9", 464.232, 170.226],
-    ["M9", 514.233, 158.226],
-    ["M9", 514.233, 164.226],
-    ["M9", 514.233, 170.226],
-    ["M9", 564.234, 158.226],
-    ["M9", 564.234, 164.226],
-    ["M9", 564.234, 170.226],
-    ["M9", 14.223, 208.227],
-    ["M9", 14.223, 214.227],
-    ["M9", 14.223, 220.227],
-    ["M9", 64.224, 208.227],
-    ["M9", 64.224, 214.227],
-    ["M9", 64.224, 220.227],
-    ["M9", 114.225, 208.227],
-    ["M9", 114.225, 214.227],
-    ["M9", 114.225, 220.227],
-    ["M9", 164.226, 208.227],
-    ["M9", 164.226, 214.227],
-    ["M9", 164.226, 220.227],
-    ["M9", 214.227, 208.227],
-    ["M9", 214.227, 214.227],
-    ["M9", 214.227, 220.227],
-    ["M9", 264.228, 208.227],
-    ["M9", 264.228, 214.227],
-    ["M9", 264.228, 220.227],
-    ["M9", 314.229, 208.227],
-    ["M9", 314.229, 214.227],
-    ["M9", 314.229, 220.227],
-    ["M9", 364.230, 208.227],
-    ["M9", 364.230, 214.227],
-    ["M9", 364.230, 220.227],
-    ["M9", 414.231, 208.227],
-    ["M9", 414.231, 214.227],
-    ["M9", 414.231, 220.227],
-    ["M9", 464.232, 208.227],
-    ["M9", 464.232, 214.227],
-    ["M9", 464.232, 220.227],
-    ["M9", 514.233, 208.227],
-    ["M9", 514.233, 214.227],
-    ["M9", 514.233, 220.227],
-    ["M9", 564.234, 208.227],
-    ["M9", 564.234, 214.227],
-    ["M9", 564.234, 220.227],
-    ["M9", 14.223, 258.228],
-    ["M9", 14.223, 264.228],
-    ["M9", 14.223, 270.228],
-    ["M9", 64.224, 258.228],
-    ["M9", 64.224, 264.228],
-    ["M9", 64.224, 270.228],
-    ["M9", 114.225, 258.228],
-    ["M9", 114.225, 264.228],
-    ["M9", 114.225, 270.228],
-    ["M9", 164.226, 258.228],
-    ["M9", 164.226, 264.228],
-    ["M9", 164.226, 270.228],
-    ["M9", 214.227, 258.228],
-    ["M9", 214.227, 264.228],
-    ["M9", 214.227, 270.228],
-    ["M9", 264.228, 258.228],
-    ["M9", 264.228, 264.228],
-    ["M9", 264.228, 270.228],
-    ["M9", 314.229, 258.228],
-    ["M9", 314.229, 264.228],
-    ["M9", 314.229, 270.228],
-    ["M9", 364.230, 258.228],
-    ["M9", 364.230, 264.228],
-    ["M9", 364.230, 270.228],
-    ["M9", 414.231, 258.228],
-    ["M9", 414.231, 264.228],
-    ["M9", 414.231, 270.228],
-    ["M9", 464.232, 258.228],
-    ["M9", 464.232, 264.228],
-    ["M9", 464.232, 270.228],
-    ["M9", 514.233, 258.228],
-    ["M9", 514.233, 264.228],
-    ["M9", 514.233, 270.228],
-    ["M9", 564.234, 258.228],
-    ["M9", 564.234, 264.228],
-    ["M9", 564.234, 270.228],
+    ["M9", 21.366, 69.795],
+    ["M9", 21.366, 75.795],
+    ["M9", 21.366, 81.795],
+    ["M9", 28.509, 69.795],
+    ["M9", 28.509, 75.795],
+    ["M9", 28.509, 81.795],
+    ["M9", 21.366, 169.795],
+    ["M9", 21.366, 175.795],
+    ["M9", 21.366, 181.795],
+    ["M9", 28.509, 169.795],
+    ["M9", 28.509, 175.795],
+    ["M9", 28.509, 181.795],
+    ["M9", 21.366, 269.795],
+    ["M9", 21.366, 275.795],
+    ["M9", 21.366, 281.795],
+    ["M9", 28.509, 269.795],
+    ["M9", 28.509, 275.795],
+    ["M9", 28.509, 281.795],
+    ["M9", 71.367, 19.795],
+    ["M9", 71.367, 25.795],
+    ["M9", 71.367, 31.795],
+    ["M9", 78.510, 19.795],
+    ["M9", 78.510, 25.795],
+    ["M9", 78.510, 31.795],
+    ["M9", 71.367, 119.795],
+    ["M9", 71.367, 125.795],
+    ["M9", 71.367, 131.795],
+    ["M9", 78.510, 119.795],
+    ["M9", 78.510, 125.795],
+    ["M9", 78.510, 131.795],
+    ["M9", 71.367, 219.795],
+    ["M9", 71.367, 225.795],
+    ["M9", 71.367, 231.795],
+    ["M9", 78.510, 219.795],
+    ["M9", 78.510, 225.795],
+    ["M9", 78.510, 231.795],
+    ["M9", 121.368, 69.795],
+    ["M9", 121.368, 75.795],
+    ["M9", 121.368, 81.795],
+    ["M9", 128.511, 69.795],
+    ["M9", 128.511, 75.795],
+    ["M9", 128.511, 81.795],
+    ["M9", 121.368, 169.795],
+    ["M9", 121.368, 175.795],
+    ["M9", 121.368, 181.795],
+    ["M9", 128.511, 169.795],
+    ["M9", 128.511, 175.795],
+    ["M9", 128.511, 181.795],
+    ["M9", 121.368, 269.795],
+    ["M9", 121.368, 275.795],
+    ["M9", 121.368, 281.795],
+    ["M9", 128.511, 269.795],
+    ["M9", 128.511, 275.795],
+    ["M9", 128.511, 281.795],
+    ["M9", 171.369, 19.795],
+    ["M9", 171.369, 25.795],
+    ["M9", 171.369, 31.795],
+    ["M9", 178.512, 19.795],
+    ["M9", 178.512, 25.795],
+    ["M9", 178.512, 31.795],
+    ["M9", 171.369, 119.795],
+    ["M9", 171.369, 125.795],
+    ["M9", 171.369, 131.795],
+    ["M9", 178.512, 119.795],
+    ["M9", 178.512, 125.795],
+    ["M9", 178.512, 131.795],
+    ["M9", 171.369, 219.795],
+    ["M9", 171.369, 225.795],
+    ["M9", 171.369, 231.795],
+    ["M9", 178.512, 219.795],
+    ["M9", 178.512, 225.795],
+    ["M9", 178.512, 231.795],
+    ["M9", 221.370, 69.795],
+    ["M9", 221.370, 75.795],
+    ["M9", 221.370, 81.795],
+    ["M9", 228.513, 69.795],
+    ["M9", 228.513, 75.795],
+    ["M9", 228.513, 81.795],
+    ["M9", 221.370, 169.795],
+    ["M9", 221.370, 175.795],
+    ["M9", 221.370, 181.795],
+    ["M9", 228.513, 169.795],
+    ["M9", 228.513, 175.795],
+    ["M9", 228.513, 181.795],
+    ["M9", 221.370, 269.795],
+    ["M9", 221.370, 275.795],
+    ["M9", 221.370, 281.795],
+    ["M9", 228.513, 269.795],
+    ["M9", 228.513, 275.795],
+    ["M9", 228.513, 281.795],
+    ["M9", 271.371, 19.795],
+    ["M9", 271.371, 25.795],
+    ["M9", 271.371, 31.795],
+    ["M9", 278.514, 19.795],
+    ["M9", 278.514, 25.795],
+    ["M9", 278.514, 31.795],
+    ["M9", 271.371, 119.795],
+    ["M9", 271.371, 125.795],
+    ["M9", 271.371, 131.795],
+    ["M9", 278.514, 119.795],
+    ["M9", 278.514, 125.795],
+    ["M9", 278.514, 131.795],
+    ["M9", 271.371, 219.795],
+    ["M9", 271.371, 225.795],
+    ["M9", 271.371, 231.795],
+    ["M9", 278.514, 219.795],
+    ["M9", 278.514, 225.795],
+    ["M9", 278.514, 231.795],
+    ["M9", 321.372, 69.795],
+    ["M9", 321.372, 75.795],
+    ["M9", 321.372, 81.795],
+    ["M9", 328.515, 69.795],
+    ["M9", 328.515, 75.795],
+    ["M9", 328.515, 81.795],
+    ["M9", 321.372, 169.795],
+    ["M9", 321.372, 175.795],
+    ["M9", 321.372, 181.795],
+    ["M9", 328.515, 169.795],
+    ["M9", 328.515, 175.795],
+    ["M9", 328.515, 181.795],
+    ["M9", 321.372, 269.795],
+    ["M9", 321.372, 275.795],
+    ["M9", 321.372, 281.795],
+    ["M9", 328.515, 269.795],
+    ["M9", 328.515, 275.795],
+    ["M9", 328.515, 281.795],
+    ["M9", 371.373, 19.795],
+    ["M9", 371.373, 25.795],
+    ["M9", 371.373, 31.795],
+    ["M9", 378.516, 19.795],
+    ["M9", 378.516, 25.795],
+    ["M9", 378.516, 31.795],
+    ["M9", 371.373, 119.795],
+    ["M9", 371.373, 125.795],
+    ["M9", 371.373, 131.795],
+    ["M9", 378.516, 119.795],
+    ["M9", 378.516, 125.795],
+    ["M9", 378.516, 131.795],
+    ["M9", 371.373, 219.795],
+    ["M9", 371.373, 225.795],
+    ["M9", 371.373, 231.795],
+    ["M9", 378.516, 219.795],
+    ["M9", 378.516, 225.795],
+    ["M9", 378.516, 231.795],
+    ["M9", 421.374, 69.795],
+    ["M9", 421.374, 75.795],
+    ["M9", 421.374, 81.795],
+    ["M9", 428.517, 69.795],
+    ["M9", 428.517, 75.795],
+    ["M9", 428.517, 81.795],
+    ["M9", 421.374, 169.795],
+    ["M9", 421.374, 175.795],
+    ["M9", 421.374, 181.795],
+    ["M9", 428.517, 169.795],
+    ["M9", 428.517, 175.795],
+    ["M9", 428.517, 181.795],
+    ["M9", 421.374, 269.795],
+    ["M9", 421.374, 275.795],
+    ["M9", 421.374, 281.795],
+    ["M9", 428.517, 269.795],
+    ["M9", 428.517, 275.795],
+    ["M9", 428.517, 281.795],
+    ["M9", 471.375, 19.795],
+    ["M9", 471.375, 25.795],
+    ["M9", 471.375, 31.795],
+    ["M9", 478.518, 19.795],
+    ["M9", 478.518, 25.795],
+    ["M9", 478.518, 31.795],
+    ["M9", 471.375, 119.795],
+    ["M9", 471.375, 125.795],
+    ["M9", 471.375, 131.795],
+    ["M9", 478.518, 119.795],
+    ["M9", 478.518, 125.795],
+    ["M9", 478.518, 131.795],
+    ["M9", 471.375, 219.795],
+    ["M9", 471.375, 225.795],
+    ["M9", 471.375, 231.795],
+    ["M9", 478.518, 219.795],
+    ["M9", 478.518, 225.795],
+    ["M9", 478.518, 231.795],
+    ["M9", 521.376, 69.795],
+    ["M9", 521.376, 75.795],
+    ["M9", 521.376, 81.795],
+    ["M9", 528.519, 69.795],
+    ["M9", 528.519, 75.795],
+    ["M9", 528.519, 81.795],
+    ["M9", 521.376, 169.795],
+    ["M9", 521.376, 175.795],
+    ["M9", 521.376, 181.795],
+    ["M9", 528.519, 169.795],
+    ["M9", 528.519, 175.795],
+    ["M9", 528.519, 181.795],
+    ["M9", 521.376, 269.795],
+    ["M9", 521.376, 275.795],
+    ["M9", 521.376, 281.795],
+    ["M9", 528.519, 269.795],
+    ["M9", 528.519, 275.795],
+    ["M9", 528.519, 281.795],
+    ["M9", 571.377, 19.795],
+    ["M9", 571.377, 25.795],
+    ["M9", 571.377, 31.795],
+    ["M9", 578.520, 19.795],
+    ["M9", 578.520, 25.795],
+    ["M9", 578.520, 31.795],
+    ["M9", 571.377, 119.795],
+    ["M9", 571.377, 125.795],
+    ["M9", 571.377, 131.795],
+    ["M9", 578.520, 119.795],
+    ["M9", 578.520, 125.795],
+    ["M9", 578.520, 131.795],
+    ["M9", 571.377, 219.795],
+    ["M9", 571.377, 225.795],
+    ["M9", 571.377, 231.795],
+    ["M9", 578.520, 219.795],
+    ["M9", 578.520, 225.795],
+    ["M9", 578.520, 231.795],
 ]
