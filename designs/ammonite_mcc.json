@@ -84,19 +84,16 @@
     "plusargs": [
       "+test=sustained",
       "+test=single",
-      "+test=readback_stall",
+      "+test=readback_stall,readback_stream",
       "+test=back_to_back",
       "+test=resets",
       "+test=reset_all +verilator+rand+reset+2",
       "+test=tap +mem_fault0=stuck1:u_part0.g_bank[4]:45:17 +mem_fault1=flip:u_part3.g_bank[6]:100:40:12:9 +mem_fault2=stuck0:u_part5.u_result:200:63 +mem_fault3=force1:u_part6.u_result:31:0:230:50",
-      "+test=mbist",
+      "+test=mbist,tap_update",
       "+test=shift",
-      "+test=stray_symbol",
+      "+test=stray_symbol,early_symbol",
       "+test=illegal_config",
-      "+test=solve_readback",
-      "+test=readback_stream",
-      "+test=early_symbol",
-      "+test=tap_update"
+      "+test=solve_readback"
     ]
   },
   "spec": "doc/spec.rst",

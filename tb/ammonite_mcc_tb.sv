@@ -2540,6 +2540,7 @@ module ammonite_mcc_tb;
     int idle;
     int limit;
     int segment;
+    logic [31:0] status_before;
     int reading;
     int unread;
     load_run(0, "sustained", "");
@@ -2578,6 +2579,8 @@ module ammonite_mcc_tb;
                    limit));
 
     // Read back from the 20th beat of the stream on
+    // Count runs from those before this test, since a run may hold several tests
+    apb_read(ADDR_STATUS, status_before);
     begin_group(1);
     start_run(0);
     while (!(stream_index == 0 && beat_index >= 20)) begin
@@ -2637,7 +2640,7 @@ module ammonite_mcc_tb;
       fail("the stream ended before the readbacks were done");
     end
     wait_streams();
-    expect_idle(1, "after the run with readbacks");
+    expect_idle(int'(status_before[31:16]) + 1, "after the run with readbacks");
 
     // Each word read during the stream must be the one that the memory holds
     for (int i = 0; i < STREAM_READBACKS; i++) begin
@@ -2910,12 +2913,60 @@ module ammonite_mcc_tb;
     fail($sformatf("watchdog expired after %0.0f us", watchdog_us));
   end
 
+  // Watchdog time of one test
+  function automatic real test_watchdog_us(string name);
+    case (name)
+      "single":         return 400.0;
+      "back_to_back":   return 400.0;
+      "resets":         return 500.0;
+      "reset_all":      return 400.0;
+      "solve_readback": return 400.0;
+      "tap":            return 100.0;
+      "mbist":          return 200.0;
+      default:          return 250.0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "sustained":       test_sustained();
+      "single":          test_single();
+      "readback_stall":  test_readback_stall();
+      "back_to_back":    test_back_to_back();
+      "resets":          test_resets();
+      "reset_all":       test_reset_all();
+      "tap":             test_tap();
+      "mbist":           test_mbist();
+      "shift":           test_shift();
+      "stray_symbol":    test_stray_symbol();
+      "illegal_config":  test_illegal_config();
+      "solve_readback":  test_solve_readback();
+      "readback_stream": test_readback_stream();
+      "early_symbol":    test_early_symbol();
+      "tap_update":      test_tap_update();
+      default:           fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // A run takes one test, or several in turn from one power-up when the
+  // names are joined by commas
   initial begin : main
     bit ok;
     int seed;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "sustained";
+    string tests;
+    string names[$];
+    int start;
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "sustained";
     end
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test_name = names[0];
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 0.943;
     end
@@ -2925,16 +2976,10 @@ module ammonite_mcc_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    case (test_name)
-      "single":         watchdog_us = 400.0;
-      "back_to_back":   watchdog_us = 400.0;
-      "resets":         watchdog_us = 500.0;
-      "reset_all":      watchdog_us = 400.0;
-      "solve_readback": watchdog_us = 400.0;
-      "tap":            watchdog_us = 100.0;
-      "mbist":          watchdog_us = 200.0;
-      default:          watchdog_us = 250.0;
-    endcase
+    watchdog_us = 0.0;
+    foreach (names[i]) begin
+      watchdog_us += test_watchdog_us(names[i]);
+    end
     note($sformatf("clk_core period %0.3f ns, watchdog %0.0f us", core_period_ns, watchdog_us));
 
     read_planted_faults();
@@ -2949,24 +2994,11 @@ module ammonite_mcc_tb;
       power_up();
     end
 
-    case (test_name)
-      "sustained":      test_sustained();
-      "single":         test_single();
-      "readback_stall": test_readback_stall();
-      "back_to_back":   test_back_to_back();
-      "resets":         test_resets();
-      "reset_all":      test_reset_all();
-      "tap":            test_tap();
-      "mbist":          test_mbist();
-      "shift":          test_shift();
-      "stray_symbol":   test_stray_symbol();
-      "illegal_config": test_illegal_config();
-      "solve_readback": test_solve_readback();
-      "readback_stream": test_readback_stream();
-      "early_symbol":   test_early_symbol();
-      "tap_update":     test_tap_update();
-      default:          fail({"unknown test ", test_name});
-    endcase
+    foreach (names[i]) begin
+      test_name = names[i];
+      run_test(test_name);
+      note("checks passed");
+    end
 
     note("all checks passed");
     $display("BENCH PASS");
