@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top bench drives ``ammonite_mcc`` through its ports alone, from a reference model's vectors, and checks every outcome against the specification. Each bench run is one entry of the design's plusargs list, and you run them all with ``make bench``. A run passes when its last line is ``BENCH PASS``. A wrong outcome prints ``BENCH FAIL`` with the message given in the tables below and ends the run.
+The top bench drives ``ammonite_mcc`` through its ports alone, from a reference model's vectors, and checks every outcome against the specification. Each bench run is one entry of the design's plusargs list, and you run them all with ``make bench``. A run takes one test, or several joined by commas, which run in turn from one power-up. A run passes when its last line is ``BENCH PASS``. A wrong outcome prints ``BENCH FAIL`` with the message given in the tables below and ends the run.
 
 Some checks watch every run. Outside test mode, every falling edge of ``rst_n`` must take ``in_ready`` and ``coef_valid`` low at once, and they and ``pilot_strobe`` must stay low on every later ``clk_core`` edge of the reset. Every APB transfer that needs the core (a write to a writable register, or a read of ``STATUS`` or ``RB_*``) fails if ``apb_pready`` rises while ``rst_n`` has been low since the transfer began.
 
@@ -128,15 +128,15 @@ Other requirements
      - ``instruction register captured %b, expected xx01``
    * - Host readback against the coefficient stream
      - The sustained case's coefficients are streamed at 96 PRBs with calibration point ``k`` at PRB ``3k+1``, so the stream reads the same two partitions for three PRBs at a time. The bench interpolates the expected stream itself, once its interpolation has given the case's own stream. Readbacks at idle are timed first. From beat 20 of the stream on, a result word and a spectra word of a partition that the stream is reading, and of one that it is not, must each show ``DONE`` within the idle time plus 64 cycles. A second ``RB_ADDR`` write behind a pending one must end within that time too. Every stream beat must match, and every word must equal the same word read at idle after the run.
-     - ``+test=readback_stream``
+     - ``+test=readback_stall,readback_stream``
      - ``... was not done %0d cycles after the RB_ADDR write, and RB_STATUS showed DONE after %0d cycles``, ``an RB_ADDR write behind a pending readback held apb_pready low for %0d cycles``, ``coefficient stream differs from the model``
    * - A symbol whose ``in_first`` beat comes before the first strobe
      - A first pass finds the ``clk_core`` edge E at which ``pilot_strobe`` rises for the first strobe after a 16-cycle core reset, with ``HOLDOFF`` 600 in single-antenna mode. Each later pass repeats the reset and sends a symbol whose ``in_first`` beat transfers at edge E-2, E-1 or E, with the run's 64 symbols back to back behind it. A symbol before E must be discarded, and the one at E is symbol 0. The pass at E-1 checks every readback word and the whole stream against the model, and the other two passes the first two words that are final after symbol 31.
-     - ``+test=early_symbol``
+     - ``+test=stray_symbol,early_symbol``
      - ``during the measurement: readback of ... gave ..., expected ...``, ``coefficient stream differs from the model``, ``the first pilot strobe rose %0d edges after the release, and %0d in the first pass``
    * - Updates of the TAP on the falling edge of ``tck``
      - The MBIST start bit is shifted in with ``trst_n`` 8 ns and 18 ns after the falling edge in Update-DR, and once with ``tck`` stopped low after that edge. Each time a readback must wait for March C-, so it ends 2,560 cycles or more after the edge. SCAN is shifted in with ``tck`` stopped low after the falling edge in Update-IR, and with ``clk_core`` stopped ``rst_n`` must then leave ``in_ready`` high, as test mode gives. Test-Logic-Reset reached through TMS must clear the start and done bits and end test mode.
-     - ``+test=tap_update``
+     - ``+test=mbist,tap_update``
      - ``a readback after trst_n ended %0d cycles after the falling edge in Update-DR, before March C- could end, so no test ran``, ``rst_n took in_ready low with tck stopped after the falling edge in Update-IR, so SCAN's test mode was not applied there``, ``MBIST register captured %05h after Test-Logic-Reset through TMS, expected start and done clear``
 
 Open items
