@@ -323,6 +323,51 @@ Each row is one run of a level's flow. Slack is at the slow corner (SS, 0.63 V, 
      - 12,884 (reserve only)
      - 0
      - 39,750 cells, hold buffers 5.09%, SLVT 6.6% of area, 1,036 spare cells
+   * - r26a
+     - ``ammonite_mcc``
+     - GDS, sign-off slack, electrical and clocks
+     - -66.9 (``coef_ready`` to an idle clock gate copy)
+     - -83.0
+     - +5.8
+     - reserve only
+     - 0
+     - 40,027 cells, hold buffers 4.97%
+   * - r26b
+     - ``ammonite_mcc``
+     - GDS, sign-off slack, electrical and clocks (clocks open: port skew 48.7 ps at FF)
+     - +5.0
+     - 0
+     - +4.1
+     - reserve only
+     - 0
+     - placed again, with ``in_ready``'s register at its pin
+   * - r26c
+     - ``ammonite_mcc``
+     - GDS, sign-off slack and clocks (hold -2.0 ps at FF, ``coef_ready``)
+     - 0 (a borrowing lockup latch)
+     - 0
+     - -2.0
+     - reserve only
+     - 0
+     - r26b's placement
+   * - r26
+     - ``mcc_part``
+     - whole sign-off, SIGNOFF PASS (r25's layout rebuilt)
+     - +37.5
+     - 0
+     - +9.7
+     - 1 (reserve only)
+     - 0
+     - 41,034 cells, 54.1%, hold buffers 6.12%, 350 spare cells
+   * - r26
+     - ``ammonite_mcc``
+     - whole sign-off, SIGNOFF PASS
+     - 0 (a borrowing lockup latch; +11.3 otherwise)
+     - 0
+     - +5.9
+     - 8,729 (reserve only)
+     - 0
+     - 40,588 cells, hold buffers 5.12%, SLVT 6.6% of area
 
 Records
 -------
@@ -331,6 +376,11 @@ Records
    :glob:
 
    r*
+
+Run r26
+-------
+
+Run r26 laid out the top again for three repairs of its RTL: host readbacks during the coefficient stream, the symbol one edge before the first strobe, and the TAP's update edge. The partition's layout is run r25's, rebuilt to the byte. Three trial layouts of the top, each judged by sign-off's slack, electrical and clock checks, found an idle clock gate copy, the port registers' skew at FF and a narrow hold window at ``coef_ready``, and the fourth signed off. Both levels' whole runs gave SIGNOFF PASS with the drop on one bump array at a 50 um pitch and the shift power over the shift itself, and are recorded in ``signoff.csv``. See ``r26_rtl_repairs.rst``.
 
 Run r25
 -------
