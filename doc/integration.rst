@@ -3,12 +3,12 @@ Integration notes
 
 AMMONITE-MCC reaches the chip as one hard block, ``ammonite_mcc``, in ASAP7 at 1.06 GHz (943 ps). It contains eight copies of the hardened partition ``mcc_part`` with 72 SRAM macros, and the top's own ingress pipeline, pilot sequencer, coefficient interpolation, APB register file, TAP and test control. Its function, ports and registers are described in the specification and in the interface description, and this page adds what you need to place, connect, time, power and test the block.
 
-The layouts described below are those of run r25, which added clusters of spare cells to both levels for metal-only changes (see Spare cells and metal-only changes). The partition was laid out again from its unchanged netlist. The partition's new views gave the top a new synthesized netlist, which was placed, routed and repaired afresh. Tables that name run r23c or r24b give figures of the earlier top that were not measured again on run r25, and tables that name run r21 those of the earlier partition; the outline, the partitions' placement, the pins and the supply grid did not change. Each table names its run and its source.
+The layouts described below are those of run r26. The top was laid out again for three repairs of its RTL, with run r25's clusters of spare cells (see Spare cells and metal-only changes), and the partition is run r25's layout, rebuilt to the byte. Tables that name run r23c or r24b give figures of the earlier top that were not measured again, and tables that name run r21 those of the earlier partition; the outline, the partitions' placement, the pins and the supply grid did not change. Each table names its run and its source.
 
-Status of run r25
+Status of run r26
 -----------------
 
-The partition of run r25 is signed off. The top of run r25 is not: its whole sign-off leaves two checks open, listed in ``signoff/pending`` with the project's own items, and the work on them goes on. Release 1.1 (commit 1b38fa1) holds the signed-off top of run r23c and the partition of run r21 without spare cells, and the views in ``handoff/`` at the current commit are those of run r25.
+Both levels of run r26 are signed off. Release 1.1 (commit 1b38fa1) holds the signed-off top of run r23c and the partition of run r21 without spare cells, and the views in ``handoff/`` at the current commit are those of run r26.
 
 .. list-table:: Sign-off of the current layouts
    :header-rows: 1
@@ -18,13 +18,13 @@ The partition of run r25 is signed off. The top of run r25 is not: its whole sig
      - Verdict
      - Open items
    * - ``mcc_part``
-     - SIGNOFF PASS in the whole run of r25, 29 checks passing, every check of all three modes at SS, TT and FF, with the spare cells in
+     - SIGNOFF PASS in the whole run of r26, 29 checks passing, every check of all three modes at SS, TT and FF, with the spare cells in
      - none
    * - ``ammonite_mcc``
-     - SIGNOFF FAIL in the whole run of r25, 28 checks passing, slack in every mode and corner, DRC, LVS, equivalence and the drop among them
-     - one pin over the slew limit at SS (334.8 ps against 320 ps), and the port registers' skew at FF in function (50.0 ps against 47.15 ps, ingress registers along the north strip)
+     - SIGNOFF PASS in the whole run of r26, 30 checks passing, slack in every mode and corner, DRC, LVS, equivalence and the drop among them
+     - none in sign-off; the project's own items are in ``signoff/pending``
 
-Of the project's own checks on the r25 layouts, scan shift of every chain, the top's chain check, the four-state reset check, MBIST with and without planted faults, the column clock simulation, the cell shares, utilization and channels, the spare check and flat timing in function at SS and TT pass. The timed test clock and scan sequence simulations each fail one check, group 1's shift-clock step at SS (3.765 ns against at most 3.75 ns), and ``in_ready``'s port path is 189.2 um against 140 um.Flat timing of the other modes and corners, the stagger offsets in flat timing and the spread drop check had not finished when these notes were written.
+Of the project's own checks on the r26 layouts, scan shift of every chain, the top's chain check, the four-state reset check, MBIST with and without planted faults, the column clock simulation, the timed test clock and scan sequence simulations, flat timing of every mode and corner, the stagger offsets, the cell shares, utilization and channels, the port paths and the partition's spare check pass. The top's spare check finds repair buffers beside the west edge 55.6 um from a cluster against 40 um, and the own drop check reads 2.196% on VDD and 2.169% on VSS at the burst workload against the top's 2.0% share, at the die's corners (see Supplies and IR drop). Both are listed in ``signoff/pending``.
 
 Outline and layers
 ------------------
@@ -439,7 +439,7 @@ Supplies and IR drop
 
 The block has one supply domain, ``VDD`` and ``VSS``, and no pads. The supply pins are the top's M9 straps, where the bumps land.
 
-.. list-table:: Supply pins and bumps of run r23c (final DEF, bump feed points)
+.. list-table:: Supply pins and bumps of run r26 (final DEF, bump feed points)
    :header-rows: 1
    :widths: 28 72
 
@@ -451,22 +451,22 @@ The block has one supply domain, ``VDD`` and ``VSS``, and no pads. The supply pi
      - 2 um wide, one every 7.143 um a rail, across the die
    * - M7 straps
      - 0.544 um wide, 217 a rail, one every 2.76 um a rail, halfway between the other rail's, centres from x = 2.632 um (VDD) and 1.252 um (VSS), across the die
-   * - Bump pitch
-     - 50 um a rail (50.001 um, seven strap pitches), the other rail half a pitch on in x and y, 16 um pads
+   * - Bump array
+     - one array of 12 columns and 6 rows at a 50 um pitch, 16 um pads, centres at x = 25.105 to 575.105 um and y = 25.795 to 275.795 um
    * - VDD bumps
-     - 72, at x = 39.223 to 589.234 um (12 columns) and y = 39.223 to 289.228 um (6 rows)
+     - 36, where the column and row numbers, counted from 0 at the lower left, add up to an even number (the lower-left bump is VDD)
    * - VSS bumps
-     - 72, at x = 14.223 to 564.234 um (12 columns) and y = 14.223 to 264.228 um (6 rows)
+     - 36, at the other sites, so that each bump's four nearest neighbours are of the other rail
    * - Partition supply pins
      - 24 M6 straps a rail, 0.288 um wide, 5.4 um apart (run r21)
 
-The bump positions are written from the final layout into ``signoff/ammonite_mcc.bumps.toml``, where sign-off feeds each bump at three points 6 um apart along its M9 strap. Place the chip's bumps at these positions, because the drop figures assume them.
+The bump positions are written from the final layout into ``signoff/ammonite_mcc.bumps.toml``. Each pad lies over two whole M9 straps of its own rail, and sign-off feeds each of them at three points 6 um apart along the pad. Place the chip's bumps at these positions, because the drop figures assume them.
 
 The requirement limits static drop to 3% per rail at 1.25 times each workload, measured from the bumps. At the workload's own power that is 2.4%, shared by the specification as 0.4% inside a partition and 2.0% at the top. The two shares add up to the whole limit, so none of it is left to the chip. Any drop in the bumps, the package and the board comes on top of the figures below, and its budget is set outside the block.
 
-The top has two drop figures. Sign-off's model puts each partition's whole current at the middle of each of its M6 pin straps, although the partition draws it over its whole area. The project's own check (``make own_ir``) uses the same grid, bumps and power but spreads each partition's current over its pins by instance power, and reads lower. In run r22 sign-off's model failed at the burst workload with 2.48% on VDD. Run r23c places each rail's M7 straps 2.76 um apart, and both figures now pass at the top, sign-off's with 0.22% to spare.
+The top has two drop figures. Sign-off's model puts each partition's whole current at the middle of each of its M6 pin straps, although the partition draws it over its whole area. The project's own check (``make own_ir``) uses the same grid, bumps and power but spreads each partition's current over its pins by instance power, and reads lower. Both are taken on the one bump array above, with 36 bumps a rail. The shift workload's power and drop are taken over the shift itself, from the first to the last shift clock of the bench's shift run.
 
-.. list-table:: Static drop at 1x, the partition in run r21 and the top in run r23c (percent of 0.7 V)
+.. list-table:: Static drop at 1x, both levels in run r26 (percent of 0.7 V)
    :header-rows: 1
    :widths: 44 12 24 20
 
@@ -477,40 +477,40 @@ The top has two drop figures. Sign-off's model puts each partition's whole curre
    * - ``mcc_part`` (sign-off)
      - 0.4%
      - 0.334% VDD, 0.372% VSS
-     - 0.034% VDD, 0.035% VSS
+     - 0.037% VDD, 0.037% VSS
    * - ``ammonite_mcc``, sign-off, each partition's current at the middle of its pin straps
      - 2.0%
-     - 1.751% VDD, 1.780% VSS
-     - 0.222% VDD, 0.225% VSS
+     - 1.573% VDD, 1.769% VSS
+     - 0.226% VDD, 0.255% VSS
    * - ``ammonite_mcc``, own check, each partition's current spread over its pins
      - 2.0%
-     - 1.423% VDD, 1.403% VSS
-     - 0.151% VDD, 0.148% VSS
+     - 2.196% VDD, 2.169% VSS, over the share (listed)
+     - 0.271% VDD, 0.250% VSS
    * - Sum of the worst figures of both levels
      - 2.4%
-     - 2.15% by sign-off, 1.80% by the own check
-     - 0.26% by sign-off, 0.19% by the own check
+     - 2.14% by sign-off, 2.57% by the own check
+     - 0.29% by sign-off, 0.31% by the own check
 
-At the burst workload the own check's worst drop on the top's own cells is 1.42% on VDD and 1.28% on VSS.
+On the single array each rail has two of the die's four corners with the other rail's bump nearest them, the nearest bump of its own rail being about 70 um away. The own check's worst drop at the burst workload lies there, on the M6 pin straps of ``u_part0`` (VDD, top left) and beside the north-east corner (VSS), and is over the top's share. Sign-off's model, with each partition's current at the middle of its pin straps, passes. The grid was not changed for the new array, and the own check's figure is listed in ``signoff/pending``.
 
-.. list-table:: Power at TT (sign-off)
+.. list-table:: Power at TT (sign-off, run r26)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Workload
-     - ``ammonite_mcc``, run r23c
-     - Each ``mcc_part``, run r21
+     - ``ammonite_mcc``
+     - Each ``mcc_part``
    * - Burst, a sustained pilot burst at full ingest
      - 573.4 mW
-     - 69.25 mW
-   * - Shift, random fill at 100 MHz
-     - 72.38 mW
-     - 8.76 mW
+     - 69.19 mW (the top's workload takes 69.25 mW, run r21's figure)
+   * - Shift, random fill at 100 MHz, over the shift window
+     - 84.19 mW
+     - 9.94 mW
 
 Hand-off views
 --------------
 
-The views of both levels are committed in ``handoff/<level>/``, so you can read the abstract, the timing views and the constraints without building the layouts. Each folder holds the LEF, the Liberty views at SS, TT and FF and the resolved SDC of each mode, and ``reports/`` beside them holds sign-off's setup and hold reports of each mode and corner, compressed, with a summary of slack, drop and power for both workloads. The top's views come from its layout of run r24b and the partition's from its layout of run r21. The top's ``reports/`` come from its whole sign-off run and shift workload run of r24b. Release 1.1 (commit 1b38fa1) holds the views and reports of run r23c.
+The views of both levels are committed in ``handoff/<level>/``, so you can read the abstract, the timing views and the constraints without building the layouts. Each folder holds the LEF, the Liberty views at SS, TT and FF and the resolved SDC of each mode, and ``reports/`` beside them holds sign-off's setup and hold reports of each mode and corner, compressed, with a summary of slack, drop and power for both workloads. The views of both levels come from their layouts of run r26, and each level's ``reports/`` from its whole sign-off run and shift workload run of r26. Release 1.1 (commit 1b38fa1) holds the views and reports of run r23c.
 
 The GDS, the final netlist and the SPEF are not committed. ``make views`` rebuilds them, with every other view, into ``build/views/<level>/`` from that level's final layout, so you must build the layouts first. It reads the layouts as built and never starts either level's flow. Each level's ``MANIFEST`` gives the size and SHA-256 of all twelve files as they were built for the hand-off, so a rebuilt GDS, netlist or SPEF can be compared with it. ``scripts/views_check.py`` checks the manifest, that each copied view equals its source, that the LEF's size equals the DEF's die, that the LEF and every Liberty view have exactly the netlist's ports, and that each output's clock-to-output delay falls from SS to TT to FF. Each level's sign-off run also compares the committed LEF, Liberty and SDC files with the ones just built, so a changed layout fails that check until the files in ``handoff/`` are copied again.
 
@@ -799,7 +799,7 @@ Spare cells and metal-only changes
 
 Both levels carry clusters of spare cells, so that a later fix can be made by a change to the metal and via layers alone. Each cluster holds two scan flip-flops (``SDFHx1``), two inverters (``INVx2``), a buffer (``BUFx2``), two NAND2 and two NOR2, an AOI21, an OAI21 and an XOR2 (all ``x1``), every one in the regular threshold flavour, and a tie-high and a tie-low cell. The specification gives the reasons for this mix (section Spare cells).
 
-.. list-table:: Spare clusters of the final layouts of run r25 (scripts/spare_check.py on the final DEFs)
+.. list-table:: Spare clusters of the final layouts of run r26 (scripts/spare_check.py on the final DEFs)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -808,21 +808,23 @@ Both levels carry clusters of spare cells, so that a later fix can be made by a 
      - ``ammonite_mcc``
    * - Clusters
      - 25
-     - 74
+     - 72
    * - Spare cells, share of the level's standard cells
      - 350, 0.85%
-     - 1,036, 2.61%
+     - 1,008, 2.48%
    * - Cell area of the spares
      - 44.1 um2
-     - 130.6 um2
+     - 127.0 um2
    * - Lattice of candidate sites, covering radius
      - 26 um, 26 um
      - 8 um, 34 um
    * - Worst distance from a logic cell to a cluster's centre, limit
      - 25.8 um, 30 um
-     - 39.1 um, 40 um
+     - 55.6 um, 40 um (listed)
 
-At the top the spares are 2.6% of the standard cells rather than about 1%, because its logic stands in strips along the edges, the spine and the channels, none wider than 20 um, and a cluster reaches only about 60 um of strip. ``doc/images/spares_mcc_part.png`` and ``doc/images/spares_ammonite_mcc.png`` mark each cluster in red and the 30 um or 40 um reach around it.
+The clusters are placed once the logic is legalised. At the top the tree step and the repairs behind it add cells later, and in run r26 about twenty repair buffers beside the west edge near y = 190 um stand farther than 40 um from any cluster; a fix there would have to reach them over longer wires.
+
+At the top the spares are 2.5% of the standard cells rather than about 1%, because its logic stands in strips along the edges, the spine and the channels, none wider than 20 um, and a cluster reaches only about 60 um of strip. ``doc/images/spares_mcc_part.png`` and ``doc/images/spares_ammonite_mcc.png`` mark each cluster in red and the 30 um or 40 um reach around it.
 
 Every input of a cluster sits on one of its two tie cells: the NAND2s, the OAI21, the inverters and the flip-flops' D and SI on ``spare_N_hi``, the NOR2s, the AOI21, the XOR2, the buffer and the flip-flops' CLK and SE on ``spare_N_lo``. No input reaches a rail directly, every output is open, and the flip-flops are never clocked and are on no scan chain. The gates and tie cells are dont_touch. The project's own checks count the spares as ordinary cells in the utilization, cell area and threshold-flavour shares, never as hold buffers, and the scan checks count the held spare flip-flops apart from the chains.
 
